@@ -1,0 +1,39 @@
+include = "signoff/cowlitz_pna.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/cowlitz_pna/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/cowlitz_pna/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cowlitz_pna/base/6_final.gds"
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/func_b.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan is added after synthesis; shift mode is flushed by the project's own chain simulation.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
