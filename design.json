@@ -25,22 +25,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "smp_a", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "smp_b", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "smp_a",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "smp_b",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cowlitz_pna_tb",
-    "files": ["tb/cowlitz_pna_tb.sv"],
+    "files": [
+      "tb/cowlitz_pna_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=mode_b",
+      "+test=gaps_hold",
+      "+test=gaps_interp",
+      "+test=start_offset",
+      "+test=readout_random +seed=1",
+      "+test=readout_random +seed=2",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=switch +seed=1",
+      "+test=dead_clock +seed=1",
+      "+test=apb_collide +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pna/__init__.py",
@@ -51,7 +92,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func_a.sdc"]},
-  "goal": {"figure": "bench_record_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func_a.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_record_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -90,19 +90,29 @@ cycle, so it would look stopped for thousands of cycles.
 
 A source is declared dead after 8 ``pclk`` cycles without an edge. A dead
 source is declared alive again only after 4 edges in a row with no gap of 8
-cycles, which takes at least 16 source cycles. By then its enable
-synchronizer has flushed any acknowledge left from before it stopped, so the
-kill gate never reopens on a stale acknowledge. The dividers are reset by
-``presetn`` through a reset synchronizer on each source. STATUS shows both
-monitors and the acknowledged source.
+cycles, which takes at least 16 source cycles. While a source is dead its
+enable synchronizer is held clear through a reset synchronizer on that source,
+so no stale acknowledge survives and the kill gate never reopens on one. The
+kill gate's enable is the alive flag together with a copy of it synchronized
+to the source's falling edge, so it falls at once when the source stops and
+reopens only in a low phase of the gated clock.
+
+Both monitors start as alive when ``presetn`` is released, because a kill gate
+that fell at reset would cut a pulse of a running clock short. A source that
+is really stopped is declared dead 8 ``pclk`` cycles later. The dividers are
+reset by ``presetn`` through a reset synchronizer on each source. STATUS shows
+both monitors and the acknowledged source.
 
 Switching sources
 ~~~~~~~~~~~~~~~~~
 
 The requested source is the MODE register. The switch decision runs on
 ``pclk``: a request is applied only when the pipeline is idle and the target
-source is alive. Idle means no record in the engine, no readout, no clear, and
-collection stopped with the front end drained. A request made while busy, or
+source is alive. Idle means no record in the engine, no readout or clear
+running or pending, and collection stopped for at least 64 cycles so that the
+front end has drained. The core state reaches ``pclk`` through the status
+snapshot, and a decision waits for two snapshots taken after the last CTRL
+write. A core in reset counts as idle. Applying a switch clears CTRL.COLLECT. A request made while busy, or
 towards a dead source, stays pending and STATUS shows it. A pending request can
 be withdrawn by writing MODE back.
 
@@ -360,7 +370,10 @@ butterfly computes, with x = point i+h and u = point i::
     t_im = (x_im * c - x_re * s + 2^14) >>> 15
     u' = u + t        x' = u - t
 
-in two multiplier stages, one carry-propagate adder per stage. After ten stages
+in pipeline stages with at most one carry-propagate adder each. The
+products use radix-4 Booth digits of c and s, and both sums of products are
+reduced in one carry-save tree before a single 42-bit adder. The rounding of
+``u +- t`` is folded into the carry input of the last adder. After ten stages
 X[k] is at position k. Without scaling every value stays within 27 bits,
 because 2^15 x 1,024 x sqrt(2) < 2^26.
 
@@ -383,7 +396,8 @@ From the rounded values it forms, on four 18x18 multipliers over two cycles::
     cross_re = (ar*br + ai*bi) >>> 6      cross_im = (ai*br - ar*bi) >>> 6
     auto_a   = (ar*ar + ai*ai) >> 6       auto_b   = (br*br + bi*bi) >> 6
 
-and adds them by read-modify-write to ``u_cross_spectrum`` (word k =
+(two general multipliers and two squarers, since the auto terms are
+squares) and adds them by read-modify-write to ``u_cross_spectrum`` (word k =
 {cross_im, cross_re}) and ``u_auto_spectrum`` (word k = {auto_b, auto_a}),
 one bin per two cycles. The cross fields saturate as signed 32-bit values, the
 auto fields as unsigned 32-bit values. RECORDS counts the records accumulated.
@@ -415,6 +429,9 @@ Each bin is streamed as two 64-bit beats: first {cross_im, cross_re}, then
 
 The bin is cleared behind the read, ``m_axis_tlast`` marks the last beat (bin
 511, second beat), and the output holds while ``m_axis_tready`` is low. The
+output register has a skid buffer of two beats. A bin whose beats find the
+buffer full is read again, and a bin is cleared only after both its beats are
+queued, so back-pressure never loses a beat. The
 record count is latched into READOUT_RECORDS when the readout starts, and
 RECORDS restarts from 0. With ``m_axis_tready`` high a readout takes about
 1,030 cycles.
@@ -432,15 +449,15 @@ Cycles of ``core_clk`` per record:
    * - strobe to load start
      - at most 8
    * - load, two points per cycle
-     - 512 + 10
-   * - 10 FFT stages, 1,024 cycles and 12 of drain each
-     - 10,360
+     - 512 + 3
+   * - 10 FFT stages, 1,024 cycles and 7 of drain each
+     - 10,310
    * - split and accumulate, 2 cycles per bin
-     - 1,024 + 12
+     - 1,024 + 11
    * - control and handover
      - about 50
    * - total
-     - about 11,970 of the 14,000 allowed
+     - about 11,900 of the 14,000 allowed
 
 A record at 8 MHz PRF takes 1,024 x 14.375 = 14,720 cycles to collect in
 mode A (14,629 at 7 MHz in mode B), so the engine is idle again before the

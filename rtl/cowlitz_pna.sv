@@ -234,6 +234,14 @@ module cowlitz_pna #(
     end
   end
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dropped_count <= 16'd0;
+    end else if (record_dropped) begin
+      dropped_count <= dropped_count + 16'd1;
+    end
+  end
+
   // SLOT TRACKER
   logic       count_a;
   logic       count_b;

@@ -240,8 +240,9 @@ module pna_apb_regs (
       end
 
       case (access_state)
+        // An access whose setup phase fell inside the reset release is taken in its access phase.
         ACCESS_IDLE: begin
-          if (setup_phase) begin
+          if (setup_phase | (access_phase & ~apb_ready)) begin
             if (!core_space) begin
               apb_ready <= 1'b1;
               apb_rdata <= apb_write ? 32'd0 : register_rdata;
@@ -547,7 +548,6 @@ module pna_apb_regs (
       tbl_req           <= 1'b0;
       cmd_clear         <= 1'b0;
       cmd_readout       <= 1'b0;
-      core_rdata        <= 32'd0;
     end else begin
       tbl_req     <= 1'b0;
       cmd_clear   <= 1'b0;
@@ -569,8 +569,15 @@ module pna_apb_regs (
       end else if (table_busy & table_ack) begin
         table_busy  <= 1'b0;
         done_toggle <= request_seen_core;
-        core_rdata  <= access_gain ? {16'd0, gain_tbl_rdata} : tw_tbl_rdata;
       end
+    end
+  end
+
+  // Read data is held without a reset, so a core reset that lands after the done toggle has
+  // left cannot change the word that the pclk side is about to return.
+  always_ff @(posedge clk) begin
+    if (table_busy & table_ack) begin
+      core_rdata <= access_gain ? {16'd0, gain_tbl_rdata} : tw_tbl_rdata;
     end
   end
 

@@ -1,0 +1,2113 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the pulsed-carrier phase noise analyzer.
+module cowlitz_pna_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID              = 12'h000;
+  localparam logic [11:0] ADDR_CTRL            = 12'h004;
+  localparam logic [11:0] ADDR_MODE            = 12'h008;
+  localparam logic [11:0] ADDR_CMD             = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS          = 12'h010;
+  localparam logic [11:0] ADDR_DROPPED         = 12'h014;
+  localparam logic [11:0] ADDR_RECORDS         = 12'h018;
+  localparam logic [11:0] ADDR_READOUT_RECORDS = 12'h01C;
+  localparam logic [11:0] ADDR_GATE            = 12'h020;
+  localparam logic [11:0] ADDR_LEVEL           = 12'h024;
+  localparam logic [11:0] ADDR_TRACK           = 12'h028;
+  localparam logic [11:0] ADDR_PERIOD          = 12'h02C;
+  localparam logic [11:0] ADDR_NCO_FREQ        = 12'h030;
+  localparam logic [11:0] ADDR_GAP             = 12'h034;
+  localparam logic [11:0] ADDR_SCALE           = 12'h038;
+  localparam logic [11:0] ADDR_GAPS_A          = 12'h03C;
+  localparam logic [11:0] ADDR_GAPS_B          = 12'h040;
+  localparam logic [11:0] ADDR_IRQ_STATUS      = 12'h044;
+  localparam logic [11:0] ADDR_IRQ_ENABLE      = 12'h048;
+  localparam logic [11:0] TWIDDLE_BASE         = 12'h400;
+  localparam logic [11:0] GAIN_BASE            = 12'h800;
+
+  localparam logic [31:0] ID_VALUE = 32'h504E4131;
+
+  // STATUS FIELDS
+  localparam int ALIVE_A         = 0;
+  localparam int ALIVE_B         = 1;
+  localparam int ACK_A           = 2;
+  localparam int ACK_B           = 3;
+  localparam int SWITCH_PENDING  = 4;
+  localparam int CORE_RESET      = 5;
+  localparam int TABLES_VALID    = 6;
+  localparam int CLEARING        = 7;
+  localparam int ENGINE_BUSY     = 8;
+  localparam int READOUT_BUSY    = 9;
+  localparam int COLLECTING      = 10;
+  localparam int READOUT_PENDING = 11;
+  localparam int IDLE            = 12;
+
+  localparam logic [31:0] CMD_CLEAR         = 32'h1;
+  localparam logic [31:0] CMD_READOUT       = 32'h2;
+  localparam logic [31:0] CMD_TABLES_LOADED = 32'h4;
+
+  // LIMITS
+  localparam int MAX_SAMPLES    = 1 << 17;
+  localparam int MAX_RECORDS    = 8;
+  localparam int WINDOW_WAITS   = 12;  // wait states of a core access while the core runs
+  localparam int AT_ONCE_WAITS  = 1;   // an error "at once" may come one cycle late from a registered slave
+  localparam int ABORT_PCLK     = 12;  // a waiting access ends this many pclk cycles after the core stops
+  localparam real RESET_NS      = 200.0;
+
+  // A source stopped at t has its last divided edge synchronized within 3 pclk cycles, is declared dead
+  // 8 (one more for the counter's own edge) cycles later, and a waiting access then ends within 12.
+  localparam int DEAD_ACCESS_PCLK = 3 + 9 + ABORT_PCLK + 2;
+
+  // PORTS
+  logic        smp_a = 1'b0;
+  logic        smp_b = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        sample_valid = 1'b0;
+  logic [63:0] sample_data = 64'd0;
+  logic        pulse_present;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready = 1'b0;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b1;
+  logic [11:0] apb_addr = 12'd0;
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [31:0] apb_wdata = 32'd0;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        apb_irq;
+  logic        scan_clk = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+
+  cowlitz_pna dut (
+    .smp_a         (smp_a),
+    .smp_b         (smp_b),
+    .rst_n         (rst_n),
+    .sample_valid  (sample_valid),
+    .sample_data   (sample_data),
+    .pulse_present (pulse_present),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_addr      (apb_addr),
+    .apb_sel       (apb_sel),
+    .apb_enable    (apb_enable),
+    .apb_write     (apb_write),
+    .apb_wdata     (apb_wdata),
+    .apb_rdata     (apb_rdata),
+    .apb_ready     (apb_ready),
+    .apb_slverr    (apb_slverr),
+    .apb_irq       (apb_irq),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  int    seed = 1;
+  int    errors = 0;
+  bit    checks_on = 1'b0;
+  real   watchdog_ns = 1.0e6;
+  int unsigned random_state = 32'h2545F491;
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  always @(errors) begin
+    if (errors >= 6) begin
+      finish_run();
+    end
+  end
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % unsigned'(high - low + 1));
+  endfunction
+
+  // CLOCKS
+  real smp_a_high = 4.347;
+  real smp_a_low = 4.348;
+  real phase_a = 0.0;
+  real phase_b = 0.0;
+  real phase_p = 0.0;
+  real phase_s = 0.0;
+  bit  smp_b_run = 1'b1;
+  bit  smp_b_stop_level = 1'b0;
+
+  initial begin : smp_a_clock
+    #1;
+    #(phase_a);
+    forever begin
+      smp_a = 1'b1;
+      #(smp_a_high);
+      smp_a = 1'b0;
+      #(smp_a_low);
+    end
+  end
+
+  // The stopped clock keeps its grid, so that it restarts in the same phase relation to pclk.
+  initial begin : smp_b_clock
+    #1;
+    #(phase_b);
+    forever begin
+      smp_b = smp_b_run ? 1'b1 : smp_b_stop_level;
+      #5.0;
+      smp_b = smp_b_run ? 1'b0 : smp_b_stop_level;
+      #5.0;
+    end
+  end
+
+  initial begin : pclk_clock
+    #1;
+    #(phase_p);
+    forever begin
+      pclk = 1'b1;
+      #10.0;
+      pclk = 1'b0;
+      #10.0;
+    end
+  end
+
+  initial begin : scan_clock
+    #1;
+    #(phase_s);
+    forever begin
+      scan_clk = 1'b1;
+      #20.0;
+      scan_clk = 1'b0;
+      #20.0;
+    end
+  end
+
+  longint cycles_a = 0;
+  longint cycles_b = 0;
+  longint cycles_p = 0;
+  bit     use_b = 1'b0;  // the source that the bench drives and checks against
+
+  always @(posedge smp_a) cycles_a <= cycles_a + 1;
+  always @(posedge smp_b) cycles_b <= cycles_b + 1;
+  always @(posedge pclk) cycles_p <= cycles_p + 1;
+
+  wire source_clk = use_b ? smp_b : smp_a;
+
+  function automatic longint core_cycles();
+    return use_b ? cycles_b : cycles_a;
+  endfunction
+
+  task automatic wait_core(input int count);
+    repeat (count) @(negedge source_clk);
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count) @(negedge pclk);
+  endtask
+
+  initial begin : watchdog
+    forever begin
+      #10000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
+        finish_run();
+      end
+    end
+  end
+
+  // CASE VECTORS
+  logic [63:0] samples [0:MAX_SAMPLES-1];
+  logic [31:0] regs_list [0:255];
+  logic [31:0] twiddle_table [0:255];
+  logic [31:0] gain_table [0:511];
+  logic [63:0] records [0:MAX_RECORDS*1024-1];
+  logic [63:0] expect_readout [0:1023];
+  logic [31:0] info [0:15];
+  string       case_name = "";
+  int          case_samples = 0;
+  int          case_records = 0;
+  int          close_index [0:1] = '{-1, -1};
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    string files [0:6];
+    folder = {"tests/cases/", name, "/"};
+    files = '{"info.hex", "samples.hex", "regs.hex", "twiddle.hex", "gain.hex", "records.hex", "expect_readout.hex"};
+    foreach (files[i]) begin
+      if (!file_exists({folder, files[i]})) begin
+        fail({"missing vectors ", folder, files[i]});
+        finish_run();
+      end
+    end
+    for (int i = 0; i < 256; i++) begin
+      regs_list[i] = 32'hFFFFFFFF;
+    end
+    $readmemh({folder, "info.hex"}, info);
+    case_samples = int'(info[0]);
+    case_records = int'(info[1]);
+    if (case_samples > MAX_SAMPLES || case_records > MAX_RECORDS || case_samples <= 0) begin
+      fail($sformatf("case %s: %0d samples and %0d records exceed the bench's arrays", name, case_samples, case_records));
+      finish_run();
+    end
+    close_index[0] = case_records > 0 ? int'(info[2]) : -1;
+    close_index[1] = case_records > 1 ? int'(info[3]) : -1;
+    $readmemh({folder, "samples.hex"}, samples);
+    $readmemh({folder, "regs.hex"}, regs_list);
+    $readmemh({folder, "twiddle.hex"}, twiddle_table);
+    $readmemh({folder, "gain.hex"}, gain_table);
+    $readmemh({folder, "records.hex"}, records);
+    $readmemh({folder, "expect_readout.hex"}, expect_readout);
+    case_name = name;
+    $display("case %s: %0d samples, %0d records, closes at %0d and %0d, gaps %0d/%0d, period %h, mode %0d",
+             name, case_samples, case_records, close_index[0], close_index[1], info[4], info[5], info[6], info[7]);
+  endtask
+
+  // APB MASTER
+  bit     apb_lock = 1'b0;
+  longint apb_end_core = 0;
+  longint apb_end_pclk = 0;
+
+  function automatic string choose(input bit condition, input string when_true, input string when_false);
+    if (condition) begin
+      return when_true;
+    end
+    return when_false;
+  endfunction
+
+  function automatic string direction_name(input bit write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    string name;
+    name = "core";
+    if (kind == 1) begin
+      name = "register";
+    end
+    return name;
+  endfunction
+
+  // One process drives the bus, and the tasks below only post a request to it.
+  bit          request_valid = 1'b0;
+  bit          request_write = 1'b0;
+  logic [11:0] request_address = 12'd0;
+  logic [31:0] request_data = 32'd0;
+  bit          request_now = 1'b0;
+  int          request_limit = 40;
+  int          request_kind = 0;  // 0 checked by the caller, 1 register, 2 core resource
+  logic [31:0] response_data = 32'd0;
+  bit          response_error = 1'b0;
+  int          response_waits = 0;
+  bit          response_aborted = 1'b0;
+
+  // Inputs change after the falling edge of pclk, and apb_ready is judged 1 ns after it, which is
+  // the value that the next rising edge sees. The master is reset by presetn too, so it drops a transfer.
+  initial begin : apb_master
+    forever begin
+      wait (request_valid);
+      response_data = 32'd0;
+      response_error = 1'b0;
+      response_waits = 0;
+      response_aborted = 1'b0;
+      if (!request_now) begin
+        @(negedge pclk);
+      end
+
+      // SETUP
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = request_write;
+      apb_addr = request_address;
+      apb_wdata = request_write ? request_data : random_word();
+      @(posedge pclk);
+      @(negedge pclk);
+
+      // ACCESS
+      if (!presetn) begin
+        response_aborted = 1'b1;
+      end else begin
+        apb_enable = 1'b1;
+        forever begin
+          #1.0;
+          if (!presetn) begin
+            response_aborted = 1'b1;
+            break;
+          end
+          if (apb_ready === 1'b1) begin
+            break;
+          end
+          response_waits++;
+          if (response_waits > request_limit) begin
+            response_aborted = 1'b1;
+            fail($sformatf("APB %s of %h still waiting after %0d wait states", direction_name(request_write),
+                           request_address, response_waits));
+            break;
+          end
+          @(negedge pclk);
+        end
+      end
+      if (!response_aborted) begin
+        response_data = apb_rdata;
+        response_error = apb_slverr;
+        @(posedge pclk);
+
+        // A presetn that falls before this edge clears apb_ready, so the transfer has not ended.
+        response_aborted = !presetn;
+        #1.0;
+        apb_end_core = core_cycles();
+        apb_end_pclk = cycles_p;
+      end
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      apb_write = 1'b0;
+
+      // CHECKS BY KIND
+      if (request_kind != 0) begin
+        if (response_aborted) begin
+          fail($sformatf("%s %s of %h did not end", kind_name(request_kind),
+                         direction_name(request_write), request_address));
+        end else if (response_error) begin
+          fail($sformatf("%s %s of %h ended with PSLVERR", kind_name(request_kind),
+                         direction_name(request_write), request_address));
+        end else if (response_waits > (request_kind == 1 ? 0 : WINDOW_WAITS)) begin
+          fail($sformatf("%s %s of %h took %0d wait states", kind_name(request_kind),
+                         direction_name(request_write), request_address, response_waits));
+        end
+      end
+      request_valid = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output int waits,
+                            output bit aborted, input bit now, input int limit);
+    bus_access(0, write, address, data, now, limit);
+    read_data = response_data;
+    error = response_error;
+    waits = response_waits;
+    aborted = response_aborted;
+  endtask
+
+  task automatic bus_access(input int kind, input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input bit now, input int limit);
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    apb_lock = 1'b1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_now = now;
+    request_limit = limit;
+    request_kind = kind;
+    request_valid = 1'b1;
+    wait (!request_valid);
+    apb_lock = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bus_access(1, 1'b0, address, 32'd0, 1'b0, 40);
+    value = response_data;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    bus_access(1, 1'b1, address, value, 1'b0, 40);
+    shadow_update(address, value);
+  endtask
+
+  // Window accesses and CMD writes go through the core handshake.
+  task automatic core_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             output logic [31:0] value);
+    bus_access(2, write, address, data, 1'b0, 40);
+    value = response_data;
+  endtask
+
+  task automatic core_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    core_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic core_read(input logic [11:0] address, output logic [31:0] value);
+    core_access(1'b0, address, 32'd0, value);
+  endtask
+
+  task automatic command(input logic [31:0] bits);
+    core_write(ADDR_CMD, bits);
+  endtask
+
+  // REGISTER SHADOW
+  logic [31:0] shadow [0:18];
+
+  function automatic logic [31:0] writable_mask(input logic [11:0] address);
+    case (address)
+      ADDR_CTRL:       return 32'h00000007;
+      ADDR_MODE:       return 32'h00000001;
+      ADDR_GATE:       return 32'h000FFFFF;
+      ADDR_LEVEL:      return 32'h0000FFFF;
+      ADDR_TRACK:      return 32'h000F1F1F;
+      ADDR_PERIOD:     return 32'h00FFFFFF;
+      ADDR_NCO_FREQ:   return 32'hFFFFFFFF;
+      ADDR_GAP:        return 32'h0000001F;
+      ADDR_SCALE:      return 32'h0000000F;
+      ADDR_IRQ_ENABLE: return 32'h00000007;
+      default:         return 32'h00000000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [11:0] address);
+    case (address)
+      ADDR_ID:     return ID_VALUE;
+      ADDR_GATE:   return 32'h00064080;
+      ADDR_LEVEL:  return 32'h00000400;
+      ADDR_TRACK:  return 32'h00010602;
+      ADDR_PERIOD: return 32'h000E6000;
+      ADDR_GAP:    return 32'h00000008;
+      ADDR_SCALE:  return 32'h00000004;
+      default:     return 32'h00000000;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int word = 0; word < 19; word++) begin
+      shadow[word] = reset_value(12'(word * 4));
+    end
+  endfunction
+
+  function automatic void shadow_update(input logic [11:0] address, input logic [31:0] value);
+    if (address < 12'h04C && writable_mask(address) != 32'd0) begin
+      shadow[address[6:2]] = value & writable_mask(address);
+    end
+  endfunction
+
+  // Every read-write register against the shadow, and the identification.
+  task automatic check_registers(input string when);
+    logic [11:0] address;
+    logic [31:0] value;
+    reg_read(ADDR_ID, value);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("%s: ID reads %h", when, value));
+    end
+    for (int word = 1; word < 19; word++) begin
+      address = 12'(word * 4);
+      if (writable_mask(address) != 32'd0) begin
+        reg_read(address, value);
+        if (value !== shadow[word]) begin
+          fail($sformatf("%s: register %h reads %h, expected %h", when, address, value, shadow[word]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_core_counters_zero(input string when);
+    logic [31:0] value;
+    logic [11:0] counters [0:4];
+    counters = '{ADDR_DROPPED, ADDR_RECORDS, ADDR_READOUT_RECORDS, ADDR_GAPS_A, ADDR_GAPS_B};
+    foreach (counters[i]) begin
+      reg_read(counters[i], value);
+      if (value !== 32'd0) begin
+        fail($sformatf("%s: counter %h reads %h, expected 0", when, counters[i], value));
+      end
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    reg_read(ADDR_STATUS, value);
+  endtask
+
+  task automatic wait_status(input int field, input bit level, input int limit_pclk, input string what);
+    logic [31:0] value;
+    longint start;
+    start = cycles_p;
+    forever begin
+      read_status(value);
+      if (value[field] == level) begin
+        break;
+      end
+      if (cycles_p - start > limit_pclk) begin
+        fail($sformatf("%s: STATUS[%0d] not %0d after %0d pclk cycles (STATUS %h)", what, field, level, limit_pclk, value));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_counter(input logic [11:0] address, input int target, input int limit_pclk, input string what);
+    logic [31:0] value;
+    longint start;
+    start = cycles_p;
+    forever begin
+      reg_read(address, value);
+      if (int'(value[15:0]) >= target) begin
+        break;
+      end
+      if (cycles_p - start > limit_pclk) begin
+        fail($sformatf("%s: register %h reads %0d, not %0d, after %0d pclk cycles", what, address, value[15:0], target, limit_pclk));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  // TABLES
+  logic [31:0] twiddle_written [0:255];
+  logic [15:0] gain_written [0:511];
+  bit          tables_known = 1'b0;
+  bit          gain_alternative_valid [0:511];
+  logic [15:0] gain_alternative [0:511];
+
+  // After a core reset every word is written again, because a reset during an access may disturb them.
+  task automatic load_table_words(input bit all_words);
+    for (int word = 0; word < 256; word++) begin
+      if (all_words || !tables_known || twiddle_written[word] !== twiddle_table[word]) begin
+        core_write(TWIDDLE_BASE + 12'(word * 4), twiddle_table[word]);
+        twiddle_written[word] = twiddle_table[word];
+      end
+    end
+    for (int bin = 0; bin < 512; bin++) begin
+      if (all_words || !tables_known || gain_written[bin] !== gain_table[bin][15:0]) begin
+        core_write(GAIN_BASE + 12'(bin * 4), {16'd0, gain_table[bin][15:0]});
+        gain_written[bin] = gain_table[bin][15:0];
+      end
+      gain_alternative_valid[bin] = 1'b0;
+    end
+    tables_known = 1'b1;
+  endtask
+
+  task automatic check_tables(input int count);
+    logic [31:0] value;
+    int index;
+    for (int i = 0; i < count; i++) begin
+      index = random_range(0, 255);
+      core_read(TWIDDLE_BASE + 12'(index * 4), value);
+      if (value !== twiddle_written[index]) begin
+        fail($sformatf("twiddle word %0d reads %h, written %h", index, value, twiddle_written[index]));
+      end
+      index = random_range(0, 511);
+      core_read(GAIN_BASE + 12'(index * 4), value);
+      if (value !== {16'd0, gain_written[index]}) begin
+        fail($sformatf("gain word %0d reads %h, written %h", index, value, gain_written[index]));
+      end
+    end
+  endtask
+
+  task automatic tables_loaded();
+    command(CMD_TABLES_LOADED);
+    wait_status(TABLES_VALID, 1'b1, 40, "tables loaded");
+  endtask
+
+  task automatic load_tables(input bit all_words);
+    load_table_words(all_words);
+    if (all_words) begin
+      tables_loaded();
+    end
+    check_tables(6);
+  endtask
+
+  // CASE REGISTERS
+  task automatic apply_regs();
+    logic [11:0] address;
+    logic [31:0] value;
+    for (int i = 0; i < 254; i += 2) begin
+      if (regs_list[i] === 32'hFFFFFFFF) begin
+        break;
+      end
+      address = regs_list[i][11:0];
+      value = regs_list[i + 1];
+
+      // Collection and the source are set by the test itself.
+      if (address == ADDR_MODE || address == ADDR_CMD) begin
+        continue;
+      end
+      if (address == ADDR_CTRL) begin
+        value = value & ~32'h1;
+      end
+      reg_write(address, value);
+    end
+    check_registers({"registers of ", case_name});
+    if (shadow[ADDR_PERIOD[6:2]] !== info[6]) begin
+      fail($sformatf("PERIOD of %s is %h, info gives %h", case_name, shadow[ADDR_PERIOD[6:2]], info[6]));
+    end
+  endtask
+
+  // PULSE GATE MODEL
+  // Peak, products and thresholds are pipelined so that sample n compares against the peak after n - 3.
+  int gate_peak [0:1];
+  int gate_product_on [0:1];
+  int gate_product_off [0:1];
+  int gate_threshold_on [0:1];
+  int gate_threshold_off [0:1];
+  bit gate_open [0:1];
+  bit pulse_history [0:3];
+  bit model_active = 1'b0;  // collection is known to run and the bench drives the case from sample 0
+  bit pulse_allowed = 1'b0;  // pulse_present may be high
+
+  function automatic void gate_reset();
+    for (int channel = 0; channel < 2; channel++) begin
+      gate_peak[channel] = 0;
+      gate_product_on[channel] = 0;
+      gate_product_off[channel] = 0;
+      gate_threshold_on[channel] = 0;
+      gate_threshold_off[channel] = 0;
+      gate_open[channel] = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      pulse_history[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void gate_step(input logic [63:0] data);
+    int in_phase;
+    int quadrature;
+    int larger;
+    int smaller;
+    int magnitude;
+    int on_frac;
+    int off_frac;
+    int decay;
+    int level;
+    bit next_open;
+    on_frac = int'(shadow[ADDR_GATE[6:2]][7:0]);
+    off_frac = int'(shadow[ADDR_GATE[6:2]][15:8]);
+    decay = int'(shadow[ADDR_GATE[6:2]][19:16]);
+    level = int'(shadow[ADDR_LEVEL[6:2]][15:0]);
+    for (int channel = 0; channel < 2; channel++) begin
+      in_phase = int'($signed(data[channel * 32 +: 16]));
+      quadrature = int'($signed(data[channel * 32 + 16 +: 16]));
+      in_phase = in_phase < 0 ? -in_phase : in_phase;
+      quadrature = quadrature < 0 ? -quadrature : quadrature;
+      larger = in_phase > quadrature ? in_phase : quadrature;
+      smaller = in_phase > quadrature ? quadrature : in_phase;
+      magnitude = larger + (smaller >> 1);
+      if (gate_open[channel]) begin
+        next_open = magnitude >= gate_threshold_off[channel];
+      end else begin
+        next_open = magnitude > gate_threshold_on[channel] && magnitude >= level;
+      end
+      gate_open[channel] = next_open;
+      gate_threshold_on[channel] = gate_product_on[channel] >> 8;
+      gate_threshold_off[channel] = gate_product_off[channel] >> 8;
+      gate_product_on[channel] = gate_peak[channel] * on_frac;
+      gate_product_off[channel] = gate_peak[channel] * off_frac;
+      if (magnitude > gate_peak[channel]) begin
+        gate_peak[channel] = magnitude;
+      end else begin
+        gate_peak[channel] = gate_peak[channel] - (gate_peak[channel] >> decay);
+      end
+    end
+  endfunction
+
+  function automatic bit gate_output();
+    return gate_open[0] | (gate_open[1] & ~shadow[ADDR_CTRL[6:2]][2]);
+  endfunction
+
+  // SAMPLE DRIVER
+  typedef enum int {DRIVE_IDLE, DRIVE_CASE, DRIVE_CORRUPT} drive_mode_t;
+  drive_mode_t drive_mode = DRIVE_IDLE;
+  int          sample_next = 0;
+  int          sample_stop = 0;
+  int          idle_percent = 0;
+  longint      close_cycle [0:1] = '{0, 0};
+  int          record_queue [$];
+  int          pulse_checks = 0;
+
+  function automatic logic [15:0] full_scale();
+    logic [15:0] offset;
+    offset = 16'(random_word() % 4096);
+    return random_word()[0] ? 16'h7FFF - offset : 16'h8000 + offset;
+  endfunction
+
+  // At the falling edge after rising edge k, pulse_present shows the gate after the sample taken at k - 3.
+  function automatic void drive_step();
+    if (checks_on && model_active && pulse_allowed) begin
+      pulse_checks++;
+      if (pulse_present !== pulse_history[3]) begin
+        fail($sformatf("pulse_present is %b, the gate model gives %b (sample %0d of %s)",
+                       pulse_present, pulse_history[3], sample_next, case_name));
+      end
+    end
+    pulse_history[3] = pulse_history[2];
+    pulse_history[2] = pulse_history[1];
+    pulse_history[1] = pulse_history[0];
+
+    case (drive_mode)
+      DRIVE_CASE: begin
+        if (sample_next < sample_stop && !(idle_percent > 0 && random_range(0, 99) < idle_percent)) begin
+          sample_valid = 1'b1;
+          sample_data = samples[sample_next];
+          if (model_active) begin
+            gate_step(sample_data);
+            for (int record = 0; record < 2; record++) begin
+              if (sample_next == close_index[record]) begin
+                close_cycle[record] = core_cycles() + 1;
+                record_queue.push_back(record);
+              end
+            end
+            if (sample_next == case_samples - 1) begin
+              for (int record = 2; record < case_records; record++) begin
+                record_queue.push_back(record);
+              end
+            end
+          end
+          sample_next++;
+        end else begin
+          sample_valid = 1'b0;
+          sample_data = {random_word(), random_word()};
+        end
+      end
+      DRIVE_CORRUPT: begin
+        sample_valid = 1'b1;
+        sample_data = {full_scale(), full_scale(), full_scale(), full_scale()};
+      end
+      default: begin
+        sample_valid = 1'b0;
+        sample_data = {random_word(), random_word()};
+      end
+    endcase
+    pulse_history[0] = gate_output();
+  endfunction
+
+  // Corrupt samples change on both sources, as the neighbours launch them during a switch.
+  function automatic void corrupt_step();
+    if (drive_mode == DRIVE_CORRUPT) begin
+      sample_valid = 1'b1;
+      sample_data = {full_scale(), full_scale(), full_scale(), full_scale()};
+    end
+  endfunction
+
+  always @(negedge smp_a) begin
+    if (!use_b) begin
+      drive_step();
+    end else begin
+      corrupt_step();
+    end
+  end
+
+  always @(negedge smp_b) begin
+    if (use_b) begin
+      drive_step();
+    end else begin
+      corrupt_step();
+    end
+  end
+
+  always @(negedge smp_a or negedge smp_b) begin
+    if (checks_on && !pulse_allowed && pulse_present === 1'b1) begin
+      fail("pulse_present high while collection is stopped");
+    end
+  end
+
+  always @(posedge pulse_present) begin
+    if (checks_on && !pulse_allowed) begin
+      fail("pulse_present rose while collection is stopped");
+    end
+  end
+
+  // AXI4-STREAM SINK
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_QUARTER, READY_TENTH, READY_HOLD} ready_mode_t;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int          ready_count = 0;
+  bit          readout_requested = 1'b0;
+  int          beat_count = 0;
+  int          readouts_done = 0;
+  logic [63:0] beats [0:1023];
+  bit          stall_pending = 1'b0;
+  logic [63:0] stall_data = 64'd0;
+  logic        stall_last = 1'b0;
+
+  // Decided at the falling edge: a beat moves at the next rising edge when tvalid and tready are both high.
+  function automatic void axi_step();
+    if (!checks_on) begin
+      return;
+    end
+    if (!rst_n) begin
+      if (m_axis_tvalid !== 1'b0) begin
+        fail("m_axis_tvalid high while rst_n is asserted");
+      end
+      stall_pending = 1'b0;
+      return;
+    end
+    if (stall_pending) begin
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== stall_data || m_axis_tlast !== stall_last) begin
+        fail($sformatf("AXI4-Stream beat %0d changed while m_axis_tready was low", beat_count));
+      end
+    end
+
+    ready_count++;
+    case (ready_mode)
+      READY_ALWAYS:  m_axis_tready = 1'b1;
+      READY_RANDOM:  m_axis_tready = random_word()[3];
+      READY_QUARTER: m_axis_tready = (ready_count % 4) == 0;
+      READY_TENTH:   m_axis_tready = (ready_count % 10) == 0;
+      default:       m_axis_tready = 1'b0;
+    endcase
+
+    if (m_axis_tvalid === 1'b1) begin
+      if (!readout_requested) begin
+        fail($sformatf("m_axis_tvalid high outside a readout (after %0d beats)", beat_count));
+      end else if (m_axis_tready) begin
+        beats[beat_count] = m_axis_tdata;
+        if (m_axis_tlast !== (beat_count == 1023)) begin
+          fail($sformatf("m_axis_tlast is %b on beat %0d", m_axis_tlast, beat_count));
+        end
+        beat_count++;
+        if (beat_count == 1024) begin
+          readout_requested = 1'b0;
+          readouts_done++;
+        end
+      end
+    end
+    stall_pending = m_axis_tvalid === 1'b1 && !m_axis_tready;
+    stall_data = m_axis_tdata;
+    stall_last = m_axis_tlast;
+  endfunction
+
+  always @(negedge source_clk) begin
+    axi_step();
+  end
+
+  // EXPECTED READOUT
+  function automatic longint saturate_signed(input longint value);
+    if (value > 64'sd2147483647) begin
+      return 64'sd2147483647;
+    end
+    if (value < -64'sd2147483648) begin
+      return -64'sd2147483648;
+    end
+    return value;
+  endfunction
+
+  function automatic longint saturate_unsigned(input longint value);
+    if (value > 64'sd4294967295) begin
+      return 64'sd4294967295;
+    end
+    if (value < 0) begin
+      return 0;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] gain_signed(input longint value, input logic [15:0] gain);
+    longint product;
+    product = value * longint'(gain) + 64'sd8192;
+    return 32'(saturate_signed(product >>> 14));
+  endfunction
+
+  function automatic logic [31:0] gain_unsigned(input longint value, input logic [15:0] gain);
+    longint product;
+    product = value * longint'(gain) + 64'sd8192;
+    return 32'(saturate_unsigned(product >>> 14));
+  endfunction
+
+  longint sum_cross_re [0:511];
+  longint sum_cross_im [0:511];
+  longint sum_auto_a [0:511];
+  longint sum_auto_b [0:511];
+
+  function automatic logic [63:0] expected_beat(input int beat, input logic [15:0] gain);
+    int bin;
+    bin = beat >> 1;
+    if (beat[0] == 1'b0) begin
+      return {gain_signed(sum_cross_im[bin], gain), gain_signed(sum_cross_re[bin], gain)};
+    end
+    return {gain_unsigned(sum_auto_b[bin], gain), gain_unsigned(sum_auto_a[bin], gain)};
+  endfunction
+
+  // Compares the last readout with the gain-corrected sum of the records that it covers.
+  bit    compare_request = 1'b0;
+  int    compare_count = 0;
+  string compare_what = "";
+
+  initial begin : readout_comparison
+    forever begin
+      wait (compare_request);
+      compare_readout(compare_count, compare_what);
+      compare_request = 1'b0;
+    end
+  end
+
+  task automatic check_readout(input string what);
+    logic [31:0] value;
+    reg_read(ADDR_READOUT_RECORDS, value);
+    compare_count = int'(value[15:0]);
+    compare_what = what;
+    compare_request = 1'b1;
+    wait (!compare_request);
+  endtask
+
+  function automatic void compare_readout(input int readout_records, input string what);
+    logic [63:0] word;
+    logic [63:0] expected;
+    int covered [$];
+    int count;
+    int mismatches;
+    bit whole_case;
+    count = readout_records;
+    if (count > record_queue.size()) begin
+      fail($sformatf("%s: READOUT_RECORDS is %0d but only %0d records completed", what, count, record_queue.size()));
+      count = record_queue.size();
+    end
+    for (int bin = 0; bin < 512; bin++) begin
+      sum_cross_re[bin] = 0;
+      sum_cross_im[bin] = 0;
+      sum_auto_a[bin] = 0;
+      sum_auto_b[bin] = 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      int record;
+      record = record_queue.pop_front();
+      covered.push_back(record);
+      for (int bin = 0; bin < 512; bin++) begin
+        word = records[record * 1024 + 2 * bin];
+        sum_cross_re[bin] = saturate_signed(sum_cross_re[bin] + longint'($signed(word[31:0])));
+        sum_cross_im[bin] = saturate_signed(sum_cross_im[bin] + longint'($signed(word[63:32])));
+        word = records[record * 1024 + 2 * bin + 1];
+        sum_auto_a[bin] = saturate_unsigned(sum_auto_a[bin] + longint'(word[31:0]));
+        sum_auto_b[bin] = saturate_unsigned(sum_auto_b[bin] + longint'(word[63:32]));
+      end
+    end
+
+    // DUT AGAINST THE SUM
+    mismatches = 0;
+    for (int beat = 0; beat < 1024; beat++) begin
+      int bin;
+      bin = beat >> 1;
+      expected = expected_beat(beat, gain_written[bin]);
+      if (beats[beat] !== expected && !(gain_alternative_valid[bin] && beats[beat] === expected_beat(beat, gain_alternative[bin]))) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          $display("  %s beat %0d (bin %0d): got %h expected %h", what, beat, bin, beats[beat], expected);
+        end
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("%s: %0d of 1024 beats differ from the sum of %0d records of %s", what, mismatches, count, case_name));
+    end
+
+    // BENCH AGAINST THE MODEL
+    whole_case = count == case_records && count > 0;
+    for (int i = 0; i < count; i++) begin
+      whole_case &= covered[i] == i;
+    end
+    for (int bin = 0; bin < 512; bin++) begin
+      whole_case &= gain_written[bin] === gain_table[bin][15:0] && !gain_alternative_valid[bin];
+    end
+    if (whole_case) begin
+      mismatches = 0;
+      for (int beat = 0; beat < 1024; beat++) begin
+        if (expected_beat(beat, gain_written[beat >> 1]) !== expect_readout[beat]) begin
+          mismatches++;
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("%s: the bench's sum differs from expect_readout.hex of %s in %0d beats", what, case_name, mismatches));
+      end
+    end
+    if (whole_case) begin
+      $display("%s: readout of %0d record(s) of %s checked, equal to expect_readout.hex", what, count, case_name);
+    end else begin
+      $display("%s: readout of %0d record(s) of %s checked", what, count, case_name);
+    end
+  endfunction
+
+  task automatic request_readout(input ready_mode_t mode);
+    if (readout_requested) begin
+      fail("bench: a readout is already outstanding");
+    end
+    beat_count = 0;
+    ready_mode = mode;
+    readout_requested = 1'b1;
+    command(CMD_READOUT);
+  endtask
+
+  task automatic wait_readout(input int limit_pclk, input string what);
+    longint start;
+    start = cycles_p;
+    while (readout_requested) begin
+      @(negedge pclk);
+      if (cycles_p - start > limit_pclk) begin
+        fail($sformatf("%s: readout not finished after %0d pclk cycles (%0d beats)", what, limit_pclk, beat_count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic readout_and_check(input ready_mode_t mode, input string what);
+    request_readout(mode);
+    wait_readout(40000, what);
+    check_readout(what);
+  endtask
+
+  // COLLECTION
+  // The stream starts at sample 0 once STATUS shows collection running, since idle cycles change nothing.
+  task automatic begin_stream(input int stop, input int idle);
+    wait_status(COLLECTING, 1'b1, 40, "collection start");
+    @(negedge source_clk);
+    gate_reset();
+    sample_next = 0;
+    sample_stop = stop;
+    idle_percent = idle;
+    close_cycle[0] = 0;
+    close_cycle[1] = 0;
+    pulse_allowed = 1'b1;
+    model_active = 1'b1;
+    drive_mode = DRIVE_CASE;
+  endtask
+
+  task automatic start_collection(input int stop, input int idle);
+    drive_mode = DRIVE_IDLE;
+    model_active = 1'b0;
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] | 32'h1);
+    begin_stream(stop, idle);
+  endtask
+
+  // Clearing COLLECT reaches the core through a synchronizer, so pulse_present may stay a few cycles.
+  task automatic stop_collection();
+    model_active = 1'b0;
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] & ~32'h1);
+    wait_pclk(4);
+    pulse_allowed = 1'b0;
+    drive_mode = DRIVE_IDLE;
+  endtask
+
+  task automatic wait_stream_end();
+    while (sample_next < sample_stop) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic wait_sample(input int index);
+    while (sample_next <= index) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  // SOURCE SWITCH
+  task automatic switch_source(input bit to_b, input bit corrupt, input string what);
+    logic [31:0] value;
+    if (corrupt) begin
+      drive_mode = DRIVE_CORRUPT;
+    end
+    wait_status(IDLE, 1'b1, 30000, {what, ": idle before the switch"});
+    reg_write(ADDR_MODE, {31'd0, to_b});
+    wait_status(to_b ? ACK_B : ACK_A, 1'b1, 400, {what, ": new source acknowledged"});
+    read_status(value);
+    if (value[to_b ? ACK_A : ACK_B] !== 1'b0 || value[SWITCH_PENDING] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h after the switch", what, value));
+    end
+    use_b = to_b;
+    if (corrupt) begin
+      wait_core(20);
+    end
+    drive_mode = DRIVE_IDLE;
+  endtask
+
+  // BRING-UP
+  task automatic bring_up();
+    logic [31:0] value;
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #0.1;
+    checks_on = 1'b1;
+    #(300.0 + real'(random_range(0, 19)));
+    presetn = 1'b1;
+    #(100.0 + real'(random_range(0, 19)));
+    rst_n = 1'b1;
+    shadow_reset();
+    wait_status(ACK_A, 1'b1, 200, "bring-up, smp_a acknowledged");
+    wait_status(CORE_RESET, 1'b0, 200, "bring-up, core out of reset");
+    wait_status(CLEARING, 1'b0, 400, "bring-up, spectra cleared");
+    read_status(value);
+    if (value[ALIVE_A] !== 1'b1 || value[TABLES_VALID] !== 1'b0 || value[COLLECTING] !== 1'b0 || value[ACK_B] !== 1'b0) begin
+      fail($sformatf("bring-up: STATUS %h", value));
+    end
+    reg_write(ADDR_ID, 32'hFFFFFFFF);
+    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+    reg_write(ADDR_DROPPED, 32'hFFFFFFFF);
+    reg_write(ADDR_RECORDS, 32'hFFFFFFFF);
+    reg_write(ADDR_READOUT_RECORDS, 32'hFFFFFFFF);
+    check_registers("after reset");
+    check_core_counters_zero("after reset");
+    expect_register(ADDR_IRQ_STATUS, 32'd0, "after reset");
+    expect_register(12'h04C, 32'd0, "unlisted address");
+    reg_write(12'h04C, 32'hFFFFFFFF);
+    expect_register(12'h04C, 32'd0, "unlisted address after a write");
+    expect_register(12'h3FC, 32'd0, "unlisted address");
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after reset");
+    end
+    wait_status(ALIVE_B, 1'b1, 200, "bring-up, smp_b alive");
+  endtask
+
+  task automatic check_gaps(input string what);
+    expect_register(ADDR_GAPS_A, info[4] & 32'hFFFF, {what, ": GAPS_A"});
+    expect_register(ADDR_GAPS_B, info[5] & 32'hFFFF, {what, ": GAPS_B"});
+  endtask
+
+  // TESTS
+  // CASE RUNS
+  // RECORDS is polled from the cycle in which the sample that closes slot 1,023 is driven. The figure is an
+  // upper bound of the record-complete strobe to the last accumulate write, because it also holds the
+  // front-end and tracker latency before the strobe and the age of the STATUS snapshot.
+  task automatic measure_records(output longint figure);
+    logic [31:0] value;
+    int seen;
+    longint start;
+    longint cycles;
+    figure = 0;
+    seen = 0;
+    start = cycles_p;
+    while (seen < case_records) begin
+      reg_read(ADDR_RECORDS, value);
+      while (int'(value[15:0]) > seen) begin
+        if (seen < 2) begin
+          if (close_cycle[seen] == 0) begin
+            fail($sformatf("RECORDS counts record %0d before its last slot closed", seen));
+          end else begin
+            cycles = apb_end_core - close_cycle[seen];
+            $display("record %0d: %0d core cycles from its last slot to RECORDS", seen, cycles);
+            if (cycles > figure) begin
+              figure = cycles;
+            end
+          end
+        end
+        seen++;
+      end
+      if (cycles_p - start > 60000) begin
+        fail($sformatf("only %0d of %0d records accumulated", seen, case_records));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_case(input string name, input bit measure);
+    logic [31:0] value;
+    longint figure;
+    watchdog_ns = 1.5e6;
+    bring_up();
+    load_case(name);
+    if (info[7][0]) begin
+      switch_source(1'b1, 1'b0, "mode B");
+    end
+    load_tables(1'b1);
+    apply_regs();
+    if (measure) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'h7);
+    end
+
+    // Channel A alone drives pulse_present here, and its first pulse is missing.
+    if (name == "start_offset") begin
+      reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] | 32'h4);
+    end
+    record_queue.delete();
+    start_collection(case_samples, 0);
+    if (measure) begin
+      measure_records(figure);
+    end else begin
+      wait_counter(ADDR_RECORDS, case_records, 60000, {name, ": records accumulated"});
+    end
+    wait_stream_end();
+    wait_core(400);
+    check_gaps(name);
+    expect_register(ADDR_RECORDS, 32'(case_records), {name, ": RECORDS"});
+    expect_register(ADDR_DROPPED, 32'd0, {name, ": DROPPED"});
+    stop_collection();
+    if (measure && apb_irq !== 1'b0) begin
+      fail("apb_irq high before the readout");
+    end
+    readout_and_check(READY_ALWAYS, name);
+    expect_register(ADDR_RECORDS, 32'd0, {name, ": RECORDS after the readout"});
+    if (measure) begin
+      wait_pclk(30);
+      expect_register(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after the readout");
+      if (apb_irq !== 1'b1) begin
+        fail("apb_irq low after READOUT_DONE");
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+      expect_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after its clear");
+      wait_pclk(1);
+      if (apb_irq !== 1'b0) begin
+        fail("apb_irq high after IRQ_STATUS was cleared");
+      end
+      $display("FIGURE record_cycles %0d", figure);
+    end
+    $display("pulse_present compared with the gate model in %0d cycles", pulse_checks);
+  endtask
+
+  // RANDOM READOUTS
+  bit passes_done = 1'b0;
+
+  // Half of the requests aim at the end of the transform or at the accumulate step of the last record.
+  task automatic readout_delay();
+    longint target;
+    target = core_cycles() + longint'(random_range(800, 12000));
+    if (random_range(0, 3) == 0) begin
+      target = core_cycles() + longint'(random_range(15000, 32000));
+    end else if (random_range(0, 1) == 0) begin
+      for (int record = 0; record < 2; record++) begin
+        if (close_cycle[record] != 0 && close_cycle[record] + 10300 > core_cycles()) begin
+          target = close_cycle[record] + longint'(random_range(10300, 12300));
+        end
+      end
+    end
+    while (core_cycles() < target && !passes_done) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic test_readout_random();
+    logic [31:0] status;
+    int held;
+    int readouts;
+    ready_mode_t modes [0:4];
+    modes = '{READY_ALWAYS, READY_RANDOM, READY_QUARTER, READY_QUARTER, READY_TENTH};
+    watchdog_ns = 2.5e6;
+    bring_up();
+    load_case("workload_a");
+    load_tables(1'b1);
+    apply_regs();
+    record_queue.delete();
+    readouts = 0;
+    held = 0;
+    passes_done = 1'b0;
+    fork
+      begin
+        for (int pass = 0; pass < 3; pass++) begin
+          start_collection(case_samples, pass == 1 ? 5 : 0);
+          wait_stream_end();
+          wait_core(300);
+          stop_collection();
+        end
+        passes_done = 1'b1;
+      end
+      begin
+        while (!passes_done) begin
+          readout_delay();
+          if (passes_done) begin
+            break;
+          end
+          request_readout(modes[random_range(0, 4)]);
+          read_status(status);
+          if (status[READOUT_PENDING] === 1'b1) begin
+            held++;
+          end
+          wait_readout(40000, "random readout");
+          readouts++;
+          check_readout($sformatf("random readout %0d (ready mode %0d)", readouts, ready_mode));
+          expect_register(ADDR_DROPPED, 32'd0, "DROPPED after a random readout");
+        end
+      end
+    join
+    wait_status(IDLE, 1'b1, 30000, "idle after the passes");
+    readout_and_check(READY_RANDOM, "final readout");
+    if (record_queue.size() != 0) begin
+      fail($sformatf("%0d records never reached a readout", record_queue.size()));
+    end
+    expect_register(ADDR_DROPPED, 32'd0, "DROPPED at the end");
+    $display("%0d random readouts, %0d of them held while a record was in the engine", readouts, held);
+    if (readouts < 4 || held < 1) begin
+      fail($sformatf("only %0d random readouts ran, %0d of them held", readouts, held));
+    end
+  endtask
+
+  // RESETS
+  // rst_n for the minimum length, with the checks that apply while it is low and in the first cycle after.
+  task automatic core_reset_pulse(input string what);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+    int word;
+    word = random_range(0, 255);
+    model_active = 1'b0;
+    pulse_allowed = 1'b0;
+    readout_requested = 1'b0;
+    beat_count = 0;
+    rst_n = 1'b0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1'b1;
+      end
+    join_none
+    #0.01;
+    if (m_axis_tvalid !== 1'b0) begin
+      fail({what, ": m_axis_tvalid did not drop at once"});
+    end
+    if (pulse_present !== 1'b0) begin
+      fail({what, ": pulse_present did not drop at once"});
+    end
+
+    // CORE RESOURCES IN RESET
+    #50.0;
+    apb_access(1'b0, TWIDDLE_BASE + 12'(word * 4), 32'd0, value, error, waits, aborted, 1'b0, 40);
+    if (aborted || !error || waits > AT_ONCE_WAITS) begin
+      fail($sformatf("%s: window read in reset gave error %b after %0d wait states", what, error, waits));
+    end
+    reg_read(ADDR_CTRL, value);
+    if (value !== shadow[ADDR_CTRL[6:2]]) begin
+      fail($sformatf("%s: CTRL reads %h in reset, written %h", what, value, shadow[ADDR_CTRL[6:2]]));
+    end
+
+    // FIRST CYCLE AFTER THE RELEASE
+    wait (rst_n == 1'b1);
+    apb_access(1'b1, TWIDDLE_BASE + 12'(word * 4), twiddle_written[word], value, error, waits, aborted, 1'b1, 40);
+    if (aborted || (!error && waits > WINDOW_WAITS)) begin
+      fail($sformatf("%s: window write after the release gave error %b after %0d wait states", what, error, waits));
+    end
+    $display("%s: window write in the first cycle after rst_n ended with %s", what, choose(error, "PSLVERR", "success"));
+  endtask
+
+  task automatic after_core_reset(input string what);
+    logic [31:0] value;
+    wait_status(CORE_RESET, 1'b0, 60, {what, ": core out of reset"});
+    read_status(value);
+    if (value[TABLES_VALID] !== 1'b0 || value[COLLECTING] !== 1'b0 || value[ENGINE_BUSY] !== 1'b0 || value[READOUT_BUSY] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h after rst_n", what, value));
+    end
+    check_registers({what, ", APB registers kept"});
+    check_core_counters_zero(what);
+    wait_status(CLEARING, 1'b0, 400, {what, ": spectra cleared"});
+    record_queue.delete();
+
+    // No collection while the tables are invalid, although COLLECT is still set.
+    repeat (20) begin
+      read_status(value);
+      if (value[COLLECTING] !== 1'b0) begin
+        fail($sformatf("%s: collection runs with the tables invalid (STATUS %h)", what, value));
+        break;
+      end
+    end
+  endtask
+
+  // presetn alone or with rst_n. The master drops its transfer, and tready is held low until the
+  // source is acknowledged again, because the bench cannot see a pause of core_clk.
+  task automatic apb_reset_pulse(input bit with_core, input string what);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+    ready_mode_t saved_mode;
+    saved_mode = ready_mode;
+    if (readout_requested && !with_core) begin
+      ready_mode = READY_HOLD;
+      wait_core(2);
+    end
+    model_active = 1'b0;
+    if (with_core) begin
+      pulse_allowed = 1'b0;
+      readout_requested = 1'b0;
+      beat_count = 0;
+      rst_n = 1'b0;
+    end
+    presetn = 1'b0;
+    #0.01;
+    if (with_core && (m_axis_tvalid !== 1'b0 || pulse_present !== 1'b0)) begin
+      fail({what, ": AXI4-Stream valid or pulse_present did not drop at once"});
+    end
+    #(RESET_NS - 0.01);
+    presetn = 1'b1;
+    if (with_core) begin
+      rst_n = 1'b1;
+    end
+
+    // FIRST CYCLE AFTER THE RELEASE
+    apb_access(1'b0, ADDR_GATE, 32'd0, value, error, waits, aborted, 1'b1, 40);
+    if (aborted || error || waits > WINDOW_WAITS || value !== reset_value(ADDR_GATE)) begin
+      fail($sformatf("%s: GATE read after the release gave %h, error %b, %0d wait states", what, value, error, waits));
+    end
+    $display("%s: register read in the first cycle after presetn took %0d wait states", what, waits);
+    shadow_reset();
+    check_registers({what, ", registers at reset values"});
+    expect_register(ADDR_IRQ_STATUS, 32'd0, {what, ": IRQ_STATUS"});
+    wait_status(ACK_A, 1'b1, 400, {what, ": smp_a acknowledged"});
+    use_b = 1'b0;
+    wait_core(8);
+    pulse_allowed = 1'b0;
+    ready_mode = saved_mode;
+    wait_status(COLLECTING, 1'b0, 40, {what, ": collection stopped"});
+  endtask
+
+  // A random point with a record being collected or in the engine, away from the last slot of record 0.
+  function automatic int random_point();
+    int point;
+    point = random_range(2000, close_index[0] + 9000);
+    if (point >= close_index[0] - 20 && point <= close_index[0] + 400) begin
+      point = close_index[0] + 400 + random_range(0, 8000);
+    end
+    if (point > case_samples - 50) begin
+      point = case_samples - 50;
+    end
+    return point;
+  endfunction
+
+  task automatic reload_and_stream(input int stop);
+    logic [31:0] value;
+    load_table_words(1'b1);
+    read_status(value);
+    if (value[COLLECTING] !== 1'b0 || value[TABLES_VALID] !== 1'b0) begin
+      fail($sformatf("tables rewritten but not declared loaded: STATUS %h", value));
+    end
+    drive_mode = DRIVE_IDLE;
+    model_active = 1'b0;
+    tables_loaded();
+    check_tables(4);
+    begin_stream(stop, 0);
+  endtask
+
+  task automatic test_resets();
+    int point;
+    watchdog_ns = 3.0e6;
+    bring_up();
+    load_case("workload_a");
+    load_tables(1'b1);
+    apply_regs();
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // RST_N MID-TRAFFIC
+    point = random_point();
+    wait_sample(point);
+    $display("rst_n at sample %0d", point);
+    core_reset_pulse("rst_n mid-traffic");
+    after_core_reset("rst_n mid-traffic");
+    reload_and_stream(case_samples);
+    wait_counter(ADDR_RECORDS, 1, 30000, "first record after rst_n");
+    readout_and_check(READY_RANDOM, "one record after rst_n mid-traffic");
+
+    // RST_N MID-READOUT
+    wait_counter(ADDR_RECORDS, 1, 30000, "second record");
+    request_readout(READY_QUARTER);
+    point = random_range(16, 1000);
+    while (beat_count < point) begin
+      @(negedge pclk);
+    end
+    $display("rst_n at beat %0d", beat_count);
+    core_reset_pulse("rst_n mid-readout");
+    after_core_reset("rst_n mid-readout");
+    reload_and_stream(case_samples);
+    wait_counter(ADDR_RECORDS, 1, 30000, "first record after rst_n mid-readout");
+    readout_and_check(READY_ALWAYS, "one record after rst_n mid-readout");
+
+    // PRESETN WITH A RECORD IN THE ENGINE
+    wait_sample(close_index[1]);
+    point = random_range(150, 5000);
+    wait_core(point);
+    $display("presetn %0d cycles after the last slot of record 1", point);
+    apb_reset_pulse(1'b0, "presetn mid-traffic");
+    apply_regs();
+    wait_counter(ADDR_RECORDS, 1, 30000, "record in the engine across presetn");
+
+    // PRESETN MID-READOUT
+    request_readout(READY_QUARTER);
+    point = random_range(16, 1000);
+    while (beat_count < point) begin
+      @(negedge pclk);
+    end
+    $display("presetn at beat %0d", beat_count);
+    apb_reset_pulse(1'b0, "presetn mid-readout");
+    apply_regs();
+    wait_readout(40000, "readout across presetn");
+    check_readout("readout across presetn");
+    expect_register(ADDR_DROPPED, 32'd0, "DROPPED at the end");
+  endtask
+
+  // Sweeps a reset over the cycles of a transfer between the clocks: a twiddle read, a gain write of the
+  // value already held, or a CMD write, started at a falling edge of pclk, with the reset 7.7 ns later per step.
+  task automatic reset_sweep(input bit core, input bit apb, input int steps, input string what);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+    int word;
+    int kind;
+    longint assert_pclk;
+    longint end_pclk;
+    bit asserted;
+    for (int step = 0; step < steps; step++) begin
+      kind = step % 3;
+      word = random_range(0, 255);
+      asserted = 1'b0;
+      assert_pclk = 0;
+      end_pclk = 0;
+      @(negedge pclk);
+      fork
+        begin
+          case (kind)
+            0: apb_access(1'b0, TWIDDLE_BASE + 12'(word * 4), 32'd0, value, error, waits, aborted, 1'b1, 40);
+            1: apb_access(1'b1, GAIN_BASE + 12'(word * 8), {16'd0, gain_written[word * 2]}, value, error, waits, aborted, 1'b1, 40);
+            default: apb_access(1'b1, ADDR_CMD, CMD_CLEAR, value, error, waits, aborted, 1'b1, 40);
+          endcase
+          end_pclk = cycles_p;
+        end
+        begin
+          #(7.7 * real'(step) + 0.3);
+          if (core) begin
+            model_active = 1'b0;
+            pulse_allowed = 1'b0;
+            rst_n = 1'b0;
+          end
+          if (apb) begin
+            presetn = 1'b0;
+          end
+          asserted = 1'b1;
+          assert_pclk = cycles_p;
+          #(RESET_NS);
+          rst_n = 1'b1;
+          presetn = 1'b1;
+        end
+      join
+
+      // THE TRANSFER
+      if (apb) begin
+        if (!aborted && end_pclk > assert_pclk && !error) begin
+          fail($sformatf("%s step %0d: a transfer went on across presetn", what, step));
+        end
+      end else if (aborted) begin
+        fail($sformatf("%s step %0d: the transfer did not end", what, step));
+      end else if (end_pclk > assert_pclk + ABORT_PCLK + 2) begin
+        fail($sformatf("%s step %0d: the transfer ended %0d pclk cycles after rst_n", what, step, end_pclk - assert_pclk));
+      end else if (error && end_pclk <= assert_pclk) begin
+        fail($sformatf("%s step %0d: PSLVERR before rst_n", what, step));
+      end else if (!error && kind == 0 && value !== twiddle_written[word]) begin
+        fail($sformatf("%s step %0d: twiddle word %0d read %h without PSLVERR %0d pclk cycles after rst_n, holds %h",
+                       what, step, word, value, end_pclk - assert_pclk, twiddle_written[word]));
+      end
+
+      // FIRST CYCLE AFTER THE RELEASE
+      if (apb) begin
+        apb_access(1'b0, ADDR_GATE, 32'd0, value, error, waits, aborted, 1'b1, 40);
+        if (aborted || error || waits > WINDOW_WAITS || value !== reset_value(ADDR_GATE)) begin
+          fail($sformatf("%s step %0d: GATE read after the release gave %h, error %b, %0d wait states", what, step, value, error, waits));
+        end
+        shadow_reset();
+      end else begin
+        apb_access(1'b1, TWIDDLE_BASE + 12'(word * 4), twiddle_written[word], value, error, waits, aborted, 1'b1, 40);
+        if (aborted || (!error && waits > WINDOW_WAITS)) begin
+          fail($sformatf("%s step %0d: window write after the release did not end properly", what, step));
+        end
+        expect_register(ADDR_CTRL, shadow[ADDR_CTRL[6:2]], {what, ": CTRL kept"});
+      end
+
+      // NOTHING HALF-FINISHED SURVIVES
+      wait_status(ACK_A, 1'b1, 400, {what, ": smp_a acknowledged"});
+      wait_status(CORE_RESET, 1'b0, 60, {what, ": core out of reset"});
+      word = random_range(0, 255);
+      core_read(TWIDDLE_BASE + 12'(word * 4), value);
+      if (value !== twiddle_written[word]) begin
+        fail($sformatf("%s step %0d: twiddle word %0d reads %h after the reset, holds %h", what, step, word, value, twiddle_written[word]));
+      end
+    end
+    $display("%s: %0d steps", what, steps);
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    int point;
+    watchdog_ns = 2.5e6;
+    bring_up();
+    load_case("workload_a");
+    load_tables(1'b1);
+    apply_regs();
+    reset_sweep(1'b1, 1'b0, 24, "rst_n sweep");
+    reset_sweep(1'b0, 1'b1, 24, "presetn sweep");
+    reset_sweep(1'b1, 1'b1, 24, "rst_n and presetn sweep");
+    read_status(value);
+    if (value[TABLES_VALID] !== 1'b0) begin
+      fail($sformatf("tables valid after the core resets (STATUS %h)", value));
+    end
+
+    // BOTH RESETS MID-TRAFFIC
+    load_tables(1'b1);
+    apply_regs();
+    record_queue.delete();
+    start_collection(case_samples, 0);
+    point = random_point();
+    wait_sample(point);
+    $display("rst_n and presetn at sample %0d", point);
+    apb_reset_pulse(1'b1, "rst_n and presetn mid-traffic");
+    after_core_reset("rst_n and presetn mid-traffic");
+    load_tables(1'b1);
+    apply_regs();
+    start_collection(case_samples, 0);
+    wait_counter(ADDR_RECORDS, 1, 30000, "first record after both resets");
+    readout_and_check(READY_RANDOM, "one record after both resets");
+    stop_collection();
+    scan_bypass();
+  endtask
+
+  // In scan mode the reset ports drive the flops directly and scan_clk clocks the core and the APB side.
+  task automatic scan_bypass();
+    logic [31:0] value;
+    scan_mode = 1'b1;
+    #100.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #0.01;
+    if (m_axis_tvalid !== 1'b0 || pulse_present !== 1'b0 || apb_ready !== 1'b0) begin
+      fail("scan mode: outputs not in reset while the reset ports are low");
+    end
+    #(RESET_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (8) @(posedge scan_clk);
+    if (m_axis_tvalid !== 1'b0 || pulse_present !== 1'b0) begin
+      fail("scan mode: outputs left reset");
+    end
+
+    // BACK TO FUNCTION
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    scan_mode = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    shadow_reset();
+    wait_status(ACK_A, 1'b1, 400, "after scan mode, smp_a acknowledged");
+    wait_status(CORE_RESET, 1'b0, 60, "after scan mode, core out of reset");
+    check_registers("after scan mode");
+    check_core_counters_zero("after scan mode");
+    read_status(value);
+    if (value[TABLES_VALID] !== 1'b0 || value[COLLECTING] !== 1'b0) begin
+      fail($sformatf("after scan mode: STATUS %h", value));
+    end
+  endtask
+
+  // SOURCE SWITCH WITH CORRUPT SAMPLES
+  task automatic stop_with_corruption();
+    model_active = 1'b0;
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] & ~32'h1);
+    wait_pclk(4);
+    pulse_allowed = 1'b0;
+    drive_mode = DRIVE_CORRUPT;
+  endtask
+
+  task automatic first_record(input string what);
+    record_queue.delete();
+    drive_mode = DRIVE_IDLE;
+    start_collection(close_index[0] + 400, 0);
+    wait_counter(ADDR_RECORDS, 1, 30000, what);
+    readout_and_check(READY_RANDOM, what);
+  endtask
+
+  task automatic test_switch();
+    watchdog_ns = 2.5e6;
+    bring_up();
+    load_case("workload_a");
+    load_tables(1'b1);
+    apply_regs();
+    start_collection(case_samples, 0);
+    wait_sample(random_range(3000, 5000));
+
+    // A TO B
+    stop_with_corruption();
+    switch_source(1'b1, 1'b1, "A to B");
+    drive_mode = DRIVE_CORRUPT;
+    load_case("mode_b");
+    load_tables(1'b0);
+    apply_regs();
+    wait_core(random_range(10, 200));
+    first_record("first record in mode B after the switch");
+
+    // B TO A
+    stop_with_corruption();
+    switch_source(1'b0, 1'b1, "B to A");
+    drive_mode = DRIVE_CORRUPT;
+    load_case("workload_a");
+    load_tables(1'b0);
+    apply_regs();
+    wait_core(random_range(10, 200));
+    first_record("first record in mode A after the switch");
+  endtask
+
+  // STOPPED SAMPLE CLOCK
+  task automatic dead_step(input bit level);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+    int bin;
+    longint stop_pclk;
+    string what;
+    what = $sformatf("smp_b stopped %s", choose(level, "high", "low"));
+
+    // MODE B TRAFFIC
+    load_case("mode_b");
+    if (!use_b) begin
+      switch_source(1'b1, 1'b0, {what, ": to B"});
+    end
+    load_tables(1'b0);
+    apply_regs();
+    record_queue.delete();
+    start_collection(close_index[0] - 100, 0);
+    wait_sample(random_range(1500, 4000));
+
+    // STOP
+    // pulse_present keeps its value while core_clk stands still, so its check waits for the switch.
+    model_active = 1'b0;
+    bin = random_range(0, 511);
+    smp_b_stop_level = level;
+    smp_b_run = 1'b0;
+    stop_pclk = cycles_p;
+    apb_access(1'b0, GAIN_BASE + 12'(bin * 4), 32'd0, value, error, waits, aborted, 1'b0, DEAD_ACCESS_PCLK + 20);
+    if (aborted) begin
+      fail({what, ": window read did not end"});
+    end else if (apb_end_pclk - stop_pclk > DEAD_ACCESS_PCLK) begin
+      fail($sformatf("%s: window read ended %0d pclk cycles after the stop, over %0d", what, apb_end_pclk - stop_pclk, DEAD_ACCESS_PCLK));
+    end else if (!error && value !== {16'd0, gain_written[bin]}) begin
+      fail($sformatf("%s: window read served with %h, holds %h", what, value, gain_written[bin]));
+    end
+    $display("%s: window read ended %0d pclk cycles after the stop with %s", what, apb_end_pclk - stop_pclk, choose(error, "PSLVERR", "data"));
+    wait_status(ALIVE_B, 1'b0, 20, {what, ": ALIVE_B"});
+    read_status(value);
+    if (value[ALIVE_A] !== 1'b1) begin
+      fail($sformatf("%s: STATUS %h", what, value));
+    end
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b1) begin
+      fail($sformatf("%s: IRQ_STATUS %h without SOURCE_DEAD", what, value));
+    end
+
+    // CORE ACCESSES END AT ONCE
+    apb_access(1'b1, GAIN_BASE + 12'(bin * 4), {16'd0, gain_written[bin]}, value, error, waits, aborted, 1'b0, 40);
+    if (aborted || !error || waits > AT_ONCE_WAITS) begin
+      fail($sformatf("%s: window write gave error %b after %0d wait states", what, error, waits));
+    end
+    apb_access(1'b1, ADDR_CMD, CMD_READOUT, value, error, waits, aborted, 1'b0, 40);
+    if (aborted || !error || waits > AT_ONCE_WAITS) begin
+      fail($sformatf("%s: CMD write gave error %b after %0d wait states", what, error, waits));
+    end
+
+    // SWITCH AWAY
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] & ~32'h1);
+    reg_write(ADDR_MODE, 32'd0);
+    wait_status(ACK_A, 1'b1, 400, {what, ": switch to A"});
+    read_status(value);
+    if (value[ACK_B] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h after the switch", what, value));
+    end
+    use_b = 1'b0;
+    drive_mode = DRIVE_IDLE;
+    wait_core(8);
+    pulse_allowed = 1'b0;
+    reg_write(ADDR_IRQ_STATUS, 32'h4);
+
+    // COLLECTION RESUMES ON A
+    load_case("workload_a");
+    load_tables(1'b0);
+    apply_regs();
+    first_record({what, ": record on A"});
+
+    // RESTART
+    smp_b_run = 1'b1;
+    wait_status(ALIVE_B, 1'b1, 100, {what, ": smp_b alive again"});
+    stop_collection();
+  endtask
+
+  task automatic test_dead_clock();
+    logic [31:0] value;
+    longint start;
+    int polls;
+    watchdog_ns = 2.5e6;
+    bring_up();
+
+    // ALIASING
+    // smp_b at 10.0 ns with its edges on those of pclk at 20.0 ns.
+    start = cycles_p;
+    polls = 0;
+    while (cycles_p - start < 1000) begin
+      read_status(value);
+      polls++;
+      if (value[ALIVE_A] !== 1'b1 || value[ALIVE_B] !== 1'b1) begin
+        fail($sformatf("a running source reads dead (STATUS %h)", value));
+        break;
+      end
+    end
+    $display("ALIVE_A and ALIVE_B held for %0d STATUS reads", polls);
+
+    load_case("mode_b");
+    switch_source(1'b1, 1'b0, "to B");
+    load_tables(1'b1);
+    dead_step(1'b1);
+    dead_step(1'b0);
+  endtask
+
+  // APB COLLISIONS
+  task automatic test_apb_collide();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [15:0] current;
+    int accesses;
+    int index;
+    bit saw_pending;
+    longint start;
+    watchdog_ns = 2.5e6;
+    bring_up();
+    load_case("workload_a");
+    load_tables(1'b1);
+    apply_regs();
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // MODE WRITTEN WHILE BUSY
+    wait_core(600);
+    reg_write(ADDR_MODE, 32'd1);
+    wait_status(SWITCH_PENDING, 1'b1, 30, "MODE written while collecting");
+    repeat (40) begin
+      read_status(status);
+      if (status[ACK_A] !== 1'b1 || status[ACK_B] !== 1'b0) begin
+        fail($sformatf("the source switched while collecting (STATUS %h)", status));
+        break;
+      end
+    end
+    reg_write(ADDR_MODE, 32'd0);
+    wait_status(SWITCH_PENDING, 1'b0, 30, "MODE written back");
+
+    // TWIDDLE WINDOW DURING THE TRANSFORM
+    wait_sample(close_index[0]);
+    wait_status(ENGINE_BUSY, 1'b1, 400, "engine busy with record 0");
+    accesses = 0;
+    forever begin
+      index = random_range(0, 255);
+      core_read(TWIDDLE_BASE + 12'(index * 4), value);
+      if (value !== twiddle_written[index]) begin
+        fail($sformatf("twiddle word %0d reads %h during the transform, holds %h", index, value, twiddle_written[index]));
+      end
+      core_write(TWIDDLE_BASE + 12'(index * 4), twiddle_written[index]);
+      accesses += 2;
+      if (accesses % 16 == 0) begin
+        read_status(status);
+        if (status[ENGINE_BUSY] !== 1'b1) begin
+          break;
+        end
+      end
+    end
+    $display("%0d twiddle accesses while the engine ran", accesses);
+    if (accesses < 64) begin
+      fail($sformatf("only %0d twiddle accesses while the engine ran", accesses));
+    end
+
+    // GAIN WINDOW DURING THE READOUT
+    wait_counter(ADDR_RECORDS, 1, 30000, "record 0 accumulated");
+    request_readout(READY_QUARTER);
+    accesses = 0;
+    while (readout_requested) begin
+      index = random_range(0, 511);
+      current = gain_alternative_valid[index] ? gain_alternative[index] : gain_written[index];
+      core_read(GAIN_BASE + 12'(index * 4), value);
+      if (value !== {16'd0, current}) begin
+        fail($sformatf("gain word %0d reads %h during the readout, holds %h", index, value, current));
+      end
+      if (accesses % 16 == 5 && !gain_alternative_valid[index]) begin
+        current = gain_written[index] ^ 16'h0101;
+        gain_alternative[index] = current;
+        gain_alternative_valid[index] = 1'b1;
+      end
+      core_write(GAIN_BASE + 12'(index * 4), {16'd0, current});
+      accesses += 2;
+    end
+    $display("%0d gain accesses during the readout", accesses);
+    if (accesses < 64) begin
+      fail($sformatf("only %0d gain accesses during the readout", accesses));
+    end
+    check_readout("readout with gain accesses");
+    for (int bin = 0; bin < 512; bin++) begin
+      if (gain_alternative_valid[bin]) begin
+        core_read(GAIN_BASE + 12'(bin * 4), value);
+        if (value !== {16'd0, gain_alternative[bin]}) begin
+          fail($sformatf("gain word %0d reads %h, written %h", bin, value, gain_alternative[bin]));
+        end
+        core_write(GAIN_BASE + 12'(bin * 4), {16'd0, gain_written[bin]});
+        gain_alternative_valid[bin] = 1'b0;
+      end
+    end
+
+    // SWITCH HELD WHILE THE ENGINE RUNS
+    wait_sample(close_index[1] + 300);
+    stop_collection();
+    reg_write(ADDR_MODE, 32'd1);
+    saw_pending = 1'b0;
+    start = cycles_p;
+    forever begin
+      read_status(status);
+      if (status[ACK_B] === 1'b1) begin
+        if (status[ENGINE_BUSY] !== 1'b0 || status[ACK_A] !== 1'b0) begin
+          fail($sformatf("switched to B while busy (STATUS %h)", status));
+        end
+        break;
+      end
+      if (status[SWITCH_PENDING] === 1'b1 && status[ENGINE_BUSY] === 1'b1) begin
+        saw_pending = 1'b1;
+      end
+      if (cycles_p - start > 20000) begin
+        fail($sformatf("switch to B not applied (STATUS %h)", status));
+        break;
+      end
+    end
+    if (!saw_pending) begin
+      fail("no STATUS read showed the switch pending while the engine ran");
+    end
+    use_b = 1'b1;
+    expect_register(ADDR_RECORDS, 32'd1, "record 1 accumulated before the switch");
+    readout_and_check(READY_RANDOM, "readout in mode B of record 1");
+
+    // CLEAR AND READOUT IN ONE WRITE
+    load_case("mode_b");
+    load_tables(1'b0);
+    apply_regs();
+    record_queue.delete();
+    start_collection(close_index[0] + 400, 0);
+    wait_counter(ADDR_RECORDS, 1, 30000, "record in mode B");
+    record_queue.delete();
+    beat_count = 0;
+    ready_mode = READY_ALWAYS;
+    readout_requested = 1'b1;
+    command(CMD_CLEAR | CMD_READOUT);
+    wait_readout(40000, "CLEAR and READOUT");
+    check_readout("CLEAR and READOUT in one write");
+    expect_register(ADDR_RECORDS, 32'd0, "RECORDS after CLEAR and READOUT");
+    stop_collection();
+
+    // RECORD DROPPED WHILE A READOUT HOLDS THE ENGINE
+    // Record 1 waits for the held readout before its accumulate step, so record 0 of the next pass is dropped.
+    reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+    wait_counter(ADDR_RECORDS, 1, 30000, "record 0 for the held readout");
+    request_readout(READY_HOLD);
+    wait_stream_end();
+    wait_core(300);
+    stop_collection();
+    expect_register(ADDR_DROPPED, 32'd0, "DROPPED before the drop");
+    start_collection(close_index[0] + 400, 0);
+    wait_counter(ADDR_DROPPED, 1, 16000, "record dropped while the engine waits");
+    expect_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after the drop");
+    wait_pclk(2);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low after RECORD_DROPPED");
+    end
+    void'(record_queue.pop_back());
+    if (beat_count != 0) begin
+      fail($sformatf("%0d beats moved while m_axis_tready was low", beat_count));
+    end
+    ready_mode = READY_RANDOM;
+    wait_readout(40000, "held readout");
+    check_readout("held readout");
+    wait_counter(ADDR_RECORDS, 1, 30000, "record 1 after the held readout");
+    stop_collection();
+    readout_and_check(READY_ALWAYS, "readout after the drop");
+    expect_register(ADDR_DROPPED, 32'd1, "DROPPED at the end");
+    wait_pclk(30);
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after its clear");
+    wait_pclk(2);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after IRQ_STATUS was cleared");
+    end
+  endtask
+
+  task automatic run_test();
+    if (test_name == "workload") begin
+      test_case("workload_a", 1'b1);
+    end else if (test_name == "mode_b" || test_name == "gaps_hold" || test_name == "gaps_interp" || test_name == "start_offset") begin
+      test_case(test_name, 1'b0);
+    end else if (test_name == "readout_random") begin
+      test_readout_random();
+    end else if (test_name == "resets") begin
+      test_resets();
+    end else if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+    end else if (test_name == "switch") begin
+      test_switch();
+    end else if (test_name == "dead_clock") begin
+      test_dead_clock();
+    end else if (test_name == "apb_collide") begin
+      test_apb_collide();
+    end else begin
+      fail({"unknown test ", test_name});
+    end
+  endtask
+
+  initial begin : main
+    real period;
+    period = 8.695;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    smp_a_high = real'(longint'(period * 500.0)) / 1000.0;
+    smp_a_low = period - smp_a_high;
+    phase_a = real'(random_range(0, 8000)) / 1000.0;
+    phase_b = real'(random_range(0, 9999)) / 1000.0;
+    phase_p = real'(random_range(0, 19999)) / 1000.0;
+    phase_s = real'(random_range(0, 39999)) / 1000.0;
+    if (test_name == "dead_clock") begin
+      phase_b = phase_p;
+    end
+    shadow_reset();
+    gate_reset();
+    for (int bin = 0; bin < 512; bin++) begin
+      gain_alternative_valid[bin] = 1'b0;
+    end
+    $display("test %s, seed %0d, smp_a period %0.3f ns", test_name, seed, period);
+    run_test();
+    finish_run();
+  end
+
+endmodule
