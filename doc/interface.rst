@@ -203,7 +203,8 @@ APB
 ~~~
 
 APB3 with ``apb_ready`` and ``apb_slverr``. Register accesses take no wait
-state. Accesses to the two memory windows and writes to CMD reach the core
+state. ``apb_rdata`` is 0 except in the last cycle of a read that ends
+without an error. Accesses to the two memory windows and writes to CMD reach the core
 through a handshake and take wait states, at most 12 ``pclk`` cycles while
 the core runs. They end at once with ``apb_slverr`` while the core is in reset,
 while the acknowledged source is dead, or while the mux has acknowledged no
@@ -398,8 +399,9 @@ Memory windows
 Collection start and stop
 -------------------------
 
-Collection runs while CTRL.COLLECT is 1, STATUS.TABLES_VALID is 1 and no clear
-runs. Each start clears the peak trackers, gates, NCOs (the frequency is
+Collection starts when CTRL.COLLECT is 1, STATUS.TABLES_VALID is 1 and no
+clear runs, and it runs until CTRL.COLLECT is cleared or the core is reset. A
+clear does not stop a running collection. Each start clears the peak trackers, gates, NCOs (the frequency is
 loaded from NCO_FREQ), slot tracker, gap fillers and record writer, and the
 next record starts with the first pulse. Clearing CTRL.COLLECT stops
 collection at once and abandons the record being collected. A record that has

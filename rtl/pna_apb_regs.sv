@@ -237,6 +237,7 @@ module pna_apb_regs (
       if (access_phase & apb_ready) begin
         apb_ready  <= 1'b0;
         apb_slverr <= 1'b0;
+        apb_rdata  <= 32'd0;
       end
 
       case (access_state)
@@ -498,7 +499,8 @@ module pna_apb_regs (
     .q     (collect_sync)
   );
 
-  assign run_request = collect_sync & tables_valid & ~clearing;
+  // A clear holds off a start, but a CLEAR command does not stop a running collection.
+  assign run_request = collect_sync & tables_valid & (~clearing | collect_run | collect_start);
 
   // The start pulse leads collect_run by one cycle, so no sample meets a start.
   always_ff @(posedge clk or negedge core_rst_n) begin
