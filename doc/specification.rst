@@ -362,7 +362,9 @@ and its pipeline drains before the next stage reads.
 
 The twiddle is ``W = c - j s`` with ``c = round(32767 cos(2 pi k / 1024))`` and
 ``s = round(32767 sin(2 pi k / 1024))``. ``u_twiddle`` holds the quarter wave,
-word m = {s(m), c(m)} for m = 0 .. 255, written by firmware. For k < 256 the
+word m = {s(m), c(m)} for m = 0 .. 255, written by firmware. The engine applies the formulas below
+to whatever the table holds, so a table of other words of the same magnitude
+(for example every word negated) gives a defined result too. For k < 256 the
 pair is (c(k), s(k)); for 256 <= k < 512 it is (-s(k-256), c(k-256)). The
 butterfly computes, with x = point i+h and u = point i::
 

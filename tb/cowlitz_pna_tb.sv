@@ -59,6 +59,10 @@ module cowlitz_pna_tb;
   // 8 (one more for the counter's own edge) cycles later, and a waiting access then ends within 12.
   localparam int DEAD_ACCESS_PCLK = 3 + 9 + ABORT_PCLK + 2;
 
+  // The same stop reads ALIVE 0 in a STATUS read that registers after the declaration and ends, with the
+  // polling of back-to-back reads, within 5 more cycles.
+  localparam int DEAD_STATUS_PCLK = 3 + 9 + 5;
+
   // PORTS
   logic        smp_a = 1'b0;
   logic        smp_b = 1'b0;
@@ -162,16 +166,19 @@ module cowlitz_pna_tb;
   real phase_b = 0.0;
   real phase_p = 0.0;
   real phase_s = 0.0;
+  bit  smp_a_run = 1'b1;
+  bit  smp_a_stop_level = 1'b0;
   bit  smp_b_run = 1'b1;
   bit  smp_b_stop_level = 1'b0;
 
+  // Like smp_b, a stopped smp_a keeps its grid.
   initial begin : smp_a_clock
     #1;
     #(phase_a);
     forever begin
-      smp_a = 1'b1;
+      smp_a = smp_a_run ? 1'b1 : smp_a_stop_level;
       #(smp_a_high);
-      smp_a = 1'b0;
+      smp_a = smp_a_run ? 1'b0 : smp_a_stop_level;
       #(smp_a_low);
     end
   end
@@ -418,6 +425,24 @@ module cowlitz_pna_tb;
         end
       end
       request_valid = 1'b0;
+    end
+  end
+
+  // READ DATA OUTSIDE A READ
+  // apb_rdata is 0 except in the last cycle of a read that ends without an error. It is judged 1 ns after
+  // the falling edge of pclk, when the bus and the registered outputs of the slave are stable.
+  int rdata_checks = 0;
+
+  always @(negedge pclk) begin
+    #1.0;
+    if (checks_on && !scan_mode) begin
+      if (!(apb_sel && apb_enable && !apb_write && apb_ready === 1'b1 && apb_slverr === 1'b0)) begin
+        rdata_checks++;
+        if (apb_rdata !== 32'd0) begin
+          fail($sformatf("apb_rdata is %h outside the last cycle of a good read (sel %b, enable %b, write %b, ready %b, slverr %b, address %h)",
+                         apb_rdata, apb_sel, apb_enable, apb_write, apb_ready, apb_slverr, apb_addr));
+        end
+      end
     end
   end
 
@@ -1033,7 +1058,7 @@ module cowlitz_pna_tb;
     end
 
     // BENCH AGAINST THE MODEL
-    whole_case = count == case_records && count > 0;
+    whole_case = count == case_records && count > 0 && !synthetic_case;
     for (int i = 0; i < count; i++) begin
       whole_case &= covered[i] == i;
     end
@@ -1859,7 +1884,7 @@ module cowlitz_pna_tb;
     logic [31:0] value;
     longint start;
     int polls;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 5.0e6;
     bring_up();
 
     // ALIASING
@@ -1876,11 +1901,15 @@ module cowlitz_pna_tb;
     end
     $display("ALIVE_A and ALIVE_B held for %0d STATUS reads", polls);
 
+    pause_a(8);
+
     load_case("mode_b");
     switch_source(1'b1, 1'b0, "to B");
     load_tables(1'b1);
     dead_step(1'b1);
     dead_step(1'b0);
+    dead_step_a(1'b1, 1'b0);
+    dead_step_a(1'b0, 1'b1);
   endtask
 
   // APB COLLISIONS
@@ -2059,15 +2088,661 @@ module cowlitz_pna_tb;
     end
   endtask
 
+  // CLEAR AND COLLECTION
+  // A start requested while a clear runs begins after it, and a CLEAR while collecting neither stops the
+  // collection nor loses the record being collected (interface, Collection start and stop, and Collisions).
+  task automatic test_clear_collect();
+    logic [31:0] status;
+    bit saw_clearing;
+    longint start;
+    watchdog_ns = 2.5e6;
+
+    // START DURING A CLEAR
+    drive_mode = DRIVE_IDLE;
+    model_active = 1'b0;
+    record_queue.delete();
+    wait_status(IDLE, 1'b1, 30000, "clear test: idle");
+    command(CMD_CLEAR);
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] | 32'h1);
+    saw_clearing = 1'b0;
+    start = cycles_p;
+    forever begin
+      read_status(status);
+      if (status[CLEARING] === 1'b1) begin
+        saw_clearing = 1'b1;
+        if (status[COLLECTING] !== 1'b0) begin
+          fail($sformatf("collection started while a clear runs (STATUS %h)", status));
+          break;
+        end
+      end
+      if (status[COLLECTING] === 1'b1) begin
+        break;
+      end
+      if (cycles_p - start > 600) begin
+        fail($sformatf("collection not started after the clear (STATUS %h)", status));
+        break;
+      end
+    end
+    if (!saw_clearing) begin
+      fail("no STATUS read showed the clear that a start must wait for");
+    end
+    $display("collection started %0d pclk cycles after a CLEAR, when the clear had ended", cycles_p - start);
+    begin_stream(case_samples, 0);
+
+    // CLEAR WHILE COLLECTING
+    // Record 0 is accumulated and then cleared; record 1 is being collected and must be accumulated after.
+    wait_counter(ADDR_RECORDS, 1, 30000, "clear test: record 0 accumulated");
+    if (sample_next >= close_index[1]) begin
+      fail("bench: record 1 was complete before the CLEAR");
+    end
+    command(CMD_CLEAR);
+    void'(record_queue.pop_front());
+    saw_clearing = 1'b0;
+    start = cycles_p;
+    forever begin
+      read_status(status);
+      if (status[COLLECTING] !== 1'b1) begin
+        fail($sformatf("a CLEAR stopped the collection (STATUS %h)", status));
+        break;
+      end
+      if (status[CLEARING] === 1'b1) begin
+        saw_clearing = 1'b1;
+      end else if (saw_clearing) begin
+        break;
+      end
+      if (cycles_p - start > 600) begin
+        fail($sformatf("clear while collecting not seen to run and end (STATUS %h)", status));
+        break;
+      end
+    end
+    expect_register(ADDR_RECORDS, 32'd0, "RECORDS after the CLEAR");
+    wait_stream_end();
+    wait_counter(ADDR_RECORDS, 1, 30000, "record collected across the CLEAR");
+    wait_core(400);
+    check_gaps("collection across a CLEAR");
+    expect_register(ADDR_RECORDS, 32'd1, "RECORDS of the record collected across the CLEAR");
+    expect_register(ADDR_DROPPED, 32'd0, "DROPPED across the CLEAR");
+    stop_collection();
+    readout_and_check(READY_RANDOM, "record collected across a CLEAR");
+  endtask
+
+  // RESET AFTER A COMMAND
+  // TABLES_LOADED is the last core access before rst_n, twice in a row, so that whatever the count of
+  // earlier accesses one of the two resets falls after an odd number of them. TABLES_VALID shows a
+  // TABLES_LOADED written since the last core reset, so it reads 0 after each: no access survives a core
+  // reset to run again after the release.
+  task automatic reset_after_command();
+    logic [31:0] value;
+    for (int trial = 0; trial < 2; trial++) begin
+      command(CMD_TABLES_LOADED);
+      wait_status(TABLES_VALID, 1'b1, 40, "TABLES_LOADED before rst_n");
+      wait_pclk(random_range(1, 30));
+      model_active = 1'b0;
+      pulse_allowed = 1'b0;
+      readout_requested = 1'b0;
+      beat_count = 0;
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      wait_status(CORE_RESET, 1'b0, 60, "rst_n after TABLES_LOADED: core out of reset");
+      repeat (12) begin
+        read_status(value);
+        if (value[TABLES_VALID] !== 1'b0 || value[COLLECTING] !== 1'b0) begin
+          fail($sformatf("rst_n after TABLES_LOADED (trial %0d): STATUS %h, tables valid without a new TABLES_LOADED", trial, value));
+          break;
+        end
+      end
+    end
+    $display("TABLES_VALID stayed 0 after rst_n following TABLES_LOADED, twice");
+  endtask
+
+  // SHORT PAUSES OF SMP_A
+  // A pause that misses m rising edges stretches one level of the divided clock to 4 + m periods. Up to
+  // 160 ns such a level holds at most 8 pclk samples, so at most 7 cycles pass without an edge and a
+  // monitor that declares a source dead after 8 must keep ALIVE_A and raise no SOURCE_DEAD.
+  task automatic pause_a(input int count);
+    logic [31:0] value;
+    int missed;
+    int reads;
+    real period;
+    bit pausing;
+    period = smp_a_high + smp_a_low;
+    missed = int'($floor(158.0 / period)) - 4;
+    reads = 0;
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    for (int pause = 0; pause < count; pause++) begin
+      wait_pclk(random_range(1, 9));
+      pausing = 1'b1;
+      fork
+        begin
+          @(posedge smp_a);
+          smp_a_stop_level = pause[0];
+          smp_a_run = 1'b0;
+          #((real'(missed) + 0.25) * period);
+          smp_a_run = 1'b1;
+          wait_pclk(16);
+          pausing = 1'b0;
+        end
+        begin
+          while (pausing) begin
+            read_status(value);
+            reads++;
+            if (value[ALIVE_A] !== 1'b1) begin
+              fail($sformatf("smp_a paused for %0d periods reads dead (STATUS %h)", missed, value));
+              break;
+            end
+          end
+        end
+      join
+    end
+    expect_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after short pauses of smp_a");
+    $display("%0d pauses of smp_a of %0d periods (a divided level of %0.1f ns): ALIVE_A held in %0d STATUS reads",
+             count, missed, real'(missed + 4) * period, reads);
+  endtask
+
+  // STOPPED SMP_A
+  // Traffic in mode A, smp_a stops, the monitor declares it dead, core accesses end with PSLVERR, the
+  // block switches to B and collects a record there, smp_a restarts and the block returns to A.
+  task automatic dead_step_a(input bit level, input bit record_on_a);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+    int bin;
+    longint stop_pclk;
+    longint dead_pclk;
+    string what;
+    what = $sformatf("smp_a stopped %s", choose(level, "high", "low"));
+
+    // MODE A TRAFFIC
+    load_case("workload_a");
+    if (use_b) begin
+      switch_source(1'b0, 1'b0, {what, ": to A"});
+    end
+    load_tables(1'b0);
+    apply_regs();
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    record_queue.delete();
+    start_collection(close_index[0] - 100, 0);
+    wait_sample(random_range(1500, 4000));
+
+    // STOP
+    model_active = 1'b0;
+    smp_a_stop_level = level;
+    smp_a_run = 1'b0;
+    stop_pclk = cycles_p;
+    dead_pclk = 0;
+    while (cycles_p - stop_pclk <= DEAD_STATUS_PCLK + 10) begin
+      read_status(value);
+      if (value[ALIVE_A] === 1'b0) begin
+        dead_pclk = apb_end_pclk - stop_pclk;
+        break;
+      end
+    end
+    if (dead_pclk == 0) begin
+      fail($sformatf("%s: ALIVE_A still 1 %0d pclk cycles after the stop", what, cycles_p - stop_pclk));
+    end else if (dead_pclk > DEAD_STATUS_PCLK) begin
+      fail($sformatf("%s: ALIVE_A read 0 only %0d pclk cycles after the stop, over %0d", what, dead_pclk, DEAD_STATUS_PCLK));
+    end
+    $display("%s: ALIVE_A read 0 %0d pclk cycles after the stop", what, dead_pclk);
+    read_status(value);
+    if (value[ALIVE_A] !== 1'b0 || value[ALIVE_B] !== 1'b1) begin
+      fail($sformatf("%s: STATUS %h", what, value));
+    end
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b1) begin
+      fail($sformatf("%s: IRQ_STATUS %h without SOURCE_DEAD", what, value));
+    end
+
+    // CORE ACCESSES END AT ONCE
+    bin = random_range(0, 511);
+    apb_access(1'b0, GAIN_BASE + 12'(bin * 4), 32'd0, value, error, waits, aborted, 1'b0, 40);
+    if (aborted || !error || waits > AT_ONCE_WAITS) begin
+      fail($sformatf("%s: window read gave error %b after %0d wait states", what, error, waits));
+    end
+    apb_access(1'b1, TWIDDLE_BASE + 12'(bin / 2 * 4), twiddle_written[bin / 2], value, error, waits, aborted, 1'b0, 40);
+    if (aborted || !error || waits > AT_ONCE_WAITS) begin
+      fail($sformatf("%s: window write gave error %b after %0d wait states", what, error, waits));
+    end
+    apb_access(1'b1, ADDR_CMD, CMD_CLEAR, value, error, waits, aborted, 1'b0, 40);
+    if (aborted || !error || waits > AT_ONCE_WAITS) begin
+      fail($sformatf("%s: CMD write gave error %b after %0d wait states", what, error, waits));
+    end
+
+    // SWITCH AWAY
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] & ~32'h1);
+    reg_write(ADDR_MODE, 32'd1);
+    wait_status(ACK_B, 1'b1, 400, {what, ": switch to B"});
+    read_status(value);
+    if (value[ACK_A] !== 1'b0 || value[SWITCH_PENDING] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h after the switch", what, value));
+    end
+    use_b = 1'b1;
+    drive_mode = DRIVE_IDLE;
+    wait_core(8);
+    pulse_allowed = 1'b0;
+    reg_write(ADDR_IRQ_STATUS, 32'h4);
+
+    // COLLECTION IN MODE B
+    load_case("mode_b");
+    load_tables(1'b0);
+    apply_regs();
+    first_record({what, ": record on B"});
+    stop_collection();
+
+    // RESTART AND BACK TO A
+    smp_a_run = 1'b1;
+    wait_status(ALIVE_A, 1'b1, 100, {what, ": smp_a alive again"});
+    switch_source(1'b0, 1'b0, {what, ": back to A"});
+    if (record_on_a) begin
+      load_case("workload_a");
+      load_tables(1'b0);
+      apply_regs();
+      first_record({what, ": record on A after the restart"});
+      stop_collection();
+    end
+  endtask
+
+  // SYNTHETIC TRANSFORM RECORD
+  // One record of pulses built by the bench, each pulse phase computed from the arithmetic of the
+  // specification (pulse gate, slot tracker, CORDIC, carrier tracker), transformed with a twiddle table of
+  // negated words. They give W' = -W, of the same magnitude, so the 27-bit bound still holds, and they feed
+  // the butterfly negative c and s, which the case tables (c >= 0, s >= 0) never do.
+  localparam logic [31:0] SYNTHETIC_PERIOD = 32'h00140000;  // 20 samples
+  localparam int          SYNTHETIC_SPACING = 20;
+  localparam int          SYNTHETIC_LEAD = 5;
+
+  bit     synthetic_case = 1'b0;
+  int     cordic_angle [0:15];
+  int     synthetic_phase [0:1][0:1023];
+  longint point_re [0:1023];
+  longint point_im [0:1023];
+
+  function automatic int wrap_bits(input longint value, input int bits);
+    longint mask;
+    longint half;
+    mask = (64'sd1 <<< bits) - 64'sd1;
+    half = 64'sd1 <<< (bits - 1);
+    return int'(((value + half) & mask) - half);
+  endfunction
+
+  function automatic void cordic_angles();
+    real ratio;
+    real scale;
+    scale = 1048576.0 / (2.0 * 3.14159265358979323846);
+    ratio = 1.0;
+    for (int j = 0; j < 16; j++) begin
+      cordic_angle[j] = int'($floor($atan(ratio) * scale + 0.5));
+      ratio = ratio / 2.0;
+    end
+  endfunction
+
+  function automatic int cordic_phase(input logic [15:0] in_i, input logic [15:0] in_q, input int iterations);
+    longint i_value;
+    longint q_value;
+    int x;
+    int y;
+    int z;
+    int x_next;
+    int y_next;
+    i_value = longint'($signed(in_i));
+    q_value = longint'($signed(in_q));
+    if (i_value < 0) begin
+      x = wrap_bits(-i_value * 4, 20);
+      y = wrap_bits(-q_value * 4, 20);
+      z = 32'h80000;
+    end else begin
+      x = wrap_bits(i_value * 4, 20);
+      y = wrap_bits(q_value * 4, 20);
+      z = 0;
+    end
+    for (int j = 0; j < iterations; j++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> j);
+        y_next = y - (x >>> j);
+        z = z + cordic_angle[j];
+      end else begin
+        x_next = x - (y >>> j);
+        y_next = y + (x >>> j);
+        z = z - cordic_angle[j];
+      end
+      x = wrap_bits(longint'(x_next), 20);
+      y = wrap_bits(longint'(y_next), 20);
+      z = z & 32'h000FFFFF;
+    end
+    return wrap_bits(longint'((z + 8) >> 4), 16);
+  endfunction
+
+  function automatic longint reciprocal(input int count);
+    return longint'($floor(65536.0 / real'(count) + 0.5));
+  endfunction
+
+  function automatic int bit_reverse(input int value);
+    int result;
+    result = 0;
+    for (int b = 0; b < 10; b++) begin
+      result = (result << 1) | ((value >> b) & 1);
+    end
+    return result;
+  endfunction
+
+  // Pulses 20 samples apart, each channel on for 1 to 16 samples at a random angle and a radius that keeps
+  // every on-sample above both thresholds, with zeros between them.
+  function automatic void build_samples();
+    int index;
+    int length [0:1];
+    real angle;
+    real radius;
+    logic [63:0] word;
+    index = 0;
+    for (int n = 0; n < SYNTHETIC_LEAD; n++) begin
+      samples[index] = 64'd0;
+      index++;
+    end
+    for (int pulse = 0; pulse < 1024; pulse++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        length[channel] = (pulse % 5 == channel) ? 16 : random_range(1, 16);
+      end
+      for (int offset = 0; offset < SYNTHETIC_SPACING; offset++) begin
+        word = 64'd0;
+        for (int channel = 0; channel < 2; channel++) begin
+          if (offset < length[channel]) begin
+            angle = 2.0 * 3.14159265358979323846 * real'(random_word() % 65536) / 65536.0;
+            radius = 9500.0 + real'(random_range(0, 1000));
+            word[channel * 32 +: 16] = 16'(int'($floor(radius * $cos(angle) + 0.5)));
+            word[channel * 32 + 16 +: 16] = 16'(int'($floor(radius * $sin(angle) + 0.5)));
+          end
+        end
+        samples[index] = word;
+        index++;
+      end
+    end
+    case_samples = index;
+  endfunction
+
+  // The front end per the specification over the valid samples; returns the sample that closes slot 1,023,
+  // or -1 if the record is not 1,024 slots with a pulse in each channel.
+  function automatic int front_end_model(input int iterations);
+    longint period;
+    longint half;
+    longint d;
+    bit     running;
+    int     closes;
+    int     close_at;
+    bit     present;
+    bit     got [0:1];
+    bit     previous [0:1];
+    bit     counted [0:1];
+    longint nco_phase [0:1];
+    longint nco_freq [0:1];
+    bit     active [0:1];
+    longint acc [0:1];
+    int     count [0:1];
+    int     update_at [0:1];
+    longint correction_phase [0:1];
+    longint correction_freq [0:1];
+    int     results [0:1];
+    int     theta;
+    int     residual;
+    int     phase;
+    int     kp;
+    int     ki;
+    int     min_on;
+    bit     ended;
+    longint add_phase;
+    longint add_freq;
+    period = longint'(shadow[ADDR_PERIOD[6:2]][23:0]);
+    half = period >>> 1;
+    kp = int'(shadow[ADDR_TRACK[6:2]][4:0]);
+    ki = int'(shadow[ADDR_TRACK[6:2]][12:8]);
+    min_on = int'(shadow[ADDR_TRACK[6:2]][19:16]);
+    d = 0;
+    running = 1'b0;
+    closes = 0;
+    close_at = -1;
+    present = 1'b1;
+    gate_reset();
+    for (int channel = 0; channel < 2; channel++) begin
+      got[channel] = 1'b0;
+      nco_phase[channel] = 0;
+      nco_freq[channel] = longint'(shadow[ADDR_NCO_FREQ[6:2]]);
+      active[channel] = 1'b0;
+      acc[channel] = 0;
+      count[channel] = 0;
+      update_at[channel] = -1;
+      results[channel] = 0;
+    end
+    for (int n = 0; n < case_samples; n++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        previous[channel] = gate_open[channel];
+      end
+      gate_step(samples[n]);
+
+      // SLOT TRACKER
+      if (running && d >= -half) begin
+        present &= got[0] & got[1];
+        closes++;
+        close_at = n;
+        got[0] = 1'b0;
+        got[1] = 1'b0;
+        d = d - period;
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        counted[channel] = gate_open[channel] && !previous[channel] && !got[channel];
+      end
+      if ((counted[0] || counted[1]) && !(got[0] || got[1])) begin
+        d = -period;
+        running = 1'b1;
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        got[channel] |= counted[channel];
+      end
+      d = d + 65536;
+
+      // CARRIER TRACKERS
+      for (int channel = 0; channel < 2; channel++) begin
+        theta = cordic_phase(samples[n][channel * 32 +: 16], samples[n][channel * 32 + 16 +: 16], iterations);
+        residual = wrap_bits(longint'(theta) - (nco_phase[channel] >> 16), 16);
+        if (counted[channel]) begin
+          if (active[channel]) begin
+            present = 1'b0;
+          end
+          active[channel] = 1'b1;
+          acc[channel] = 0;
+          count[channel] = 0;
+        end
+        if (active[channel]) begin
+          if (gate_open[channel]) begin
+            acc[channel] = longint'(wrap_bits(acc[channel] + longint'(residual), 20));
+            count[channel]++;
+            ended = count[channel] == 16;
+          end else begin
+            ended = 1'b1;
+          end
+          if (ended) begin
+            active[channel] = 1'b0;
+            phase = wrap_bits((acc[channel] * reciprocal(count[channel]) + 64'sd32768) >>> 16, 16);
+            if (results[channel] < 1024) begin
+              synthetic_phase[channel][results[channel]] = phase;
+            end
+            results[channel]++;
+            if (count[channel] >= min_on) begin
+              update_at[channel] = n + 3;
+              correction_phase[channel] = (longint'(phase) <<< 16) >>> kp;
+              correction_freq[channel] = (longint'(phase) <<< 16) >>> ki;
+            end else begin
+              present = 1'b0;
+            end
+          end
+        end
+        add_phase = 0;
+        add_freq = 0;
+        if (update_at[channel] == n) begin
+          add_phase = correction_phase[channel];
+          add_freq = correction_freq[channel];
+          update_at[channel] = -1;
+        end
+        nco_phase[channel] = (nco_phase[channel] + nco_freq[channel] + add_phase) & 64'hFFFFFFFF;
+        nco_freq[channel] = longint'(wrap_bits(nco_freq[channel] + add_freq, 32));
+      end
+    end
+    $display("synthetic record: %0d slots closed, %0d and %0d pulse results, the last close at sample %0d of %0d",
+             closes, results[0], results[1], close_at, case_samples);
+    if (closes != 1024 || !present || results[0] != 1024 || results[1] != 1024) begin
+      return -1;
+    end
+    return close_at;
+  endfunction
+
+  function automatic int saturate18(input longint value);
+    if (value > 64'sd131071) begin
+      return 131071;
+    end
+    if (value < -64'sd131072) begin
+      return -131072;
+    end
+    return int'(value);
+  endfunction
+
+  function automatic void twiddle_pair(input int k, output longint c, output longint s);
+    logic [31:0] word;
+    word = twiddle_written[k & 255];
+    if (k < 256) begin
+      c = longint'($signed(word[15:0]));
+      s = longint'($signed(word[31:16]));
+    end else begin
+      c = -longint'($signed(word[31:16]));
+      s = longint'($signed(word[15:0]));
+    end
+  endfunction
+
+  // Transform, split and products per the specification; writes the contribution words of record slot.
+  function automatic void transform_model(input int slot);
+    longint c;
+    longint s;
+    longint t_re;
+    longint t_im;
+    longint x_re;
+    longint x_im;
+    longint ar;
+    longint ai;
+    longint br;
+    longint bi;
+    longint cross_re;
+    longint cross_im;
+    longint auto_a;
+    longint auto_b;
+    longint bias;
+    int shift;
+    int span;
+    int mirror;
+    for (int n = 0; n < 1024; n++) begin
+      point_re[bit_reverse(n)] = longint'(synthetic_phase[0][n]);
+      point_im[bit_reverse(n)] = longint'(synthetic_phase[1][n]);
+    end
+    for (int stage = 0; stage < 10; stage++) begin
+      span = 1 << stage;
+      for (int i = 0; i < 1024; i++) begin
+        if ((i & span) == 0) begin
+          twiddle_pair((i % span) << (9 - stage), c, s);
+          x_re = point_re[i + span];
+          x_im = point_im[i + span];
+          t_re = (x_re * c + x_im * s + 64'sd16384) >>> 15;
+          t_im = (x_im * c - x_re * s + 64'sd16384) >>> 15;
+          point_re[i + span] = point_re[i] - t_re;
+          point_im[i + span] = point_im[i] - t_im;
+          point_re[i] = point_re[i] + t_re;
+          point_im[i] = point_im[i] + t_im;
+        end
+      end
+    end
+    shift = int'(shadow[ADDR_SCALE[6:2]][3:0]);
+    bias = shift > 0 ? (64'sd1 <<< (shift - 1)) : 64'sd0;
+    for (int k = 0; k < 512; k++) begin
+      mirror = (1024 - k) % 1024;
+      ar = saturate18((point_re[k] + point_re[mirror] + bias) >>> shift);
+      ai = saturate18((point_im[k] - point_im[mirror] + bias) >>> shift);
+      br = saturate18((point_im[k] + point_im[mirror] + bias) >>> shift);
+      bi = saturate18((point_re[mirror] - point_re[k] + bias) >>> shift);
+      cross_re = (ar * br + ai * bi) >>> 6;
+      cross_im = (ai * br - ar * bi) >>> 6;
+      auto_a = (ar * ar + ai * ai) >>> 6;
+      auto_b = (br * br + bi * bi) >>> 6;
+      records[slot * 1024 + 2 * k] = {32'(cross_im), 32'(cross_re)};
+      records[slot * 1024 + 2 * k + 1] = {32'(auto_b), 32'(auto_a)};
+    end
+  endfunction
+
+  task automatic test_transform();
+    int iterations;
+    int close_at;
+    logic [31:0] word;
+    watchdog_ns = 2.5e6;
+    iterations = int'(info[8]);
+    cordic_angles();
+
+    // REGISTERS
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_GATE, 32'h00064080);
+    reg_write(ADDR_LEVEL, 32'h00000400);
+    reg_write(ADDR_TRACK, 32'h00010602);
+    reg_write(ADDR_PERIOD, SYNTHETIC_PERIOD);
+    reg_write(ADDR_NCO_FREQ, random_word());
+    reg_write(ADDR_GAP, 32'h00000008);
+    reg_write(ADDR_SCALE, 32'(random_range(3, 5)));
+
+    // TABLE OF NEGATED WORDS
+    for (int m = 0; m < 256; m++) begin
+      word = twiddle_table[m];
+      twiddle_table[m] = {16'(-$signed(word[31:16])), 16'(-$signed(word[15:0]))};
+    end
+    load_table_words(1'b0);
+    check_tables(4);
+
+    // RECORD AND ITS EXPECTED CONTRIBUTION
+    build_samples();
+    close_at = front_end_model(iterations);
+    if (close_at < 0) begin
+      fail("bench: the synthetic record is not 1,024 slots with a pulse in each channel");
+      return;
+    end
+    transform_model(0);
+    case_name = "synthetic";
+    case_records = 1;
+    synthetic_case = 1'b1;
+    close_index[0] = close_at;
+    close_index[1] = -1;
+
+    // COLLECTION, TRANSFORM AND READOUT
+    record_queue.delete();
+    start_collection(case_samples, 10);
+    wait_counter(ADDR_RECORDS, 1, 60000, "synthetic record accumulated");
+    wait_stream_end();
+    wait_core(400);
+    expect_register(ADDR_GAPS_A, 32'd0, "synthetic record: GAPS_A");
+    expect_register(ADDR_GAPS_B, 32'd0, "synthetic record: GAPS_B");
+    expect_register(ADDR_RECORDS, 32'd1, "synthetic record: RECORDS");
+    expect_register(ADDR_DROPPED, 32'd0, "synthetic record: DROPPED");
+    stop_collection();
+    readout_and_check(READY_RANDOM, "synthetic record with negated twiddles");
+  endtask
+
   task automatic run_test();
     if (test_name == "workload") begin
       test_case("workload_a", 1'b1);
-    end else if (test_name == "mode_b" || test_name == "gaps_hold" || test_name == "gaps_interp" || test_name == "start_offset") begin
+    end else if (test_name == "mode_b" || test_name == "start_offset") begin
       test_case(test_name, 1'b0);
+    end else if (test_name == "gaps_hold") begin
+      test_case(test_name, 1'b0);
+      test_transform();
+    end else if (test_name == "gaps_interp") begin
+      test_case(test_name, 1'b0);
+      test_clear_collect();
     end else if (test_name == "readout_random") begin
       test_readout_random();
     end else if (test_name == "resets") begin
       test_resets();
+      reset_after_command();
     end else if (test_name == "reset_sweep") begin
       test_reset_sweep();
     end else if (test_name == "switch") begin
@@ -2107,6 +2782,7 @@ module cowlitz_pna_tb;
     end
     $display("test %s, seed %0d, smp_a period %0.3f ns", test_name, seed, period);
     run_test();
+    $display("apb_rdata checked to be 0 in %0d pclk cycles outside good reads", rdata_checks);
     finish_run();
   end
 
