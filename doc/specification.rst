@@ -248,8 +248,8 @@ drift and no false missing slot.
 CORDIC (``pna_cordic``, per channel)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A vectoring CORDIC with ``CORDIC_ITERATIONS`` stages (N, set to 14; 12 to 16
-allowed) after a quadrant pre-rotation, one iteration and one adder level per
+A vectoring CORDIC with ``CORDIC_ITERATIONS`` stages (N, set to 12 after the
+first synthesis; 12 to 16 allowed) after a quadrant pre-rotation, one iteration and one adder level per
 stage. x and y are 20-bit signed, z is 20-bit unsigned (2 pi = 2^20)::
 
     if I < 0: x = -I << 2;  y = -Q << 2;  z = 0x80000
@@ -605,8 +605,14 @@ clocks and are left out of the chains: they must keep the mux glitch-free while
 Size
 ----
 
-The planned size is about 32,000 cells (signoff's ``logic_cells`` of the
-synthesized netlist) with 14 CORDIC iterations. One CORDIC iteration costs
-about 250 cells per channel, and CORDIC_ITERATIONS is set within 12 to 16 to
-come nearest 32,000 after the first synthesis. The run records give the count
-by unit.
+The plan estimated about 32,000 cells (signoff's ``logic_cells`` of the
+synthesized netlist) with 14 CORDIC iterations. The first synthesis gave
+60,503 cells with 14 iterations, because the multipliers cost about three
+times the plan's figure of 2.7 cells per partial-product bit in this kit, and
+one CORDIC iteration costs about 385 cells per channel, not 250. The largest
+units are the FFT engine with its butterfly (10,994), the averager (8,811),
+the readout (6,032) and each CORDIC (5,414). No setting within 12 to 16
+iterations comes near 32,000, so CORDIC_ITERATIONS is set to 12, the nearest,
+and the planned size is corrected to about 59,000 cells, inside the ceiling of
+64,000. The function is unchanged. The count by unit is in the run records
+(Runs, first synthesis).

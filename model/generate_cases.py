@@ -349,7 +349,7 @@ def compact(slots):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--cordic-iterations", type=int, default=14)
+    parser.add_argument("--cordic-iterations", type=int, default=12)
     parser.add_argument("cases", nargs="*", help="case names, all when none are given")
     arguments = parser.parse_args()
 

@@ -1,6 +1,6 @@
 // Pulsed-carrier phase noise analyzer, top level.
 module cowlitz_pna #(
-  parameter int CORDIC_ITERATIONS = 14
+  parameter int CORDIC_ITERATIONS = 12
 ) (
   input  logic        smp_a,
   input  logic        smp_b,

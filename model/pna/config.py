@@ -29,7 +29,7 @@ class Config:
     scale: int = 4
     interp: bool = False
     pp_a_only: bool = False
-    cordic_iterations: int = 14
+    cordic_iterations: int = 12
 
     def register_writes(self):
         """Register writes before collection starts, CTRL last with COLLECT clear."""
