@@ -284,6 +284,8 @@ into a 20-bit signed ``acc`` and counted in ``cnt``. The pulse's phase is::
     e  = wrap16((acc * R[cnt] + 2^15) >>> 16),   R[c] = round(2^16 / c)
     ok = cnt >= min_on
 
+The NCO registers are kept as two 16-bit halves, with the carry between
+them added one sample later, which gives the same values as 32-bit registers.
 A pulse that ends at sample m (the closing sample, or the 16th on-pulse sample)
 updates the loop at sample m + 3, when ``ok``::
 
@@ -374,8 +376,9 @@ butterfly computes, with x = point i+h and u = point i::
 
 in pipeline stages with at most one carry-propagate adder each. The
 products use radix-4 Booth digits of c and s, and both sums of products are
-reduced in one carry-save tree before a single 42-bit adder. The rounding of
-``u +- t`` is folded into the carry input of the last adder. After ten stages
+reduced in one carry-save tree. The 42-bit adder after the tree and the
+``u +- t`` adders are each split over two stages with a registered carry, and
+the rounding of ``u +- t`` is folded into the carry input. After ten stages
 X[k] is at position k. Without scaling every value stays within 27 bits,
 because 2^15 x 1,024 x sqrt(2) < 2^26.
 
@@ -398,8 +401,8 @@ From the rounded values it forms, on four 18x18 multipliers over two cycles::
     cross_re = (ar*br + ai*bi) >>> 6      cross_im = (ai*br - ar*bi) >>> 6
     auto_a   = (ar*ar + ai*ai) >> 6       auto_b   = (br*br + bi*bi) >> 6
 
-(two general multipliers and two squarers, since the auto terms are
-squares) and adds them by read-modify-write to ``u_cross_spectrum`` (word k =
+(each field's two products reduced in one carry-save tree that ends in one
+adder, with squarers for the auto terms) and adds them by read-modify-write to ``u_cross_spectrum`` (word k =
 {cross_im, cross_re}) and ``u_auto_spectrum`` (word k = {auto_b, auto_a}),
 one bin per two cycles. The cross fields saturate as signed 32-bit values, the
 auto fields as unsigned 32-bit values. RECORDS counts the records accumulated.

@@ -35,6 +35,12 @@ module pna_averager (
 );
 
   // ARITHMETIC
+  localparam int DIGITS       = 9;             // radix-4 digits of an 18-bit operand
+  localparam int CROSS_ROWS   = 2 * DIGITS + 1;
+  localparam int AUTO_ROWS    = 2 * 17 + 3;
+  localparam int CROSS_LEVELS = 6;
+  localparam int AUTO_LEVELS  = 8;
+  localparam int SPLIT        = 16;            // product bit where the final add splits
 
   // Round half up after the scaling shift and saturate to 18 bits.
   function automatic logic [17:0] quantize(input logic [27:0] value, input logic [3:0] shift);
@@ -55,59 +61,66 @@ module pna_averager (
     end
   endfunction
 
-  // Radix-4 Booth product of two 18-bit signed values.
-  function automatic logic [35:0] multiply(input logic [17:0] left, input logic [17:0] right);
-    logic [18:0] digits;
-    logic [35:0] magnitude;
-    logic [35:0] negate_bits;
-    logic [35:0] total;
-    logic        one;
-    logic        two;
-    logic        negative;
-    digits = {right, 1'b0};
-    negate_bits = 36'd0;
-    total = 36'd0;
-    for (int i = 0; i < 9; i++) begin
-      one = digits[2 * i + 1] ^ digits[2 * i];
-      two = (digits[2 * i + 2] ^ digits[2 * i + 1]) & ~one;
-      negative = digits[2 * i + 2] & (one | two);
-      magnitude = one ? {{18{left[17]}}, left} : (two ? {{17{left[17]}}, left, 1'b0} : 36'd0);
-      negate_bits[2 * i] = negative;
-      total = total + ((magnitude ^ {36{negative}}) << (2 * i));
-    end
-    return total + negate_bits;
+  // Radix-4 digit {neg, two, one} from bits {b(2k+1), b(2k), b(2k-1)}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {bits[2], two, one};
   endfunction
 
-  // Folded square of an 18-bit signed value, with each cross term of the low bits taken once and doubled.
-  function automatic logic [34:0] square(input logic [17:0] value);
-    logic [34:0] total;
-    logic [34:0] row;
-    total = value[17] ? 35'h400000000 : 35'd0;
-    for (int i = 0; i < 17; i++) begin
-      row = 35'd0;
-      row[2 * i] = value[i];
-      for (int j = i + 1; j < 17; j++) begin
-        row[i + j + 1] = value[i] & value[j];
-      end
-      total = total + row;
+  // Sum of the sign constants of the rows of both products, modulo 2^37
+  function automatic logic [36:0] sign_constant();
+    logic [36:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (37'd2 << (2 * digit + 18));
     end
-    total = total - (value[17] ? {value[16:0], 18'd0} : 35'd0);
     return total;
   endfunction
 
-  // Saturating accumulate
-  function automatic logic [31:0] add_signed(input logic [31:0] sum, input logic [30:0] delta);
-    logic [32:0] total;
-    total = {sum[31], sum} + {{2{delta[30]}}, delta};
+  // Row of one digit, sign bit inverted so that rows need no sign extension
+  function automatic logic [36:0] booth_row(input logic [17:0] multiplicand, input logic [2:0] digit,
+                                            input int position);
+    logic [18:0] selected;
+    logic [18:0] product;
+    selected = ({19{digit[0]}} & {multiplicand[17], multiplicand}) |
+               ({19{digit[1]}} & {multiplicand, 1'b0});
+    product  = selected ^ {19{digit[2]}};
+    return 37'({~product[18], product[17:0]}) << (2 * position);
+  endfunction
+
+  // Row i of the folded square of the low 17 bits, with each cross term taken once and doubled
+  function automatic logic [35:0] square_row(input logic [16:0] value, input int i);
+    logic [35:0] row;
+    row = 36'd0;
+    row[2 * i] = value[i];
+    for (int j = i + 1; j < 17; j++) begin
+      row[i + j + 1] = value[i] & value[j];
+    end
+    return row;
+  endfunction
+
+  // Rows left after a number of carry-save levels
+  function automatic int rows_after(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int step = 0; step < level; step++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  // Saturating accumulate, the sum in one cycle and the saturation in the next
+  function automatic logic [31:0] saturate_signed(input logic [32:0] total);
     if (total[32] != total[31]) begin
       return total[32] ? 32'h80000000 : 32'h7FFFFFFF;
     end
     return total[31:0];
   endfunction
 
-  function automatic logic [31:0] add_unsigned(input logic [31:0] sum, input logic [29:0] delta);
-    logic [32:0] total;
-    total = {1'b0, sum} + {3'd0, delta};
+  function automatic logic [31:0] saturate_unsigned(input logic [32:0] total);
     return total[32] ? 32'hFFFFFFFF : total[31:0];
   endfunction
 
@@ -273,7 +286,8 @@ module pna_averager (
   );
 
   // SPLIT
-  // X[k] is on the read port while stage 3 is set, and X[N-k] one cycle later.
+  // X[k] is on the read port while stage 3 is set, and X[N-k] one cycle later. Each of the four
+  // sums has its own adder, so the select of the cycle acts after the adds.
   logic [26:0] bus_re;
   logic [26:0] bus_im;
   logic [26:0] held_re;
@@ -281,10 +295,10 @@ module pna_averager (
   logic [26:0] older_re;
   logic [26:0] older_im;
   logic        split_first;
-  logic [26:0] plus_a;
-  logic [26:0] plus_b;
-  logic [26:0] minus_a;
-  logic [26:0] minus_b;
+  logic [27:0] split_ar;
+  logic [27:0] split_ai;
+  logic [27:0] split_br;
+  logic [27:0] split_bi;
   logic [27:0] sum_plus;    // ar, then br
   logic [27:0] sum_minus;   // ai, then bi
 
@@ -292,10 +306,10 @@ module pna_averager (
   assign bus_im      = acc_rd_data[58:32];
   assign split_first = stage[4];
 
-  assign plus_a  = split_first ? held_re : older_im;
-  assign plus_b  = split_first ? bus_re : held_im;
-  assign minus_a = split_first ? held_im : held_re;
-  assign minus_b = split_first ? bus_im : older_re;
+  assign split_ar = {held_re[26], held_re} + {bus_re[26], bus_re};
+  assign split_ai = {held_im[26], held_im} - {bus_im[26], bus_im};
+  assign split_br = {older_im[26], older_im} + {held_im[26], held_im};
+  assign split_bi = {held_re[26], held_re} - {older_re[26], older_re};
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,8 +324,8 @@ module pna_averager (
       held_im   <= bus_im;
       older_re  <= held_re;
       older_im  <= held_im;
-      sum_plus  <= {plus_a[26], plus_a} + {plus_b[26], plus_b};
-      sum_minus <= {minus_a[26], minus_a} - {minus_b[26], minus_b};
+      sum_plus  <= split_first ? split_ar : split_br;
+      sum_minus <= split_first ? split_ai : split_bi;
     end
   end
 
@@ -362,43 +376,167 @@ module pna_averager (
     end
   end
 
-  // PRODUCTS
-  logic [35:0] product_0;
-  logic [35:0] product_1;
-  logic [34:0] product_2;
-  logic [34:0] product_3;
+  // PRODUCT TREES
+  // Both products of a cross field are reduced in one carry-save tree, the second negated for
+  // the imaginary part by flipping the sign of every digit, and so are both squares of an auto
+  // field. The carry out of the low bits is resolved in the same cycle.
+  logic        cross_subtract;
+  logic [18:0] right_bits [2];
+  logic [2:0]  digits [2][DIGITS];
+  logic [36:0] cross_negate_row;   // plus one for every negative digit of either product
+  logic [35:0] auto_constant_row;
+
+  assign cross_subtract = stage[8];          // second operand pairs, (ai, br) and (ar, bi)
+  assign right_bits[0]  = {right_0, 1'b0};
+  assign right_bits[1]  = {right_1, 1'b0};
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+    logic [2:0] second;
+
+    assign second           = booth_digit(right_bits[1][2*digit +: 3]);
+    assign digits[0][digit] = booth_digit(right_bits[0][2*digit +: 3]);
+    assign digits[1][digit] = {second[2] ^ cross_subtract, second[1:0]};
+
+    // Both signs of a digit position as a two-bit count
+    assign cross_negate_row[2*digit +: 2] = {digits[0][digit][2] & digits[1][digit][2],
+                                             digits[0][digit][2] ^ digits[1][digit][2]};
+  end
+
+  assign cross_negate_row[36:2*DIGITS] = '0;
+
+  // Each square adds 2^34 and subtracts 2^18 times its low bits when negative. The subtraction
+  // is an inverted row plus one, and both ones sit in bit 1 of the constant row.
+  assign auto_constant_row = {square_re[17] & square_im[17], square_re[17] ^ square_im[17], 34'd2};
+
+  for (genvar level = 0; level <= CROSS_LEVELS; level++) begin : g_cross
+    localparam int COUNT = rows_after(CROSS_ROWS, level);
+    logic [36:0] rows [COUNT];
+
+    if (level == 0) begin : g_rows
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+        assign rows[digit]          = booth_row(left_0, digits[0][digit], digit);
+        assign rows[DIGITS + digit] = booth_row(left_1, digits[1][digit], digit);
+      end
+
+      // The sign constant has no bits below 19, clear of the digit signs
+      assign rows[2*DIGITS] = cross_negate_row | sign_constant();
+    end else begin : g_reduce
+      localparam int PREVIOUS = rows_after(CROSS_ROWS, level - 1);
+      localparam int GROUPS   = PREVIOUS / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+        logic [36:0] a;
+        logic [36:0] b;
+        logic [36:0] c;
+        logic [35:0] majority;
+
+        assign a        = g_cross[level-1].rows[3*group];
+        assign b        = g_cross[level-1].rows[3*group + 1];
+        assign c        = g_cross[level-1].rows[3*group + 2];
+        assign majority = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
+        assign rows[2*group]     = a ^ b ^ c;
+        assign rows[2*group + 1] = {majority, 1'b0};
+      end
+
+      for (genvar row = 3 * GROUPS; row < PREVIOUS; row++) begin : g_pass
+        assign rows[row - GROUPS] = g_cross[level-1].rows[row];
+      end
+    end
+  end
+
+  for (genvar level = 0; level <= AUTO_LEVELS; level++) begin : g_auto
+    localparam int COUNT = rows_after(AUTO_ROWS, level);
+    logic [35:0] rows [COUNT];
+
+    if (level == 0) begin : g_rows
+      for (genvar i = 0; i < 17; i++) begin : g_square
+        assign rows[i]      = square_row(square_re[16:0], i);
+        assign rows[17 + i] = square_row(square_im[16:0], i);
+      end
+
+      assign rows[34] = ~(36'(square_re[16:0] & {17{square_re[17]}}) << 18);
+      assign rows[35] = ~(36'(square_im[16:0] & {17{square_im[17]}}) << 18);
+      assign rows[36] = auto_constant_row;
+    end else begin : g_reduce
+      localparam int PREVIOUS = rows_after(AUTO_ROWS, level - 1);
+      localparam int GROUPS   = PREVIOUS / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+        logic [35:0] a;
+        logic [35:0] b;
+        logic [35:0] c;
+        logic [34:0] majority;
+
+        assign a        = g_auto[level-1].rows[3*group];
+        assign b        = g_auto[level-1].rows[3*group + 1];
+        assign c        = g_auto[level-1].rows[3*group + 2];
+        assign majority = (a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]);
+        assign rows[2*group]     = a ^ b ^ c;
+        assign rows[2*group + 1] = {majority, 1'b0};
+      end
+
+      for (genvar row = 3 * GROUPS; row < PREVIOUS; row++) begin : g_pass
+        assign rows[row - GROUPS] = g_auto[level-1].rows[row];
+      end
+    end
+  end
+
+  logic [36:0]       cross_tree_sum;
+  logic [36:0]       cross_tree_carry;
+  logic [35:0]       auto_tree_sum;
+  logic [35:0]       auto_tree_carry;
+  logic [SPLIT:0]    cross_tree_low;
+  logic [SPLIT:0]    auto_tree_low;
+
+  assign cross_tree_sum   = g_cross[CROSS_LEVELS].rows[0];
+  assign cross_tree_carry = g_cross[CROSS_LEVELS].rows[1];
+  assign auto_tree_sum    = g_auto[AUTO_LEVELS].rows[0];
+  assign auto_tree_carry  = g_auto[AUTO_LEVELS].rows[1];
+  assign cross_tree_low   = {1'b0, cross_tree_sum[SPLIT-1:0]} + {1'b0, cross_tree_carry[SPLIT-1:0]};
+  assign auto_tree_low    = {1'b0, auto_tree_sum[SPLIT-1:0]} + {1'b0, auto_tree_carry[SPLIT-1:0]};
+
+  logic [36-SPLIT:0] cross_sum;
+  logic [36-SPLIT:0] cross_carry;
+  logic [SPLIT-7:0]  cross_low;       // bits 15:6, the ones below are dropped by the shift
+  logic              cross_low_carry;
+  logic [35-SPLIT:0] auto_sum;
+  logic [35-SPLIT:0] auto_carry;
+  logic [SPLIT-7:0]  auto_low;
+  logic              auto_low_carry;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_0 <= '0;
-      product_1 <= '0;
-      product_2 <= '0;
-      product_3 <= '0;
+      cross_sum       <= '0;
+      cross_carry     <= '0;
+      cross_low       <= '0;
+      cross_low_carry <= 1'b0;
+      auto_sum        <= '0;
+      auto_carry      <= '0;
+      auto_low        <= '0;
+      auto_low_carry  <= 1'b0;
     end else begin
-      product_0 <= multiply(left_0, right_0);
-      product_1 <= multiply(left_1, right_1);
-      product_2 <= square(square_re);
-      product_3 <= square(square_im);
+      cross_sum       <= cross_tree_sum[36:SPLIT];
+      cross_carry     <= cross_tree_carry[36:SPLIT];
+      cross_low       <= cross_tree_low[SPLIT-1:6];
+      cross_low_carry <= cross_tree_low[SPLIT];
+      auto_sum        <= auto_tree_sum[35:SPLIT];
+      auto_carry      <= auto_tree_carry[35:SPLIT];
+      auto_low        <= auto_tree_low[SPLIT-1:6];
+      auto_low_carry  <= auto_tree_low[SPLIT];
     end
   end
 
   // PRODUCT SUMS
   // Cross real and auto A come first, cross imaginary and auto B one cycle later.
-  logic        sum_first;
-  logic [36:0] cross_term;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [36:0] cross_sum;   // low six bits dropped by the shift
-  logic [35:0] auto_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [30:0] cross_delta;
-  logic [29:0] auto_delta;
-  logic [30:0] cross_delta_first;
-  logic [29:0] auto_delta_first;
+  logic [36-SPLIT:0] cross_high;
+  logic [35-SPLIT:0] auto_high;
+  logic [30:0]       cross_delta;
+  logic [29:0]       auto_delta;
+  logic [30:0]       cross_delta_first;
+  logic [29:0]       auto_delta_first;
 
-  assign sum_first  = stage[8];
-  assign cross_term = {product_1[35], product_1} ^ {37{~sum_first}};
-  assign cross_sum  = {product_0[35], product_0} + cross_term + {36'd0, ~sum_first};
-  assign auto_sum   = {1'b0, product_2} + {1'b0, product_3};
+  assign cross_high = cross_sum + cross_carry + {{(36-SPLIT){1'b0}}, cross_low_carry};
+  assign auto_high  = auto_sum + auto_carry + {{(35-SPLIT){1'b0}}, auto_low_carry};
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,26 +545,36 @@ module pna_averager (
       cross_delta_first <= '0;
       auto_delta_first  <= '0;
     end else begin
-      cross_delta       <= cross_sum[36:6];
-      auto_delta        <= auto_sum[35:6];
+      cross_delta       <= {cross_high, cross_low};
+      auto_delta        <= {auto_high, auto_low};
       cross_delta_first <= cross_delta;
       auto_delta_first  <= auto_delta;
     end
   end
 
   // READ-MODIFY-WRITE
+  // The sums are registered with their carry, and saturate on the way to the SRAM.
+  logic [32:0] cross_total [2];   // real then imaginary
+  logic [32:0] auto_total [2];    // A then B
   logic [63:0] cross_next;
   logic [63:0] auto_next;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cross_next <= '0;
-      auto_next  <= '0;
+      for (int field = 0; field < 2; field++) begin
+        cross_total[field] <= '0;
+        auto_total[field]  <= '0;
+      end
     end else begin
-      cross_next <= {add_signed(cross_rdata[63:32], cross_delta), add_signed(cross_rdata[31:0], cross_delta_first)};
-      auto_next  <= {add_unsigned(auto_rdata[63:32], auto_delta), add_unsigned(auto_rdata[31:0], auto_delta_first)};
+      cross_total[0] <= {cross_rdata[31], cross_rdata[31:0]} + {{2{cross_delta_first[30]}}, cross_delta_first};
+      cross_total[1] <= {cross_rdata[63], cross_rdata[63:32]} + {{2{cross_delta[30]}}, cross_delta};
+      auto_total[0]  <= {1'b0, auto_rdata[31:0]} + {3'd0, auto_delta_first};
+      auto_total[1]  <= {1'b0, auto_rdata[63:32]} + {3'd0, auto_delta};
     end
   end
+
+  assign cross_next = {saturate_signed(cross_total[1]), saturate_signed(cross_total[0])};
+  assign auto_next  = {saturate_unsigned(auto_total[1]), saturate_unsigned(auto_total[0])};
 
   // SPECTRUM PORTS
   // Clear and readout write zeros, so only an accumulate write passes data.

@@ -87,8 +87,12 @@ module pna_butterfly (
   // BANK SELECT AND DIGITS
   // The select stage loads only when read data is valid and then holds for two cycles,
   // so every later stage sees its inputs stable over the read and the write cycle.
-  logic [63:0]            word_u;
+  // The engine writes in the first of the two cycles in which the output holds a result,
+  // so a further stage would move its write step.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]            word_u;         // 27-bit parts, the upper bits are sign copies
   logic [63:0]            word_x;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [16:0]            c_bits;
   logic [16:0]            s_bits;
   logic [WIDTH-1:0]       select_u_re;
@@ -220,63 +224,105 @@ module pna_butterfly (
     end
   end
 
-  // PRODUCT SUM
-  // Bits 13:0 of the product are dropped after the add, since adding the rounding
-  // constant 2^14 cannot carry out of them.
-  logic [TREE_WIDTH-1:0]  re_product;
-  logic [TREE_WIDTH-1:0]  im_product;
+  // PRODUCT SUM, LOW PART
+  // The 42-bit product add is split over two stages with a registered carry. Bits 13:0 only
+  // feed that carry, since adding the rounding constant 2^14 cannot carry out of them.
+  localparam int SPLIT = 22;                   // tree bit where the product add splits
+  localparam int LOW   = SPLIT - 14;           // product bits left of the rounding from the low part
+  localparam int HIGH  = TREE_WIDTH - SPLIT;
 
-  logic [WIDTH:0]         product_re;
-  logic [WIDTH:0]         product_im;
-  logic [WIDTH-1:0]       product_u_re;
-  logic [WIDTH-1:0]       product_u_im;
-  logic                   product_swap;
+  logic [SPLIT:0]         low_sum [2];
+  logic [LOW-1:0]         low_product [2];
+  logic                   low_carry [2];
+  logic [HIGH-1:0]        high_sum [2];
+  logic [HIGH-1:0]        high_carry [2];
+  logic [WIDTH-1:0]       low_u_re;
+  logic [WIDTH-1:0]       low_u_im;
+  logic                   low_swap;
 
-  assign re_product = partial_sum[0] + partial_carry[0];
-  assign im_product = partial_sum[1] + partial_carry[1];
+  assign low_sum[0] = {1'b0, partial_sum[0][SPLIT-1:0]} + {1'b0, partial_carry[0][SPLIT-1:0]};
+  assign low_sum[1] = {1'b0, partial_sum[1][SPLIT-1:0]} + {1'b0, partial_carry[1][SPLIT-1:0]};
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_re   <= '0;
-      product_im   <= '0;
-      product_u_re <= '0;
-      product_u_im <= '0;
+      for (int part = 0; part < 2; part++) begin
+        low_product[part] <= '0;
+        low_carry[part]   <= 1'b0;
+        high_sum[part]    <= '0;
+        high_carry[part]  <= '0;
+      end
+      low_u_re <= '0;
+      low_u_im <= '0;
+      low_swap <= 1'b0;
+    end else begin
+      for (int part = 0; part < 2; part++) begin
+        low_product[part] <= low_sum[part][SPLIT-1:14];
+        low_carry[part]   <= low_sum[part][SPLIT];
+        high_sum[part]    <= partial_sum[part][TREE_WIDTH-1:SPLIT];
+        high_carry[part]  <= partial_carry[part][TREE_WIDTH-1:SPLIT];
+      end
+      low_u_re <= partial_u_re;
+      low_u_im <= partial_u_im;
+      low_swap <= partial_swap;
+    end
+  end
+
+  // PRODUCT SUM, HIGH PART
+  // With q = product >>> 14, u + t = (2u + q + 1) >>> 1 and u - t = (2u + ~q + 1) >>> 1,
+  // which folds the rounding into the carry-in of one adder per output. The low LOW bits
+  // of both adds run here beside the high part of the product add.
+  logic [HIGH-1:0]        high_product [2];
+  logic [WIDTH:0]         double_u [2];       // 2u + 1, real then imaginary
+  logic [LOW:0]           plus_low [2];
+  logic [LOW:0]           minus_low [2];
+
+  logic [HIGH-1:0]        product_high [2];
+  logic [LOW:0]           product_plus [2];   // low bits of 2u + q + 1 and their carry
+  logic [LOW:0]           product_minus [2];  // low bits of 2u + ~q + 1 and their carry
+  logic [WIDTH-LOW:0]     product_u [2];      // bits of 2u + 1 above the low part
+  logic                   product_swap;
+
+  assign double_u[0] = {low_u_re, 1'b1};
+  assign double_u[1] = {low_u_im, 1'b1};
+
+  for (genvar part = 0; part < 2; part++) begin : g_high
+    assign high_product[part] = high_sum[part] + high_carry[part] + HIGH'(low_carry[part]);
+    assign plus_low[part]     = {1'b0, double_u[part][LOW-1:0]} + {1'b0, low_product[part]};
+    assign minus_low[part]    = {1'b0, double_u[part][LOW-1:0]} + {1'b0, ~low_product[part]};
+  end
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int part = 0; part < 2; part++) begin
+        product_high[part]  <= '0;
+        product_plus[part]  <= '0;
+        product_minus[part] <= '0;
+        product_u[part]     <= '0;
+      end
       product_swap <= 1'b0;
     end else begin
-      product_re   <= re_product[TREE_WIDTH-1:14];
-      product_im   <= im_product[TREE_WIDTH-1:14];
-      product_u_re <= partial_u_re;
-      product_u_im <= partial_u_im;
-      product_swap <= partial_swap;
+      for (int part = 0; part < 2; part++) begin
+        product_high[part]  <= high_product[part];
+        product_plus[part]  <= plus_low[part];
+        product_minus[part] <= minus_low[part];
+        product_u[part]     <= double_u[part][WIDTH:LOW];
+      end
+      product_swap <= low_swap;
     end
   end
 
   // ADD AND SUBTRACT
-  // With q = product >>> 14, u + t = (2u + q + 1) >>> 1 and u - t = (2u + ~q + 1) >>> 1,
-  // which folds the rounding into the carry-in of one adder per output.
-  logic [WIDTH:0]         double_u_re;    // 2u + 1
-  logic [WIDTH:0]         double_u_im;
-  logic [WIDTH:0]         sum_u_re;
-  logic [WIDTH:0]         sum_u_im;
-  logic [WIDTH:0]         sum_x_re;
-  logic [WIDTH:0]         sum_x_im;
-  logic [WIDTH-1:0]       new_u_re;
-  logic [WIDTH-1:0]       new_u_im;
-  logic [WIDTH-1:0]       new_x_re;
-  logic [WIDTH-1:0]       new_x_im;
+  logic [WIDTH-LOW:0]     plus_high [2];
+  logic [WIDTH-LOW:0]     minus_high [2];
+  logic [WIDTH-1:0]       new_u [2];
+  logic [WIDTH-1:0]       new_x [2];
 
-  assign double_u_re = {product_u_re, 1'b1};
-  assign double_u_im = {product_u_im, 1'b1};
-
-  assign sum_u_re = double_u_re + product_re;
-  assign sum_u_im = double_u_im + product_im;
-  assign sum_x_re = double_u_re + ~product_re;
-  assign sum_x_im = double_u_im + ~product_im;
-
-  assign new_u_re = sum_u_re[WIDTH:1];
-  assign new_u_im = sum_u_im[WIDTH:1];
-  assign new_x_re = sum_x_re[WIDTH:1];
-  assign new_x_im = sum_x_im[WIDTH:1];
+  for (genvar part = 0; part < 2; part++) begin : g_sum
+    assign plus_high[part]  = product_u[part] + product_high[part] + (WIDTH-LOW+1)'(product_plus[part][LOW]);
+    assign minus_high[part] = product_u[part] + ~product_high[part] + (WIDTH-LOW+1)'(product_minus[part][LOW]);
+    assign new_u[part]      = {plus_high[part], product_plus[part][LOW-1:1]};
+    assign new_x[part]      = {minus_high[part], product_minus[part][LOW-1:1]};
+  end
 
   // Output mux, loader first
   logic [WIDTH-1:0]       load_re0;
@@ -300,15 +346,15 @@ module pna_butterfly (
       next_re1 = load_re1;
       next_im1 = load_im1;
     end else if (product_swap) begin
-      next_re0 = new_x_re;
-      next_im0 = new_x_im;
-      next_re1 = new_u_re;
-      next_im1 = new_u_im;
+      next_re0 = new_x[0];
+      next_im0 = new_x[1];
+      next_re1 = new_u[0];
+      next_im1 = new_u[1];
     end else begin
-      next_re0 = new_u_re;
-      next_im0 = new_u_im;
-      next_re1 = new_x_re;
-      next_im1 = new_x_im;
+      next_re0 = new_u[0];
+      next_im0 = new_u[1];
+      next_re1 = new_x[0];
+      next_im1 = new_x[1];
     end
   end
 

@@ -41,6 +41,52 @@ module pna_carrier_tracker (
     endcase
   endfunction
 
+  // PRODUCT ROWS
+  localparam int DIGITS = 9;                   // radix-4 digits of the 17-bit reciprocal
+  localparam int ROWS   = DIGITS + 1;
+  localparam int LEVELS = 5;
+  localparam int SPLIT  = 12;                  // product bit where the final add splits
+
+  // Rows left after a number of carry-save levels
+  function automatic int rows_after(input int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  // Radix-4 digit {neg, two, one} from bits {b(2k+1), b(2k), b(2k-1)}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {bits[2], two, one};
+  endfunction
+
+  // Sum of the sign constants of all rows, modulo 2^32
+  function automatic logic [31:0] sign_constant();
+    logic [31:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (32'd1 << (2 * digit + 20));
+    end
+    return total;
+  endfunction
+
+  // Row of one digit, sign bit inverted so that rows need no sign extension
+  function automatic logic [31:0] booth_row(input logic [19:0] multiplicand, input logic [2:0] digit,
+                                            input int position);
+    logic [20:0] selected;
+    logic [20:0] product;
+    selected = ({21{digit[0]}} & {multiplicand[19], multiplicand}) |
+               ({21{digit[1]}} & {multiplicand, 1'b0});
+    product  = selected ^ {21{digit[2]}};
+    return 32'({~product[20], product[19:0]}) << (2 * position);
+  endfunction
+
   // CONTROL
   logic pulse_active;
   logic pulse_begin;
@@ -110,23 +156,28 @@ module pna_carrier_tracker (
   );
 
   // RESIDUAL AND PULSE SUM
-  logic [31:0] nco_phase;
-  logic [31:0] nco_freq;
+  // The NCO phase is kept as two halves with the carry between them one sample late, so
+  // bits 31:16 of the phase are phase_high + phase_carry.
+  logic [15:0] phase_low;
+  logic [15:0] phase_high;
+  logic [1:0]  phase_carry;
   logic [15:0] residual;
   logic [19:0] pulse_sum;
   logic [19:0] sum_next;
   logic [19:0] end_sum;
   logic [4:0]  end_count;
+  logic [16:0] end_reciprocal;
 
-  assign residual = in_phase - nco_phase[31:16];
+  assign residual = in_phase - phase_high - {14'd0, phase_carry};
   assign sum_next = pulse_sum + {{4{residual[15]}}, residual};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      pulse_sum   <= '0;
-      pulse_count <= '0;
-      end_sum     <= '0;
-      end_count   <= '0;
+      pulse_sum      <= '0;
+      pulse_count    <= '0;
+      end_sum        <= '0;
+      end_count      <= '0;
+      end_reciprocal <= '0;
     end else if (in_valid) begin
       if (pulse_begin) begin
         pulse_sum   <= {{4{residual[15]}}, residual};
@@ -138,41 +189,96 @@ module pna_carrier_tracker (
 
       // The closing sample is outside the pulse, the 16th on-pulse sample is inside.
       if (pulse_end) begin
-        end_sum   <= in_gate ? sum_next : pulse_sum;
-        end_count <= in_gate ? 5'd16 : pulse_count;
+        end_sum        <= in_gate ? sum_next : pulse_sum;
+        end_count      <= in_gate ? 5'd16 : pulse_count;
+        end_reciprocal <= in_gate ? reciprocal(5'd16) : reciprocal(pulse_count);
       end
     end
   end
 
   // PULSE PHASE
-  // One 20 x 9 multiplier forms sum * R over the two cycles after the pulse end, low part
-  // of R and the rounding constant first. Pulses end two valid samples apart at the
-  // earliest, so it is free again in time. Only the low 32 bits of the sum are kept.
-  logic [16:0]        recip;
-  logic [8:0]         recip_part;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [29:0] part_product;   // bits 31:0 of the shifted part are used
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0]        part_shifted;
-  logic [31:0]        part_addend;
-  logic [31:0]        product_sum;
-  logic [31:0]        partial;
+  // The product sum * R + 2^15 is reduced to a sum and a carry word in the cycle after the
+  // pulse end, together with the carry out of the low bits. The next cycle adds the upper bits.
+  logic [18:0] reciprocal_bits;
+  logic [31:0] negate_row;   // plus one for every negative digit
 
-  assign recip        = reciprocal(end_count);
-  assign recip_part   = partial_valid ? {1'b0, recip[16:9]} : recip[8:0];
-  assign part_product = $signed(end_sum) * $signed({1'b0, recip_part});
-  assign part_shifted = partial_valid ? {part_product[22:0], 9'd0} : {{2{part_product[29]}}, part_product};
-  assign part_addend  = partial_valid ? partial : 32'h0000_8000;
-  assign product_sum  = part_addend + part_shifted;
+  assign reciprocal_bits         = {1'b0, end_reciprocal, 1'b0};
+  assign negate_row[31:2*DIGITS] = '0;
+
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_after(level);
+    logic [31:0] rows [COUNT];
+
+    if (level == 0) begin : g_rows
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+        logic [2:0] code;
+
+        assign code                     = booth_digit(reciprocal_bits[2*digit +: 3]);
+        assign rows[digit]              = booth_row(end_sum, code, digit);
+        assign negate_row[2*digit +: 2] = {1'b0, code[2]};
+      end
+
+      // The rounding half goes to bit 15, which no digit sign uses, and the sign constant
+      // has no bits below 20.
+      assign rows[DIGITS] = negate_row | 32'h0000_8000 | sign_constant();
+    end else begin : g_reduce
+      localparam int PREVIOUS = rows_after(level - 1);
+      localparam int GROUPS   = PREVIOUS / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [31:0] c;
+        logic [30:0] majority;
+
+        assign a        = g_level[level-1].rows[3*group];
+        assign b        = g_level[level-1].rows[3*group + 1];
+        assign c        = g_level[level-1].rows[3*group + 2];
+        assign majority = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+        assign rows[2*group]     = a ^ b ^ c;
+        assign rows[2*group + 1] = {majority, 1'b0};
+      end
+
+      for (genvar row = 3 * GROUPS; row < PREVIOUS; row++) begin : g_pass
+        assign rows[row - GROUPS] = g_level[level-1].rows[row];
+      end
+    end
+  end
+
+  logic [31:0]       tree_sum;
+  logic [31:0]       tree_carry;
+  logic [SPLIT:0]    tree_low;
+  logic [31-SPLIT:0] product_sum;
+  logic [31-SPLIT:0] product_carry;
+  logic              product_low_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31-SPLIT:0] product_high;   // bits below 16 only carry
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign tree_sum   = g_level[LEVELS].rows[0];
+  assign tree_carry = g_level[LEVELS].rows[1];
+  assign tree_low   = {1'b0, tree_sum[SPLIT-1:0]} + {1'b0, tree_carry[SPLIT-1:0]};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      partial   <= '0;
+      product_sum       <= '0;
+      product_carry     <= '0;
+      product_low_carry <= 1'b0;
+    end else begin
+      product_sum       <= tree_sum[31:SPLIT];
+      product_carry     <= tree_carry[31:SPLIT];
+      product_low_carry <= tree_low[SPLIT];
+    end
+  end
+
+  assign product_high = product_sum + product_carry + {{(31-SPLIT){1'b0}}, product_low_carry};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       res_phase <= '0;
       res_ok    <= 1'b0;
     end else begin
-      partial   <= product_sum;
-      res_phase <= product_sum[31:16];
+      res_phase <= product_high[31-SPLIT:16-SPLIT];
       res_ok    <= end_count >= {1'b0, cfg_min_on};
     end
   end
@@ -190,31 +296,59 @@ module pna_carrier_tracker (
       fifo_ok[0]    <= 1'b0;
       fifo_ok[1]    <= 1'b0;
     end else if (partial_valid) begin
-      fifo_phase[fifo_write_index] <= product_sum[31:16];
+      fifo_phase[fifo_write_index] <= product_high[31-SPLIT:16-SPLIT];
       fifo_ok[fifo_write_index]    <= end_count >= {1'b0, cfg_min_on};
     end
   end
 
   // NCO
+  // Phase and frequency are each kept as two 16-bit halves. The carry out of a low half joins
+  // the high half at the next valid sample, which keeps every carry chain at 16 bits. The values
+  // equal those of 32-bit registers once the pending carries are counted.
   logic signed [31:0] update_error;
   logic [31:0]        correction_phase;
   logic [31:0]        correction_freq;
+  logic [15:0]        freq_low;
+  logic [15:0]        freq_high;
+  logic               freq_carry;
+  logic [17:0]        phase_low_next;
+  logic [15:0]        phase_high_next;
+  logic [16:0]        freq_low_next;
+  logic [15:0]        freq_high_next;
 
   assign apply_update     = in_valid & update_due[2] & fifo_ok[fifo_read_index];
   assign update_error     = {fifo_phase[fifo_read_index], 16'd0};
   assign correction_phase = apply_update ? 32'(update_error >>> cfg_kp_shift) : 32'd0;
   assign correction_freq  = apply_update ? 32'(update_error >>> cfg_ki_shift) : 32'd0;
 
+  assign phase_low_next  = {2'b00, phase_low} + {2'b00, freq_low} + {2'b00, correction_phase[15:0]};
+  assign phase_high_next = phase_high + freq_high + correction_phase[31:16] + {14'd0, phase_carry} +
+                           {15'd0, freq_carry};
+  assign freq_low_next   = {1'b0, freq_low} + {1'b0, correction_freq[15:0]};
+  assign freq_high_next  = freq_high + correction_freq[31:16] + {15'd0, freq_carry};
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      nco_phase <= '0;
-      nco_freq  <= '0;
+      phase_low   <= '0;
+      phase_high  <= '0;
+      phase_carry <= '0;
+      freq_low    <= '0;
+      freq_high   <= '0;
+      freq_carry  <= 1'b0;
     end else if (start) begin
-      nco_phase <= '0;
-      nco_freq  <= cfg_nco_freq;
+      phase_low   <= '0;
+      phase_high  <= '0;
+      phase_carry <= '0;
+      freq_low    <= cfg_nco_freq[15:0];
+      freq_high   <= cfg_nco_freq[31:16];
+      freq_carry  <= 1'b0;
     end else if (in_valid) begin
-      nco_phase <= nco_phase + nco_freq + correction_phase;
-      nco_freq  <= nco_freq + correction_freq;
+      phase_low   <= phase_low_next[15:0];
+      phase_high  <= phase_high_next;
+      phase_carry <= phase_low_next[17:16];
+      freq_low    <= freq_low_next[15:0];
+      freq_high   <= freq_high_next;
+      freq_carry  <= freq_low_next[16];
     end
   end
 

@@ -35,41 +35,63 @@ module pna_readout (
 );
 
   // ARITHMETIC
-  // The low 14 bits of a product are dropped by the rounding shift.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [31:0] saturate_signed(input logic [48:0] product);
-    if (product[48:45] != {4{product[45]}}) begin
-      return product[48] ? 32'h80000000 : 32'h7FFFFFFF;
+  // Each gain product is reduced to a sum and a carry word in one cycle and added up in the
+  // next. Bits 13:0 of a product are dropped by the rounding shift.
+  localparam int DIGITS = 9;                   // radix-4 digits of the 16-bit gain
+  localparam int ROWS   = DIGITS + 1;
+  localparam int LEVELS = 5;
+  localparam int SPLIT  = 21;                  // product bit where the final add splits
+  localparam int HIGH   = 49 - SPLIT;
+
+  function automatic logic [31:0] saturate_signed(input logic [34:0] product);
+    if (product[34:31] != {4{product[31]}}) begin
+      return product[34] ? 32'h80000000 : 32'h7FFFFFFF;
     end
-    return product[45:14];
+    return product[31:0];
   endfunction
 
-  function automatic logic [31:0] saturate_unsigned(input logic [48:0] product);
-    return (product[48:46] != 3'd0) ? 32'hFFFFFFFF : product[45:14];
+  function automatic logic [31:0] saturate_unsigned(input logic [34:0] product);
+    return (product[34:32] != 3'd0) ? 32'hFFFFFFFF : product[31:0];
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Radix-4 Booth product of a 33-bit signed value and the unsigned gain, plus the rounding half.
-  function automatic logic [48:0] scale_by_gain(input logic [32:0] value, input logic [15:0] factor);
-    logic [18:0] digits;
-    logic [48:0] magnitude;
-    logic [48:0] negate_bits;
+  // Rows left after a number of carry-save levels
+  function automatic int rows_after(input int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  // Radix-4 digit {neg, two, one} from bits {b(2k+1), b(2k), b(2k-1)}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {bits[2], two, one};
+  endfunction
+
+  // Sum of the sign constants of all rows, modulo 2^49
+  function automatic logic [48:0] sign_constant();
     logic [48:0] total;
-    logic        one;
-    logic        two;
-    logic        negative;
-    digits = {2'b00, factor, 1'b0};
-    negate_bits = 49'd8192;
-    total = 49'd0;
-    for (int i = 0; i < 9; i++) begin
-      one = digits[2 * i + 1] ^ digits[2 * i];
-      two = (digits[2 * i + 2] ^ digits[2 * i + 1]) & ~one;
-      negative = digits[2 * i + 2] & (one | two);
-      magnitude = one ? {{16{value[32]}}, value} : (two ? {{15{value[32]}}, value, 1'b0} : 49'd0);
-      negate_bits[2 * i] = negative;
-      total = total + ((magnitude ^ {49{negative}}) << (2 * i));
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (49'd1 << (2 * digit + 33));
     end
-    return total + negate_bits;
+    return total;
+  endfunction
+
+  // Row of one digit, sign bit inverted so that rows need no sign extension
+  function automatic logic [48:0] booth_row(input logic [32:0] multiplicand, input logic [2:0] digit,
+                                            input int position);
+    logic [33:0] selected;
+    logic [33:0] product;
+    selected = ({34{digit[0]}} & {multiplicand[32], multiplicand}) |
+               ({34{digit[1]}} & {multiplicand, 1'b0});
+    product  = selected ^ {34{digit[2]}};
+    return 49'({~product[33], product[32:0]}) << (2 * position);
   endfunction
 
   // REQUEST AND GRANT
@@ -103,7 +125,7 @@ module pna_readout (
 
   // SEQUENCER
   // Reads and clears alternate on the single-port spectra. A bin is cleared once both of
-  // its beats are queued for the output. Reads run at most two bins ahead of the queued
+  // its beats are queued for the output. Reads run at most three bins ahead of the queued
   // beats, which is just enough for one beat per cycle.
   logic        clear_slot;
   logic [9:0]  issue_bin;
@@ -116,7 +138,7 @@ module pna_readout (
   logic        miss;
 
   assign done_bins = next_beat[10:1];
-  assign issue     = readout_busy & ~clear_slot & ~issue_bin[9] & ({1'b0, issue_bin} <= {1'b0, done_bins} + 11'd2);
+  assign issue     = readout_busy & ~clear_slot & ~issue_bin[9] & ({1'b0, issue_bin} <= {1'b0, done_bins} + 11'd3);
   assign clear     = readout_busy & clear_slot & (clear_bin != done_bins);
   assign finish    = readout_busy & next_beat[10] & ~m_axis_tvalid & clear_bin[9];
 
@@ -152,20 +174,20 @@ module pna_readout (
   end
 
   // READ TAGS
-  // Tag d marks the cycle d cycles after a read; the cross beat lands at 4, the auto beat at 5.
-  logic [5:1] tag_valid;
-  logic [8:0] tag_bin [1:5];
+  // Tag d marks the cycle d cycles after a read; the cross beat lands at 5, the auto beat at 6.
+  logic [6:1] tag_valid;
+  logic [8:0] tag_bin [1:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
-      for (int d = 1; d <= 5; d++) begin
+      for (int d = 1; d <= 6; d++) begin
         tag_bin[d] <= 9'd0;
       end
     end else begin
-      tag_valid  <= {tag_valid[4:1], issue};
+      tag_valid  <= {tag_valid[5:1], issue};
       tag_bin[1] <= issue_bin[8:0];
-      for (int d = 2; d <= 5; d++) begin
+      for (int d = 2; d <= 6; d++) begin
         tag_bin[d] <= tag_bin[d - 1];
       end
     end
@@ -182,32 +204,114 @@ module pna_readout (
   );
 
   // GAIN PRODUCTS
-  // The gain is held for the auto beat, since a table read may replace the SRAM output.
-  logic [32:0] operand_0;
-  logic [32:0] operand_1;
-  logic [15:0] gain;
-  logic [48:0] product_0;
-  logic [48:0] product_1;
+  // The gain digits are held for the auto beat, since a table read may replace the SRAM output.
+  logic [32:0] operand [2];
+  logic [18:0] gain_bits;
+  logic [2:0]  gain_digits [DIGITS];
+  logic [48:0] negate_row;   // plus one for every negative digit
+
+  assign gain_bits = {2'b00, gain_rdata, 1'b0};
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_0 <= '0;
-      operand_1 <= '0;
-      gain      <= '0;
-      product_0 <= '0;
-      product_1 <= '0;
-    end else begin
-      if (tag_valid[2]) begin
-        operand_0 <= {cross_rdata[31], cross_rdata[31:0]};
-        operand_1 <= {cross_rdata[63], cross_rdata[63:32]};
-        gain      <= gain_rdata;
-      end else begin
-        operand_0 <= {1'b0, auto_rdata[31:0]};
-        operand_1 <= {1'b0, auto_rdata[63:32]};
+      operand[0] <= '0;
+      operand[1] <= '0;
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        gain_digits[digit] <= '0;
       end
-      product_0 <= scale_by_gain(operand_0, gain);
-      product_1 <= scale_by_gain(operand_1, gain);
+    end else if (tag_valid[2]) begin
+      operand[0] <= {cross_rdata[31], cross_rdata[31:0]};
+      operand[1] <= {cross_rdata[63], cross_rdata[63:32]};
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        gain_digits[digit] <= booth_digit(gain_bits[2*digit +: 3]);
+      end
+    end else begin
+      operand[0] <= {1'b0, auto_rdata[31:0]};
+      operand[1] <= {1'b0, auto_rdata[63:32]};
     end
+  end
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_negate
+    assign negate_row[2*digit +: 2] = {1'b0, gain_digits[digit][2]};
+  end
+
+  assign negate_row[48:2*DIGITS] = '0;
+
+  logic [48:0]     tree_sum [2];
+  logic [48:0]     tree_carry [2];
+  logic [SPLIT:0]  tree_low [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(level);
+      logic [48:0] rows [COUNT];
+
+      if (level == 0) begin : g_rows
+        for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+          assign rows[digit] = booth_row(operand[part], gain_digits[digit], digit);
+        end
+
+        // The rounding half goes to bit 13, which no digit sign uses, and the sign constant
+        // has no bits below 33.
+        assign rows[DIGITS] = negate_row | 49'd8192 | sign_constant();
+      end else begin : g_reduce
+        localparam int PREVIOUS = rows_after(level - 1);
+        localparam int GROUPS   = PREVIOUS / 3;
+
+        for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+          logic [48:0] a;
+          logic [48:0] b;
+          logic [48:0] c;
+          logic [47:0] majority;
+
+          assign a        = g_level[level-1].rows[3*group];
+          assign b        = g_level[level-1].rows[3*group + 1];
+          assign c        = g_level[level-1].rows[3*group + 2];
+          assign majority = (a[47:0] & b[47:0]) | (a[47:0] & c[47:0]) | (b[47:0] & c[47:0]);
+          assign rows[2*group]     = a ^ b ^ c;
+          assign rows[2*group + 1] = {majority, 1'b0};
+        end
+
+        for (genvar row = 3 * GROUPS; row < PREVIOUS; row++) begin : g_pass
+          assign rows[row - GROUPS] = g_level[level-1].rows[row];
+        end
+      end
+    end
+
+    assign tree_sum[part]   = g_level[LEVELS].rows[0];
+    assign tree_carry[part] = g_level[LEVELS].rows[1];
+    assign tree_low[part]   = {1'b0, tree_sum[part][SPLIT-1:0]} + {1'b0, tree_carry[part][SPLIT-1:0]};
+  end
+
+  logic [HIGH-1:0]     partial_sum [2];
+  logic [HIGH-1:0]     partial_carry [2];
+  logic [SPLIT-15:0]   partial_low [2];
+  logic                partial_low_carry [2];
+  logic [HIGH-1:0]     partial_high [2];
+  logic [34:0]         product [2];   // bits 48:14 of the product
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int part = 0; part < 2; part++) begin
+        partial_sum[part]       <= '0;
+        partial_carry[part]     <= '0;
+        partial_low[part]       <= '0;
+        partial_low_carry[part] <= 1'b0;
+        product[part]           <= '0;
+      end
+    end else begin
+      for (int part = 0; part < 2; part++) begin
+        partial_sum[part]       <= tree_sum[part][48:SPLIT];
+        partial_carry[part]     <= tree_carry[part][48:SPLIT];
+        partial_low[part]       <= tree_low[part][SPLIT-1:14];
+        partial_low_carry[part] <= tree_low[part][SPLIT];
+        product[part]           <= {partial_high[part], partial_low[part]};
+      end
+    end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_high
+    assign partial_high[part] = partial_sum[part] + partial_carry[part] + HIGH'(partial_low_carry[part]);
   end
 
   // OUTPUT QUEUE
@@ -234,9 +338,9 @@ module pna_readout (
   logic [POINTER_BITS-1:0] skid_write;
   logic [POINTER_BITS:0]   skid_count;
 
-  assign land_cross  = tag_valid[4];
-  assign land_valid  = tag_valid[4] | tag_valid[5];
-  assign land_beat   = land_cross ? {tag_bin[4], 1'b0} : {tag_bin[5], 1'b1};
+  assign land_cross  = tag_valid[5];
+  assign land_valid  = tag_valid[5] | tag_valid[6];
+  assign land_beat   = land_cross ? {tag_bin[5], 1'b0} : {tag_bin[6], 1'b1};
   assign land_match  = land_valid & ~next_beat[10] & (land_beat == next_beat[9:0]);
   assign beat_last   = (next_beat == 11'd1023);
   assign output_load = ~m_axis_tvalid | m_axis_tready;
@@ -250,9 +354,9 @@ module pna_readout (
 
   always_comb begin
     if (land_cross) begin
-      beat = {saturate_signed(product_1), saturate_signed(product_0)};
+      beat = {saturate_signed(product[1]), saturate_signed(product[0])};
     end else begin
-      beat = {saturate_unsigned(product_1), saturate_unsigned(product_0)};
+      beat = {saturate_unsigned(product[1]), saturate_unsigned(product[0])};
     end
   end
 
