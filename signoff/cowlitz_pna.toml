@@ -37,3 +37,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# The clock-mux synchronizers keep running on the sample clocks while scan_clk shifts.
+[[timing.clock]]
+name = "smp_a"
+modes = ["scan_shift"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "smp_b"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+# In shift every port is timed against scan_clk with the scan budget.
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the pclk registers to the core_clk registers"

@@ -1,0 +1,150 @@
+# Physical design of cowlitz_pna with OpenROAD-flow-scripts.
+# Each stage runs again only when the content of its inputs changes: scripts/stamp.py keeps a hash of them.
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK      ?= build/flow
+export TMPDIR ?= /tmp
+
+WORK_DIR := $(abspath $(WORK))
+RESULTS  := $(WORK_DIR)/results/ihp-sg13g2/cowlitz_pna/base
+REPORTS  := $(WORK_DIR)/reports/ihp-sg13g2/cowlitz_pna/base
+LOGS     := $(WORK_DIR)/logs/ihp-sg13g2/cowlitz_pna/base
+STAMPS   := $(WORK_DIR)/stamps
+ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_DIR)
+OPENROAD ?= openroad
+
+# Settings from the flow configuration, unless given on the command line.
+setting = $(or $($(1)),$(shell sed -n 's/^export $(1) *= *//p' flow/config.mk))
+export COWLITZ_UTILIZATION := $(call setting,COWLITZ_UTILIZATION)
+export COWLITZ_GROWTH      := $(call setting,COWLITZ_GROWTH)
+export COWLITZ_HALO        := $(call setting,COWLITZ_HALO)
+export COWLITZ_CHANNEL     := $(call setting,COWLITZ_CHANNEL)
+export COWLITZ_SCAN_CHAINS := $(call setting,COWLITZ_SCAN_CHAINS)
+export MIN_ROUTING_LAYER   := $(call setting,MIN_ROUTING_LAYER)
+export MAX_ROUTING_LAYER   := $(call setting,MAX_ROUTING_LAYER)
+export STAMP_SETTINGS      := $(MAKEOVERRIDES)
+export FLOW_HOME
+
+# INPUTS BY STAGE
+RTL              := $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS     := $(RTL) $(wildcard constraints/*.sdc) flow/config.mk flow/hooks/keep_clock_mux.tcl
+FLOORPLAN_INPUTS := flow/config.mk $(wildcard flow/floorplan/*.py) \
+                    $(addprefix flow/hooks/,feed_clock_mux.tcl make_tracks.tcl fastroute.tcl cut_rows.tcl scan_common.tcl \
+                      scan_replace.tcl pdn.tcl)
+PLACE_INPUTS     := flow/config.mk flow/floorplan/pins.tcl flow/hooks/post_global_place.tcl flow/hooks/place_clock_mux.tcl \
+                    flow/hooks/scan_common.tcl flow/hooks/scan_stitch.tcl \
+                    flow/hooks/connect_supplies.tcl
+
+# A stage whose result is gone runs again.
+ifeq ($(wildcard $(RESULTS)/1_synth.odb),)
+  $(shell rm -f $(STAMPS)/synth.done)
+endif
+ifeq ($(wildcard $(RESULTS)/2_floorplan.odb),)
+  $(shell rm -f $(STAMPS)/floorplan.done)
+endif
+ifeq ($(wildcard $(RESULTS)/3_place.odb),)
+  $(shell rm -f $(STAMPS)/place.done)
+endif
+
+.PRECIOUS: $(STAMPS)/%.hash
+
+.PHONY: all synth floorplan place unit-cells check-floorplan ci-flow timing clean-flow FORCE
+all: place
+
+$(STAMPS)/%.hash: FORCE
+	@python3 scripts/stamp.py $@ $* $($(shell echo $* | tr a-z A-Z)_INPUTS)
+
+# SYNTHESIS
+synth: $(STAMPS)/synth.done $(REPORTS)/unit_cells.txt
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+# The count by unit comes from a hierarchical run of its own, since the flow synthesizes flat.
+unit-cells: $(REPORTS)/unit_cells.txt
+
+$(REPORTS)/unit_cells.txt: $(STAMPS)/synth.hash
+	mkdir -p $(REPORTS) $(LOGS)
+	UNIT_STDCELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	UNIT_MACRO_LIBS="$(wildcard /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)" \
+	UNIT_VERILOG_FILES="$(RTL)" UNIT_STAT_JSON=$(REPORTS)/unit_stat.json UNIT_ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_area.script \
+	yosys -q -l $(LOGS)/unit_cells.log -c scripts/unit_cells.tcl
+	python3 scripts/unit_cells.py $(REPORTS)/unit_stat.json > $@
+	cat $@
+
+# FLOORPLAN
+# The outline is sized from the synthesized area, and the macros are placed by outline.py and macros.py
+# in place of the flow's macro placer.
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) clean_floorplan
+	mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -python flow/floorplan/outline.py $(RESULTS)/1_synth.odb $(WORK_DIR)/outline.mk $(REPORTS)/outline.json
+	$(ORFS) do-2_1_floorplan
+	$(OPENROAD) -python flow/floorplan/macros.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb $(REPORTS)/macros.json
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+# PLACEMENT
+# Global placement, scan stitching by place, port buffering and repair, and detailed placement.
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+# CHECKS
+# Reads the placed database as it stands, so that a setting given here is judged and not built.
+check-floorplan:
+	test -f $(RESULTS)/3_place.odb || { echo "no placed design in $(RESULTS): run make place"; exit 1; }
+	$(OPENROAD) -python scripts/check_floorplan.py $(RESULTS)/3_place.odb $(REPORTS)/outline.json
+
+ci-flow: $(STAMPS)/place.done
+	rm -f $(LOGS)/ci_flow_*.log
+	for mode in func_a func_b scan_shift flow; do \
+	  CI_MODE=$$mode CI_RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) COWLITZ_ROOT=$(CURDIR) \
+	    $(OPENROAD) -no_init -exit -threads 2 scripts/ci_flow_check.tcl > $(LOGS)/ci_flow_$$mode.log 2>&1 & \
+	done; wait
+	python3 scripts/ci_flow_verdict.py $(LOGS)/ci_flow_*.log
+	$(MAKE) --no-print-directory check-floorplan
+
+# Setup slack of a stage's database in one mode, e.g. make timing STAGE=3_3_place_gp MODE=func_a
+STAGE ?= 3_place
+MODE  ?= func_a
+timing:
+	TIMING_MODE=$(MODE) TIMING_ODB=$(RESULTS)/$(STAGE).odb FLOW_HOME=$(FLOW_HOME) COWLITZ_ROOT=$(CURDIR) \
+	  $(OPENROAD) -no_init -exit -threads 8 scripts/report_timing.tcl 2>&1 | tee $(REPORTS)/timing_$(STAGE)_$(MODE).txt | grep -E "^(SLACK|WORST|tns)|->"
+
+clean-flow:
+	rm -rf $(WORK_DIR)
+
+# VERIFICATION AND SIGN-OFF
+SIGNOFF        = signoff run signoff/cowlitz_pna.toml
+SIGNOFF_CORES ?= 6
+
+.PHONY: ci model-test bench mutants early
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/generate_cases.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_mutants
+
+# Constraints and taps on the placed database, in every mode and corner.
+early: $(STAMPS)/place.done
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb -j 4 --out build/signoff_early
+
+# The test command of continuous integration: the bench with mutants and coverage, and the flow
+# through placement with its own checks and signoff's early run, side by side.
+ci: model-test
+	$(MAKE) --no-print-directory -j 2 mutants ci-flow
+	$(MAKE) --no-print-directory early
