@@ -73,7 +73,10 @@ distortion from the clock pin to the test-mux output is budgeted at 40 ps at
 every corner against a 50% input duty cycle, so no high or low phase of
 ``core_clk`` is shorter than 4.3 ns in mode A. The cells of the mux are kept
 (no resizing or restructuring by synthesis) and placed next to the two clock
-pins with matched routes. ``pclk`` has its own NAND2 test mux to ``scan_clk``.
+pins with matched routes. Each clock input reaches the mux through its own
+``sg13g2_buf_4``, the same for both sample clocks, because the resizer cannot
+buffer a net into a kept pin. ``pclk`` has its own NAND2 test mux to
+``scan_clk``.
 
 Clock-alive monitors
 ~~~~~~~~~~~~~~~~~~~~
@@ -513,7 +516,9 @@ does not need are tied to all ones. Macro area is 0.9965 mm2.
 Read-path slack. Clock to DOUT of the 512-word macros is 6.4 to 6.6 ns at the
 slow corner. With 0.26 ns of setup uncertainty, 5% late derate on the macro
 (0.33 ns) and about 0.1 ns of flop setup, a DOUT flop clocked at the same time
-as the macro has 8.695 - 6.6 - 0.26 - 0.33 - 0.1 = 1.4 ns in mode A. Hold at
+as the macro has 8.695 - 6.6 - 0.26 - 0.33 - 0.1 = 1.4 ns in mode A. After
+placement, with ideal clocks, the worst of these paths has 0.06 to 0.2 ns
+(Runs, placement), so the early SRAM clock below is needed. Hold at
 the macro inputs is 1.02 to 1.05 ns (DIN, BM) and 0.88 to 0.94 ns (ADDR) at
 the slow corner and about 0.4 ns at the fast one, so hold repair adds about
 one delay cell per SRAM input bit (about 550 cells). The macro clock pins may
@@ -581,9 +586,13 @@ and readout in the east.
   and ``u_gain``.
 
 The outline is derived from the standard-cell area after scan, tree, hold and
-repair, estimated at 0.80 mm2 before the first synthesis: (0.9965 + 0.80) /
-0.52 = 3.46 mm2 of core, which as 3:2 is about 2,270 x 1,515 um. The outline
-is fixed at RTL freeze from the measured cell area.
+repair. The plan estimated 0.80 mm2, which gave a core of about 2,270 x
+1,515 um. The synthesis of the RTL now gives 0.839 mm2 of logic, and scan adds
+0.097 mm2. With 25% more for the tree, hold and timing repair that is
+1.170 mm2, so (0.9965 + 1.170) / 0.52 = 4.17 mm2 of core, which as 3:2 is
+2,500.8 x 1,667.0 um (die 2,520.0 x 1,689.7 um). The outline script
+recomputes these figures from every synthesis until the outline is fixed at
+RTL freeze from the measured cell area.
 
 Power
 -----
