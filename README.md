@@ -73,7 +73,9 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make timing STAGE=3_place MODE=func_a` | setup slack of a stage's database |
 | `make cases` | regenerates tests/cases from the model |
 
-`build/` holds every result and may be a link to a folder elsewhere.
+`build/` holds every result and may be a link to a folder elsewhere. On a clean
+checkout with an empty HOME, `.ci/run` (which calls `make ci`) took 14.5
+minutes on 15 cores at commit `d84f581`.
 
 ## Layout of the repository
 
