@@ -75,6 +75,64 @@ control draw, and five of its twenty survive:
 - ``u_record_writer.push[0]`` stuck at 1 in the logic of ``g_channel[1].queue_slot``
 - ``u_apb_regs.snapshot_new`` inverted in the logic of ``snapshot_counts``
 
-These have not been analysed yet, and no test has been added for them. Each
-stands as an open weakness of the bench until a test catches it or it is
-shown to be equivalent.
+They were analysed in mutants-4 below.
+
+mutants-4: tests for the control survivors
+------------------------------------------
+
+``signoff run signoff/cowlitz_pna.toml --only lock,design,bench,coverage,mutants``
+on the frozen RTL with the bench of this change::
+
+    mutants: all 26 of 30 caught (86.7%), control 17 of 20 caught (85.0%)
+    coverage: lines 97.2 %, branches 93.2 %
+
+The design has 12 bench runs, the most that the bench allows, so both new tests
+run inside existing ones. The 12 runs take 11.6 s together (12.9 s before).
+
+Caught by new tests:
+
+- ``u_apb_regs.snapshot_new`` inverted (survivor 109). The counters then skip
+  the status snapshot, so DROPPED shows a drop about two pclk cycles ahead of
+  IRQ_STATUS.RECORD_DROPPED, where both must arrive in one snapshot. In the
+  ``start_offset`` run a readout held by ``m_axis_tready`` makes six records
+  drop. After each DROPPED read that shows a new drop, the next IRQ_STATUS
+  read must show the flag and ``apb_irq`` must be high. DROPPED must count
+  one per drop, the flag must clear, and the record that waited through the
+  drops must read out equal to the bench's model. A record lasts 6,399.5 pclk
+  cycles there, so the drops meet the polling reads at both pclk phases; the
+  mutant failed on drops 3, 4 and 5.
+- ``u_record_writer.push[0]`` stuck at 1 in channel B's queue slot (survivor
+  107). The head entry of a full, held write queue then takes the last slot's
+  address. In the ``mode_b`` run, at a PERIOD of 4.0 in hold mode, channel A's
+  last pulse of record 2 is 16 samples long, so A finishes late, while B,
+  missing there, queues exactly 8 writes of record 3. The readout is compared
+  with a new bench model of the front end in hold mode. On the mutant 390 of
+  1,024 beats differ. This test runs above the specified pulse rate (28.75 MHz;
+  the specification says the queue never fills at 8 MHz or below) and is tuned
+  to the RTL's internal latencies so that both queues reach exactly 8 entries.
+
+Argued equivalent, with no test:
+
+- ``u_averager.acc_active`` stuck at 0 (survivor 90). It is high only from an
+  accumulate start to ``acc_done``. In that window the engine is in DONE, so
+  ``engine_busy`` is 1 and ``acc_pending`` is 0, as ``fft_done`` has no new
+  rising edge in DONE. ``~acc_active`` therefore never changes ``acc_start``,
+  ``clear_start`` or ``grant_start``.
+- ``u_slot_tracker.close_valid`` inverted in ``u_gap_filler_b.head_slot``
+  (survivor 97). While the close queue is empty, ``close_slot`` already equals
+  ``head_slot``, except in the cycle after a collection start, where the mutant
+  loads a stale slot number once and corrects it in the next cycle, before any
+  slot can be taken. A k-induction proof of the slot tracker with the gap
+  filler (SymbiYosys, run in a scratch build and not kept in the repository)
+  showed the equality under the assumption that the queue level never passes
+  8; a difference needs 16 pending closes, when the 4-bit level wraps and the
+  slots are lost in the original too.
+- ``u_fft_engine.record_release`` stuck at 1 in ``release_seen`` (survivor
+  100). The engine answers a record-complete strobe within two cycles, by
+  reading word 0 or by dropping the record, so the mutant only lets the next
+  record's writes start two cycles earlier. Its earliest SRAM write comes one
+  cycle after the loader's read of word 0, and the read port changes only on
+  its own reads. The only other effect is a shorter hold, which matters only
+  where the original's queue overflows.
+
+The four survivors of the whole draw are those of mutants-2.

@@ -2727,11 +2727,389 @@ module cowlitz_pna_tb;
     readout_and_check(READY_RANDOM, "synthetic record with negated twiddles");
   endtask
 
+  // DROPPED RECORDS AND THEIR INTERRUPT
+  // A readout held by m_axis_tready keeps the first record waiting for its accumulate step, so every
+  // later record is dropped. DROPPED and RECORD_DROPPED reach the APB side in one status snapshot, so the
+  // IRQ_STATUS read that follows the DROPPED read showing a drop must show the flag. A record takes
+  // 6,399.5 pclk cycles here, so the drops meet the polling reads at both pclk phases. The stream is one
+  // pulse in slot 0 and nothing after it, so every slot of every record holds the pulse's phase.
+  localparam int DROP_EVENTS = 6;
+  localparam int DROP_LEAD = 8;
+  localparam int DROP_LENGTH = 4;
+
+  task automatic test_drop_events();
+    logic [31:0] value;
+    logic [15:0] pulse [0:3];
+    longint start;
+    longint accumulator;
+    int phase [0:1];
+    watchdog_ns = $realtime + 2.0e6;
+    cordic_angles();
+
+    // REGISTERS
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_GATE, 32'h00064080);
+    reg_write(ADDR_LEVEL, 32'h00000400);
+    reg_write(ADDR_TRACK, 32'h00010602);
+    reg_write(ADDR_PERIOD, 32'h000E6000);
+    reg_write(ADDR_NCO_FREQ, 32'h0);
+    reg_write(ADDR_GAP, 32'h00000008);
+    reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, "drop events: IRQ_STATUS cleared");
+    expect_register(ADDR_DROPPED, 32'h0, "drop events: DROPPED before the drops");
+
+    // ONE PULSE, THEN NOTHING
+    pulse = '{16'sd7000, 16'sd7000, -16'sd3000, 16'sd9000};
+    for (int n = 0; n < DROP_LEAD; n++) begin
+      samples[n] = 64'd0;
+    end
+    for (int n = DROP_LEAD; n < DROP_LEAD + DROP_LENGTH; n++) begin
+      samples[n] = {pulse[3], pulse[2], pulse[1], pulse[0]};
+    end
+    case_samples = DROP_LEAD + DROP_LENGTH + (DROP_EVENTS + 1) * 14720 + 1500;
+    for (int n = DROP_LEAD + DROP_LENGTH; n < case_samples; n++) begin
+      samples[n] = 64'd0;
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      accumulator = longint'(cordic_phase(pulse[channel * 2], pulse[channel * 2 + 1], int'(info[8]))) * DROP_LENGTH;
+      phase[channel] = wrap_bits((accumulator * reciprocal(DROP_LENGTH) + 64'sd32768) >>> 16, 16);
+    end
+    for (int n = 0; n < 1024; n++) begin
+      synthetic_phase[0][n] = phase[0];
+      synthetic_phase[1][n] = phase[1];
+    end
+    transform_model(0);
+    case_name = "drop events";
+    case_records = 1;
+    synthetic_case = 1'b1;
+    close_index[0] = -1;
+    close_index[1] = -1;
+
+    // HELD READOUT, THEN COLLECTION
+    record_queue.delete();
+    request_readout(READY_HOLD);
+    wait_status(READOUT_BUSY, 1'b1, 100, "drop events: held readout");
+    start_collection(case_samples, 0);
+
+    for (int drop = 1; drop <= DROP_EVENTS; drop++) begin
+      start = cycles_p;
+      forever begin
+        reg_read(ADDR_DROPPED, value);
+        if (int'(value[15:0]) >= drop) begin
+          break;
+        end
+        if (cycles_p - start > 16000) begin
+          fail($sformatf("drop events: DROPPED reads %0d, not %0d, after %0d pclk cycles", value[15:0], drop, cycles_p - start));
+          break;
+        end
+      end
+      if (value !== 32'(drop)) begin
+        fail($sformatf("drop events: DROPPED reads %h after %0d dropped records", value, drop));
+      end
+      reg_read(ADDR_IRQ_STATUS, value);
+      if (value !== 32'h2) begin
+        fail($sformatf("drop events: DROPPED shows drop %0d but the next read of IRQ_STATUS gives %h", drop, value));
+      end
+      if (apb_irq !== 1'b1) begin
+        fail($sformatf("drop events: apb_irq low with RECORD_DROPPED set (drop %0d)", drop));
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h2);
+      expect_register(ADDR_IRQ_STATUS, 32'h0, "drop events: IRQ_STATUS after its clear");
+      wait_pclk(2);
+      if (apb_irq !== 1'b0) begin
+        fail($sformatf("drop events: apb_irq high after RECORD_DROPPED was cleared (drop %0d)", drop));
+      end
+    end
+    stop_collection();
+    expect_register(ADDR_RECORDS, 32'h0, "drop events: RECORDS while the readout holds");
+
+    // RELEASE
+    // The held readout reads the spectra that the last readout cleared, and the first record follows.
+    ready_mode = READY_ALWAYS;
+    wait_readout(40000, "drop events: held readout");
+    check_readout("drop events: held readout");
+    wait_counter(ADDR_RECORDS, 1, 2000, "drop events: first record accumulated after the readout");
+    expect_register(ADDR_DROPPED, 32'(DROP_EVENTS), "drop events: DROPPED at the end");
+    record_queue.push_back(0);
+    readout_and_check(READY_RANDOM, "drop events: the record that waited through the drops");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // FULL WRITE QUEUE
+  // At a period of 4 cycles the last pulse of channel A in record 2 is long, so A writes slot 1,023 only
+  // when that pulse's result arrives. Channel B is missing there, has finished record 2, and queues its
+  // writes of record 3 until the engine releases record 2, so its queue fills to its eight entries. Slot 0
+  // of record 3 must still land where it belongs. Records 1 and 2 complete while record 0 is in the engine
+  // and are dropped, and record 3 is accumulated with record 0. The expected records come from the front
+  // end of the specification in hold mode.
+  localparam logic [31:0] QUEUE_PERIOD = 32'h00040000;
+  localparam int          QUEUE_SPACING = 4;
+  localparam int          QUEUE_LEAD = 8;
+  localparam int          QUEUE_SLOTS = 4 * 1024 + 8;
+  localparam int          QUEUE_LAST = 3 * 1024 - 1;   // the last slot of record 2
+  localparam int          QUEUE_LONG = 16;
+
+  int queue_length [0:1][0:QUEUE_SLOTS-1];
+  int hold_value [0:1][0:QUEUE_SLOTS-1];
+  bit slot_got [0:1][0:QUEUE_SLOTS-1];
+  int result_phase [0:1][0:QUEUE_SLOTS-1];
+  bit result_ok [0:1][0:QUEUE_SLOTS-1];
+  int model_gaps [0:1];
+
+  // Pulses on the slot grid, 1 to 3 samples long, with a quiet stretch around the end of record 2, broken
+  // only by A's long pulse, and another at the end so that every pulse ends within the stream.
+  function automatic void build_queue_samples();
+    real angle;
+    real radius;
+    int first;
+    for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
+      queue_length[0][slot] = (slot % 3 == 0 || random_range(0, 3) == 0) ? random_range(1, 3) : 0;
+      queue_length[1][slot] = (slot % 4 == 0 || random_range(0, 3) == 0) ? random_range(1, 3) : 0;
+      if ((slot >= QUEUE_LAST - 60 && slot <= QUEUE_LAST + 24) || slot >= QUEUE_SLOTS - 8) begin
+        queue_length[0][slot] = 0;
+        queue_length[1][slot] = 0;
+      end
+    end
+    queue_length[0][0] = 2;
+    queue_length[1][0] = 2;
+    queue_length[1][QUEUE_LAST - 1023] = 2;
+    queue_length[1][QUEUE_LAST - 70] = 2;
+    queue_length[0][QUEUE_LAST] = QUEUE_LONG;
+    case_samples = QUEUE_LEAD + QUEUE_SPACING * QUEUE_SLOTS;
+    for (int n = 0; n < case_samples; n++) begin
+      samples[n] = 64'd0;
+    end
+    for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
+      first = QUEUE_LEAD + QUEUE_SPACING * slot;
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int offset = 0; offset < queue_length[channel][slot]; offset++) begin
+          angle = 2.0 * 3.14159265358979323846 * real'(random_word() % 65536) / 65536.0;
+          radius = 9500.0 + real'(random_range(0, 1000));
+          samples[first + offset][channel * 32 +: 16] = 16'(int'($floor(radius * $cos(angle) + 0.5)));
+          samples[first + offset][channel * 32 + 16 +: 16] = 16'(int'($floor(radius * $sin(angle) + 0.5)));
+        end
+      end
+    end
+  endfunction
+
+  // The front end per the specification over the valid samples, with the slots of each channel filled in
+  // hold mode: a present slot takes the channel's next pulse result, and a missing one, or a present one
+  // whose result has ok = 0, repeats the last value. Returns the number of slots closed.
+  function automatic int hold_model(input int iterations);
+    longint period;
+    longint half;
+    longint d;
+    bit     running;
+    int     closes;
+    bit     got [0:1];
+    bit     previous [0:1];
+    bit     counted [0:1];
+    longint nco_phase [0:1];
+    longint nco_freq [0:1];
+    bit     active [0:1];
+    longint acc [0:1];
+    int     count [0:1];
+    int     update_at [0:1][0:3];   // pending loop updates, in order
+    longint correction_phase [0:1][0:3];
+    longint correction_freq [0:1][0:3];
+    int     updates [0:1];
+    int     results [0:1];
+    int     taken;
+    int     last;
+    int     theta;
+    int     residual;
+    int     phase;
+    int     kp;
+    int     ki;
+    int     min_on;
+    bit     ended;
+    longint add_phase;
+    longint add_freq;
+    period = longint'(shadow[ADDR_PERIOD[6:2]][23:0]);
+    half = period >>> 1;
+    kp = int'(shadow[ADDR_TRACK[6:2]][4:0]);
+    ki = int'(shadow[ADDR_TRACK[6:2]][12:8]);
+    min_on = int'(shadow[ADDR_TRACK[6:2]][19:16]);
+    d = 0;
+    running = 1'b0;
+    closes = 0;
+    gate_reset();
+    for (int channel = 0; channel < 2; channel++) begin
+      got[channel] = 1'b0;
+      nco_phase[channel] = 0;
+      nco_freq[channel] = longint'(shadow[ADDR_NCO_FREQ[6:2]]);
+      active[channel] = 1'b0;
+      acc[channel] = 0;
+      count[channel] = 0;
+      updates[channel] = 0;
+      results[channel] = 0;
+    end
+    for (int n = 0; n < case_samples; n++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        previous[channel] = gate_open[channel];
+      end
+      gate_step(samples[n]);
+
+      // SLOT TRACKER
+      if (running && d >= -half) begin
+        if (closes < QUEUE_SLOTS) begin
+          slot_got[0][closes] = got[0];
+          slot_got[1][closes] = got[1];
+        end
+        closes++;
+        got[0] = 1'b0;
+        got[1] = 1'b0;
+        d = d - period;
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        counted[channel] = gate_open[channel] && !previous[channel] && !got[channel];
+      end
+      if ((counted[0] || counted[1]) && !(got[0] || got[1])) begin
+        d = -period;
+        running = 1'b1;
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        got[channel] |= counted[channel];
+      end
+      d = d + 65536;
+
+      // CARRIER TRACKERS
+      for (int channel = 0; channel < 2; channel++) begin
+        theta = cordic_phase(samples[n][channel * 32 +: 16], samples[n][channel * 32 + 16 +: 16], iterations);
+        residual = wrap_bits(longint'(theta) - (nco_phase[channel] >> 16), 16);
+        if (counted[channel]) begin
+          active[channel] = 1'b1;
+          acc[channel] = 0;
+          count[channel] = 0;
+        end
+        if (active[channel]) begin
+          if (gate_open[channel]) begin
+            acc[channel] = longint'(wrap_bits(acc[channel] + longint'(residual), 20));
+            count[channel]++;
+            ended = count[channel] == 16;
+          end else begin
+            ended = 1'b1;
+          end
+          if (ended) begin
+            active[channel] = 1'b0;
+            phase = wrap_bits((acc[channel] * reciprocal(count[channel]) + 64'sd32768) >>> 16, 16);
+            if (results[channel] < QUEUE_SLOTS) begin
+              result_phase[channel][results[channel]] = phase;
+              result_ok[channel][results[channel]] = count[channel] >= min_on;
+            end
+            results[channel]++;
+            if (count[channel] >= min_on && updates[channel] < 4) begin
+              update_at[channel][updates[channel]] = n + 3;
+              correction_phase[channel][updates[channel]] = (longint'(phase) <<< 16) >>> kp;
+              correction_freq[channel][updates[channel]] = (longint'(phase) <<< 16) >>> ki;
+              updates[channel]++;
+            end
+          end
+        end
+        add_phase = 0;
+        add_freq = 0;
+        if (updates[channel] > 0 && update_at[channel][0] == n) begin
+          add_phase = correction_phase[channel][0];
+          add_freq = correction_freq[channel][0];
+          for (int k = 0; k < 3; k++) begin
+            update_at[channel][k] = update_at[channel][k + 1];
+            correction_phase[channel][k] = correction_phase[channel][k + 1];
+            correction_freq[channel][k] = correction_freq[channel][k + 1];
+          end
+          updates[channel]--;
+        end
+        nco_phase[channel] = (nco_phase[channel] + nco_freq[channel] + add_phase) & 64'hFFFFFFFF;
+        nco_freq[channel] = longint'(wrap_bits(nco_freq[channel] + add_freq, 32));
+      end
+    end
+
+    // GAP FILLING IN HOLD MODE
+    for (int channel = 0; channel < 2; channel++) begin
+      taken = 0;
+      last = 0;
+      model_gaps[channel] = 0;
+      for (int slot = 0; slot < closes && slot < QUEUE_SLOTS; slot++) begin
+        if (slot_got[channel][slot] && taken < results[channel] && result_ok[channel][taken]) begin
+          last = result_phase[channel][taken];
+        end else begin
+          model_gaps[channel]++;
+        end
+        if (slot_got[channel][slot]) begin
+          taken++;
+        end
+        hold_value[channel][slot] = last;
+      end
+    end
+    return closes;
+  endfunction
+
+  task automatic test_queue_fill();
+    logic [31:0] value;
+    int closes;
+    int dropped;
+    watchdog_ns = $realtime + 1.5e6;
+    cordic_angles();
+
+    // REGISTERS
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_GATE, 32'h00064080);
+    reg_write(ADDR_LEVEL, 32'h00000400);
+    reg_write(ADDR_TRACK, 32'h00010602);
+    reg_write(ADDR_PERIOD, QUEUE_PERIOD);
+    reg_write(ADDR_NCO_FREQ, random_word());
+    reg_write(ADDR_GAP, 32'h00000008);
+    reg_read(ADDR_DROPPED, value);
+    dropped = int'(value[15:0]);
+
+    // RECORDS AND THEIR EXPECTED CONTRIBUTIONS
+    build_queue_samples();
+    closes = hold_model(int'(info[8]));
+    $display("queue fill: %0d slots closed, %0d and %0d missing, slot 0 of record 2 and 3 in B: %0d and %0d",
+             closes, model_gaps[0], model_gaps[1], hold_value[1][2048], hold_value[1][3072]);
+    if (closes < 4 * 1024 || hold_value[1][2048] == hold_value[1][3072]) begin
+      fail("bench: the queue fill stream does not give four records with a new value in slot 0 of record 3");
+      return;
+    end
+    foreach (synthetic_phase[channel, n]) begin
+      synthetic_phase[channel][n] = hold_value[channel][n];
+    end
+    transform_model(0);
+    foreach (synthetic_phase[channel, n]) begin
+      synthetic_phase[channel][n] = hold_value[channel][3072 + n];
+    end
+    transform_model(3);
+    case_name = "queue fill";
+    case_records = 2;
+    synthetic_case = 1'b1;
+    close_index[0] = -1;
+    close_index[1] = -1;
+
+    // COLLECTION, TRANSFORM AND READOUT
+    record_queue.delete();
+    record_queue.push_back(0);
+    record_queue.push_back(3);
+    start_collection(case_samples, 0);
+    wait_stream_end();
+    wait_counter(ADDR_RECORDS, 2, 30000, "queue fill: records 0 and 3 accumulated");
+    wait_core(400);
+    expect_register(ADDR_RECORDS, 32'd2, "queue fill: RECORDS");
+    expect_register(ADDR_DROPPED, 32'(dropped + 2), "queue fill: DROPPED, records 1 and 2");
+    expect_register(ADDR_GAPS_A, 32'(model_gaps[0]), "queue fill: GAPS_A");
+    expect_register(ADDR_GAPS_B, 32'(model_gaps[1]), "queue fill: GAPS_B");
+    stop_collection();
+    readout_and_check(READY_RANDOM, "queue fill: records 0 and 3");
+  endtask
+
   task automatic run_test();
     if (test_name == "workload") begin
       test_case("workload_a", 1'b1);
-    end else if (test_name == "mode_b" || test_name == "start_offset") begin
+    end else if (test_name == "mode_b") begin
       test_case(test_name, 1'b0);
+      test_queue_fill();
+    end else if (test_name == "start_offset") begin
+      test_case(test_name, 1'b0);
+      test_drop_events();
     end else if (test_name == "gaps_hold") begin
       test_case(test_name, 1'b0);
       test_transform();
