@@ -153,7 +153,7 @@ eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_WORK=$(RESULTS)/5_4_eco ECO_OUT=$(RESULTS)/5_route.odb \
-	  ECO_HOLD_MARGIN=0.06 COWLITZ_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) flow/eco.sh > $(LOGS)/5_4_eco.log 2>&1 \
+	  COWLITZ_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) flow/eco.sh > $(LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -30 $(LOGS)/5_4_eco.log; exit 1; }
 	grep -A3 "^eco .*:" $(LOGS)/5_4_eco.log | grep -v WARNING
 	touch $@

@@ -4,7 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set step $::env(ECO_STEP)
 set work $::env(ECO_WORK)
-set inputs [dict create extract $::env(ECO_IN) func $::env(ECO_IN) scan $work.func.odb route $work.scan.odb]
+set inputs [dict create extract $::env(ECO_IN) func $::env(ECO_IN) scan $work.func.odb route $work.scan.odb \
+  check $::env(ECO_OUT) check_scan $::env(ECO_OUT)]
 if {![dict exists $inputs $step]} {
   error "eco: unknown step $step"
 }
@@ -22,6 +23,11 @@ if {$step eq "extract"} {
   write_spef $work.spef
   exit
 }
+if {$step eq "check"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work.routed.spef
+}
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -35,7 +41,7 @@ foreach {corner stdcell sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p
   }
 }
 set ::clock_tree_built 1
-read_sdc $root/constraints/[expr {$step eq "scan" ? "scan_shift" : "func_a"}].sdc
+read_sdc $root/constraints/[expr {$step in {scan check_scan} ? "scan_shift" : "func_a"}].sdc
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -46,33 +52,82 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# ROUTING LAYERS
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source $root/flow/hooks/grt_layers.tcl
+
 # ROUTING
+# The repair steps left guides for the nets they changed, so the router starts from the routed nets as they
+# are and from those guides.
+# The router also rips up clock nets that carry the trunk's rule beside changed cells, and what it routes
+# again of such a net can stay open (clk_trunk_net_0 and clk_trunk_net_1 in runs signoff-1 and eco-2). Rule
+# nets that the router routed whole came out clean (the flow's own routing, and clk_trunk_net_centre in run
+# signoff-1), so their wires are taken off ahead of each routing pass.
+proc route_with_rule_nets_whole {arguments} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco route: $count nets with a non-default rule to route whole"
+  detailed_route {*}$arguments
+}
+
 if {$step eq "route"} {
-  set ::env(MIN_ROUTING_LAYER) Metal2
-  set ::env(MAX_ROUTING_LAYER) Metal5
-  source $root/flow/hooks/grt_layers.tcl
   global_connect
-  pin_access
-  global_route -congestion_iterations 30
-  detailed_route -or_seed 1117 -droute_end_iter 64 -verbose 1 -output_drc $work.drc.rpt
+  set route_args [list -or_seed 1117 -droute_end_iter 64 -verbose 1 -output_drc $work.drc.rpt]
+  route_with_rule_nets_whole $route_args
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -or_seed 1117 -droute_end_iter 64 -verbose 1 -output_drc $work.drc.rpt
+    route_with_rule_nets_whole $route_args
   }
   check_antennas -report_file $work.antenna.rpt
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   check_placement
   write_db $::env(ECO_OUT)
-  estimate_parasitics -global_routing
-  report_state "after routing, global-route parasitics"
   exit
 }
+
+# CHECK OF THE ROUTED REPAIR
+# Extracted again after routing, so that what the repair left is in the log ahead of sign-off.
+if {$step in {check check_scan}} {
+  read_spef $work.routed.spef
+  report_state "after routing, extracted"
+  report_checks -path_delay min -group_path_count 5 -digits 3 -format end
+  exit
+}
+
+# INCREMENTAL GLOBAL ROUTING
+# Started from the guides in the database, so that only the nets that the repair changes get new ones.
+global_route -start_incremental
 
 # REPAIR
 set placed [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]]
+}
+
+proc net_capacitance {net_name} {
+  sta::redirect_string_begin
+  report_net -digits 4 $net_name
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: *[0-9.]+-?([0-9.]*)} $text -> high] || $high eq ""} {
+    regexp {Total capacitance: *([0-9.]+)} $text -> high
+  }
+  if {![info exists high] || $high eq ""} {
+    error "eco: no capacitance for net $net_name"
+  }
+  return $high
 }
 if {$step eq "func"} {
   read_spef $work.spef
@@ -95,7 +150,8 @@ if {$step eq "func"} {
 
   # SRAM clock schedule
   # On extracted wires an SRAM tap can sit more than 0.3 ns ahead of the flops' mean (0.329 ns in run
-  # route-3); each such tap gets one delay buffer, about 0.1 ns. Arrivals here carry the 5% late derate.
+  # route-3). Such a tap gets one delay buffer, about 0.1 ns, between it and the macro, so that the trunk
+  # net that feeds the tap keeps its wires. Arrivals here carry the 5% late derate.
   source $root/flow/hooks/clock_balance.tcl
   set groups [cowlitz_clock::groups]
   set measured [cowlitz_clock::measure $groups]
@@ -114,20 +170,25 @@ if {$step eq "func"} {
     lassign $group name root sinks kind
     set lead [expr {$flop_mean - [lindex [dict get $measured $name] 0]}]
     puts [format "eco sram lead: %s %.3f ns" $name $lead]
-    if {$kind eq "sram" && $lead > 0.30} {
-      set inst [$block findInst [lindex [split $root /] 0]]
-      set unit [expr {double([$block getDbUnitsPerMicron])}]
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [get_pins $root]] \
-        -location [list [expr {[[$inst getBBox] xMin] / $unit}] [expr {[[$inst getBBox] yMin] / $unit}]] \
-        -buffer_name clk_delay_eco_[string map {. _} [lindex [split $root /] 0]] \
-        -net_name clk_delay_eco_[string map {. _} [lindex [split $root /] 0]]_net
+    if {$kind ne "sram" || $lead <= 0.27} {
+      continue
     }
+    set tap [$block findInst $name]
+    set net [[$tap findITerm X] getNet]
+    set macro_pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set macro_pin $iterm }
+    }
+    set label clk_delay_eco_[string map {. _} [[$macro_pin getInst] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [pin_center $macro_pin] \
+      -buffer_name $label -net_name ${label}_net
   }
 
   # Clock-pin slew
-  # A few registers far from their leaf buffer reached 151.5 ps at typical (limit 150) in run route-3, which
-  # is about 0.17 ns at the slow corner here. Each register over 0.16 ns gets a buffer beside it.
-  set slow_pins {}
+  # The tree builder left some leaf buffers 250 um from all of their registers (0.17 ns of slew at the
+  # slow corner in run route-3, 151.5 ps at typical against 150). Such a buffer is moved to the centroid
+  # of its sinks, which leaves the registers at the same depth of the tree.
+  set moved_drivers [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       continue
@@ -136,24 +197,97 @@ if {$step eq "func"} {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
-    set pin [get_pins "[$inst getName]/CLK"]
-    if {[get_property $pin slew_max] > 0.16} {
-      lappend slow_pins [list $inst $pin]
+    if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] <= 0.16} {
+      continue
+    }
+    set net [$clock getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [cowlitz_clock::is_repeater [[$iterm getInst] getMaster]]} {
+        dict set moved_drivers [[$iterm getInst] getName] $net
+      }
     }
   }
-  set index 0
-  foreach entry $slow_pins {
-    lassign $entry inst pin
-    set unit [expr {double([$block getDbUnitsPerMicron])}]
-    set place [$inst getLocation]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-      -location [list [expr {[lindex $place 0] / $unit}] [expr {[lindex $place 1] / $unit}]] \
-      -buffer_name clk_slew_eco_$index -net_name clk_slew_eco_${index}_net
-    incr index
+  foreach {driver_name net} $moved_drivers {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_center $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        incr count
+      }
+    }
+    set driver [$block findInst $driver_name]
+    $driver setLocation [expr {round($x / $count * $unit)}] [expr {round($y / $count * $unit)}]
+    $driver setPlacementStatus PLACED
+    puts [format "eco func: leaf clock buffer %s moved to the centroid of its %d sinks (%.1f, %.1f)" \
+      $driver_name $count [expr {$x / $count}] [expr {$y / $count}]]
   }
-  puts "eco func: $index register clock pins over 0.16 ns of slew buffered"
 
-  repair_design -cap_margin 15 -slew_margin 15
+  # Macro pins
+  # Inputs whose wire is so long that their slew nears the macro's limit (0.6 ns at the slow corner), and
+  # outputs that carry more than 80% of their 64 fF limit, get a buffer beside the pin.
+  set macro_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set label macro_buffer_$macro_buffers
+      if {[$iterm isInputSignal] && [get_property [get_pins $pin_name] slew_max] > 0.45} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $pin_name]] -location [pin_center $iterm] \
+          -buffer_name $label -net_name ${label}_net
+        incr macro_buffers
+      } elseif {[$iterm isOutputSignal] && [net_capacitance [$net getName]] > 0.0512} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [pin_center $iterm] \
+          -buffer_name $label -net_name ${label}_net
+        incr macro_buffers
+      }
+    }
+  }
+  puts "eco func: $macro_buffers macro pins buffered"
+
+  # Long nets
+  # The placer's estimate that repair_design works from misses the detours that routing took in the butterfly
+  # channel (3.36 ns on a 0.23 pF net in run route-3). Every net whose slew on the extracted wires exceeds 70%
+  # of the limit gets a buffer beside its driver.
+  set_max_transition 1.75 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set slow_nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set slow_nets [$net getName] $driver
+  }
+  set long_buffers 0
+  foreach {net_name driver} $slow_nets {
+    set label long_net_buffer_[incr long_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location [pin_center $driver] \
+      -buffer_name $label -net_name ${label}_net
+  }
+  puts "eco func: [dict size $slow_nets] nets over 70% of the slew limit buffered at their driver"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 } else {
   # Nets that the func step added have no parasitics, which errs on the side of fewer hold buffers.
@@ -161,14 +295,30 @@ if {$step eq "func"} {
   report_state before
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 }
+# LEGALIZATION
+# Cells that the repair did not change are locked, so that only new, moved and resized cells move and the
+# wires of every other net stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # CHANGED NETS
+# A net is routed again when one of its cells is new, moved or resized, since a new master moves the pins.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -184,4 +334,5 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco $step: [dict size $touched] nets to route again"
+global_route -end_incremental
 write_db $work.$step.odb
