@@ -221,11 +221,10 @@ The own checks on the final database and views (``build/own_checks``):
 - ``four_state``: 0 X or Z in 14,464 samples after reset.
 - ``switch_over``: RTL passes; the gate-level runs were still going.
 
-Diagnosis: the repair's detailed routing does not finish nets that carry the
-trunk's non-default rule once their wires are destroyed, and a buffer in front
-of a late register trades clock-pin slew for skew. Both belong in the next
-revision of the repair: keep the trunk nets' wires, and mend clock-pin slew by
-the leaf driver's size or by moving the register's net to a nearer leaf.
+Diagnosis, as first written: the repair's detailed routing does not finish
+nets that carry the trunk's non-default rule once their wires are destroyed,
+and a buffer in front of a late register trades clock-pin slew for skew. Run
+eco-2 below corrected the first half.
 
 Excerpts of signoff-1
 ---------------------
@@ -254,3 +253,95 @@ the capture register's clock arrives at 10.629 ns, 0.554 ns after the SRAM's::
      -0.3661   library setup time
      10.1246   data required time
       0.2440   slack (MET)
+
+signoff-1, completed
+--------------------
+
+A second ``make signoff`` in the same clone, at ``6b38065`` (documents and
+pending rows changed only), found every stage up to date and ran signoff and
+the own checks again on the signoff-1 database. This time magic did not crash,
+and LVS failed only on the same four opens::
+
+    OPEN  lvs          12 of 13 items passed
+            fail opens: 4 opens: u_fft_engine.u_butterfly.low_u_im[1] is in 2 pieces, ...
+                 _066324_ is in 2 pieces, ... clk_trunk_net_0 is in 2 pieces, ...
+                 clk_trunk_net_1 is in 3 pieces
+
+The routing check placed the opens: ``_151576_/A2`` and ``_151576_/Y`` do not
+reach their nets, ``u_pulse_gate_b.u_clock_gate.u_cell/CLK`` does not reach
+``ANTENNA_149/A`` on ``clk_trunk_net_0``, and ``clk_tap_1_n/A`` does not reach
+``clk_delay_1719905/A`` on ``clk_trunk_net_1``.
+
+eco-2: the repair rewritten
+---------------------------
+
+Development runs of ``flow/eco.tcl`` in ``build/eco2``, on the signoff-1
+clone's ``5_3_fillcell.odb`` and its nominal extraction, with signoff's
+routing, parasitics, electrical, slack and clocks checks on the result.
+
+What the signoff-1 database showed:
+
+- ``_151576_`` had been resized from ``sg13g2_a21oi_1`` to ``a21oi_2`` in
+  place. The repair rerouted only nets of new or moved cells, so both nets of
+  the resized cell kept wires that ended at the old pins.
+- No cell of ``clk_trunk_net_0`` or ``clk_trunk_net_1`` had been changed. In
+  the first eco-2 run, which touched no trunk net at all, the same two nets
+  were open at the same two places, with the same four Min_Area markers. Their
+  wire lengths fell from 1,343 to 1,321 um and from 1,466 to 1,058 um: the
+  router had ripped them up beside the changed cells and routed them again
+  only in part. The input database passed the routing check.
+- The clock-slew offenders were fourteen ``u_fft_bank0/1.rdata`` registers on
+  two leaf nets whose ``sg13g2_buf_16`` drivers stood 250 um south of all
+  their sinks (0.17 ns at the slow corner), and the four unit clock gates on
+  the centre trunk net. Buffering all eighteen delayed the butterfly's and
+  averager's groups, and the skew rose.
+- The worst slew nets in the butterfly channel carry 0.2 pF for a 250 um
+  span, a detour around the crowded channel. ``repair_design`` saw none of
+  them, since it works from placement estimates (EST-0027, wire load models
+  after a SPEF), and it resized cells instead.
+- The SRAM output nets ran 240 um to a repair buffer (59.7 fF nominal, 66.5
+  fF at signoff's slow corner); the ``u_fft_bank0`` data inputs were driven
+  from 435 um away.
+
+The repair now:
+
+- starts incremental global routing from the guides in the database in each
+  repair session, locks every unchanged cell during legalization, reroutes the
+  nets of every new, moved or resized cell, and ends the incremental routing,
+  so that the route step runs only the detailed router;
+- delays an SRAM tap more than 0.27 ns ahead (derated) by one ``sg13g2_buf_2``
+  between the tap and the macro, so the trunk net above the tap keeps its
+  wires;
+- moves a leaf clock buffer whose registers see more than 0.16 ns of slew to
+  the centroid of its sinks, which leaves them at the same depth of the tree;
+- buffers a macro input whose slew exceeds 0.45 ns and a macro output net over
+  51.2 fF (80% of 64) beside the pin, and every net whose slew on the
+  extracted wires exceeds 1.75 ns (70% of the limit) beside its driver;
+- repairs hold with a margin of 0.08 ns (0.06 before);
+- takes the wires off every net with a non-default rule ahead of each
+  detailed routing pass, so that the router routes them whole;
+- extracts the routed result and reports its timing in func_a and scan_shift.
+
+A length test that rerouted only the rule nets whose wires changed flagged all
+113 of them in every pass, so the plain rule was kept. In the final eco-2 run
+the repair buffered 20 macro pins and 14 long nets, moved the two leaf
+buffers, delayed the twiddle, autospectrum and cross-spectrum taps, and added
+5 hold buffers in func_a and 35 in scan_shift. The router needed two antenna
+rounds. signoff on the result (``build/eco2/so``, not finished and not
+renamed, so only these checks)::
+
+    PASS  parasitics   3 of 3
+    PASS  electrical   28 of 28
+    PASS  slack        63 of 63      setup +0.223 ns (func_a slow), hold +0.082 ns (fast)
+    PASS  routing      6 of 6        0 router markers
+    PASS  clocks       21 of 21      clock-pin slew 62.9 ps at most
+
+The latency report on its extraction (``build/eco2/latency2.txt``):
+insertion 2.417 ns in func_a and 2.412 ns in func_b, skew 0.463 ns, SRAM lead
+0.097 to 0.233 ns, A-to-B 6 ps, all within their limits.
+
+The clean clones are not alike. The synthesis netlists of route-3 (the
+working checkout) and of the signoff-1 clone differ past their source
+attributes, which carry the checkout's path, and every later database
+differs too. So the flow's result depends on where the checkout sits, and
+route-3's figures are not those of a clean rebuild elsewhere.
