@@ -91,6 +91,26 @@ Area is the standard-cell area, fill left out.
      - see route.rst
      - see route.rst
      - route.rst
+   * - eco-2
+     - ``6c3d469`` with the rewritten routed repair (``87bea04``)
+     - routed repair on the signoff-1 input, selected signoff checks
+     - +0.223
+     - 0
+     - +0.082
+     - 0
+     - 0 router markers; no opens
+     - about 1.107
+     - route.rst
+   * - signoff-2
+     - ``6c3d469`` with the routed repair of ``87bea04``
+     - routed repair, finishing, ``make signoff``
+     - +0.231
+     - 0
+     - +0.081 (scan_shift, fast)
+     - 0
+     - 0 router markers; signoff drc clean
+     - 1.107
+     - route.rst
 
 Verification runs on RTL:
 
@@ -124,4 +144,8 @@ Verification runs on RTL:
    * - mutants-3
      - ``6c3d469`` (frozen RTL)
      - see mutants.rst
+     - mutants.rst
+   * - mutants-4
+     - ``6c3d469`` with the bench of ``560eece``
+     - 26 of 30 and 17 of 20 caught, lines 97.2%, branches 93.2%
      - mutants.rst

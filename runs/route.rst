@@ -267,6 +267,18 @@ and LVS failed only on the same four opens::
                  _066324_ is in 2 pieces, ... clk_trunk_net_0 is in 2 pieces, ...
                  clk_trunk_net_1 is in 3 pieces
 
+DRC finished after 10,023 s and found only what the router's checker had
+marked::
+
+    FAIL  drc          3 of 6 items passed
+            fail rule/M2.b: 1 at (1547.71, 827.80)
+            fail rule/M4.d: 2 at (936.48, 1234.80), (813.12, 516.18)
+            fail rule/M5.d: 2 at (319.68, 897.96), (896.16, 515.34)
+            note: density was not checked
+    ERROR record       runs/signoff.csv has no row for cowlitz_pna
+    SIGNOFF FAIL cowlitz_pna (not signed off): 22 passed; failed: drc, record;
+          open: routing, lvs, parasitics, slack, electrical
+
 The routing check placed the opens: ``_151576_/A2`` and ``_151576_/Y`` do not
 reach their nets, ``u_pulse_gate_b.u_clock_gate.u_cell/CLK`` does not reach
 ``ANTENNA_149/A`` on ``clk_trunk_net_0``, and ``clk_tap_1_n/A`` does not reach
@@ -345,3 +357,99 @@ working checkout) and of the signoff-1 clone differ past their source
 attributes, which carry the checkout's path, and every later database
 differs too. So the flow's result depends on where the checkout sits, and
 route-3's figures are not those of a clean rebuild elsewhere.
+
+signoff-2: make signoff with the rewritten repair
+-------------------------------------------------
+
+``make signoff`` at ``87bea04`` in a clean clone that held the signoff-1
+clone's results up to routing, whose stamps matched, so the routed repair,
+finishing, views, signoff and the own checks ran (``build/signoff_full``,
+``build/own_checks``). The repair did as in eco-2, with two routing passes
+(one antenna round); its own extraction after routing read +0.311 ns of setup
+and +0.085 ns of hold in func_a and +0.081 ns of hold in scan_shift.
+
+signoff, all modes at three corners::
+
+    PASS  design size structure bench equiv crossings placement antenna coverage
+          grid corners exceptions power constrained clocks sdc gatesim macros ir
+          lvs rtl mutants
+    FAIL  parasitics electrical slack routing   only for their signoff-1 pending
+          rows ("nothing fails under the pending row: remove the row")
+    PASS  drc          3 of 3 items passed, 8569 s   (density not checked)
+    ERROR record       runs/signoff.csv has no row for cowlitz_pna
+    SIGNOFF FAIL cowlitz_pna (not signed off): 24 passed; failed: routing,
+          parasitics, slack, electrical, record
+
+The rows were taken out at ``5afc04d``, and ``signoff run --only
+routing,parasitics,electrical,slack,lvs`` on the same database
+(``build/signoff_recheck``) passed all five: 0 router markers, no opens, no
+slew or capacitance misses, LVS clean. ``runs/signoff.csv`` was then written
+by ``signoff run --only design,bench,size,structure,placement,routing,power,
+slack,constrained,parasitics,electrical --record`` on the same database
+(``build/signoff_record``, all eleven checks passing).
+
+Worst slacks (signoff, ns)::
+
+    mode        corner   setup    hold
+    func_a      slow     +0.231   +0.215
+    func_a      fast     +2.819   +0.082
+    func_b      slow     +1.496   +0.215
+    func_b      fast     +3.635   +0.082
+    scan_shift  slow     +3.059   +0.215
+    scan_shift  fast     +3.819   +0.081
+
+The worst setup path is still the SRAM read, now with its clock 0.537 ns
+ahead of the capture register's::
+
+      2.1008 ^ u_fft_bank0.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+      8.9768 ^ u_fft_bank0.u_macro/A_DOUT[46]
+      9.9032 ^ u_fft_bank0.rdata[46]$_DFFE_PN0P_/D        data arrival time
+     10.6381 ^ u_fft_bank0.rdata[46]$_DFFE_PN0P_/CLK
+     -0.2600   clock uncertainty
+      0.1218   clock reconvergence pessimism
+     -0.3662   library setup time
+     10.1338   data required time
+      0.2306   slack (MET)
+
+The own checks all passed on their own terms; the latency entry was marked
+failing only because signoff/pending still listed it:
+
+- ``latency``: insertion 2.418 ns (func_a) and 2.413 ns (func_b), A-to-B 6 ps,
+  skew 0.467 ns, SRAM lead 0.100 to 0.237 ns.
+- ``final_database``: utilization 52.1%, outline 1.5001:1, floorplan and scan
+  checks pass.
+- ``scan_shift``: all 8 chains flush with 0 mismatches.
+- ``four_state``: 0 X or Z in 14,464 samples after reset.
+- ``switch_over``: RTL 4.347 / 4.348 ns; netlist with SDF and wire delays
+  4.326 / 4.369 ns at slow and 4.339 / 4.356 ns at fast (shortest high / low),
+  50 switches each way and 4 from a stopped source in each run.
+
+Before and after the rewritten repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-1
+     - signoff-2
+   * - open nets, router markers
+     - 4, 5
+     - 0, 0
+   * - slew / capacitance misses
+     - 17 / 2
+     - 0 / 0
+   * - worst hold (ns)
+     - -0.0008
+     - +0.081
+   * - setup func_a slow (ns)
+     - +0.244
+     - +0.231
+   * - skew within core_clk (ns)
+     - 0.725
+     - 0.467
+   * - SRAM lead (ns)
+     - 0.235 to 0.363
+     - 0.100 to 0.237
+   * - insertion func_a (ns)
+     - 2.594
+     - 2.418
