@@ -460,6 +460,41 @@ Collisions
        cleared after release.
    * - ``presetn`` during a readout
      - The readout goes on to its last beat. Collection stops.
+   * - ``presetn`` during a write to the twiddle or gain window
+     - The transfer is cut by the reset and gives no response. A write whose
+       request has reached the core is carried out in full, with the address
+       and data of that transfer, even when the SRAM is busy and the write
+       still waits for a free cycle. A write whose request has not reached the
+       core is dropped. The request reaches the core within 50 ns of the start
+       of the setup phase (one ``pclk`` cycle and three ``core_clk`` cycles),
+       so the word holds its old value if ``presetn`` is asserted in the setup
+       phase, either value if it is asserted in the next 30 ns, and the new
+       value if it is asserted later. No other word changes and TABLES_VALID
+       keeps its value.
+   * - ``presetn`` during a read of the twiddle or gain window
+     - The transfer is cut by the reset and gives no response. No table word
+       changes and TABLES_VALID keeps its value.
+   * - ``presetn`` during a write to CMD
+     - The transfer is cut by the reset. The command is carried out if its
+       request has reached the core and dropped if not, by the same cycle rule
+       as a table write. TABLES_LOADED sets TABLES_VALID only if it is carried
+       out.
+   * - ``rst_n`` during an access to the twiddle or gain window or CMD
+     - The transfer ends with ``apb_slverr`` within 12 ``pclk`` cycles, unless
+       the core had answered before the reset, in which case it ends normally.
+       TABLES_VALID is cleared, and both tables must be written again, because
+       a reset during an SRAM access can disturb its contents.
+   * - ``rst_n`` and ``presetn`` together during a table access
+     - The transfer is cut with no response. TABLES_VALID is cleared and both
+       tables must be written again.
+   * - An access in the first ``pclk`` cycle after a reset ends
+     - Register accesses are served, with up to two wait states while the
+       reset synchronizer releases the interface. After ``presetn`` alone the
+       source acknowledge passes the reset synchronizer and its own
+       synchronizer again, so an access to a core resource that starts in the
+       first four ``pclk`` cycles after the release ends with ``apb_slverr``,
+       and later ones are served as usual. After ``rst_n``, an access to a core
+       resource ends with ``apb_slverr`` until STATUS.CORE_RESET reads 0.
 
 Switching the sample source
 ---------------------------

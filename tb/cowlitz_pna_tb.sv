@@ -877,7 +877,7 @@ module cowlitz_pna_tb;
   end
 
   // AXI4-STREAM SINK
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_QUARTER, READY_TENTH, READY_HOLD} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_QUARTER, READY_TENTH, READY_HOLD, READY_MOSTLY} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
   int          ready_count = 0;
   bit          readout_requested = 1'b0;
@@ -912,6 +912,7 @@ module cowlitz_pna_tb;
       READY_RANDOM:  m_axis_tready = random_word()[3];
       READY_QUARTER: m_axis_tready = (ready_count % 4) == 0;
       READY_TENTH:   m_axis_tready = (ready_count % 10) == 0;
+      READY_MOSTLY:  m_axis_tready = random_word()[2:0] != 3'd0;
       default:       m_axis_tready = 1'b0;
     endcase
 
@@ -2196,6 +2197,564 @@ module cowlitz_pna_tb;
     $display("TABLES_VALID stayed 0 after rst_n following TABLES_LOADED, twice");
   endtask
 
+  // TABLE ACCESSES ACROSS RESETS
+  // A reset falls at one point of a window or CMD transfer that starts at a falling edge of pclk. The points run
+  // over every cycle of the transfer, four to a cycle: just after the rising edge, at a random phase, just after
+  // the falling edge and just before the next rising edge. Cycle 0 is the half of the setup phase after the bus
+  // is driven. A wait state is a cycle of the access phase that ends with apb_ready low, as the master counts them.
+  typedef enum int {TWIDDLE_WRITE, TWIDDLE_READ, GAIN_WRITE, GAIN_READ, COMMAND_WRITE} table_access_t;
+
+  logic [31:0] cut_data = 32'd0;
+  bit          cut_error = 1'b0;
+  bit          cut_aborted = 1'b0;
+  int          cut_waits = 0;
+  longint      cut_assert_pclk = 0;
+  longint      cut_end_pclk = 0;
+  bit          cut_late = 1'b0;  // the transfer ended after the release
+  int          kept_old = 0;
+  int          took_new = 0;
+  int          commands_carried = 0;
+  int          commands_dropped = 0;
+  int          cuts = 0;
+  int          cuts_wrong = 0;
+  int          first_accesses = 0;
+  int          first_refused = 0;
+  int          first_unacknowledged = 0;
+  string       first_refusal = "";
+
+  function automatic string access_name(input table_access_t access);
+    case (access)
+      TWIDDLE_WRITE: return "twiddle write";
+      TWIDDLE_READ:  return "twiddle read";
+      GAIN_WRITE:    return "gain write";
+      GAIN_READ:     return "gain read";
+      default:       return "CMD write";
+    endcase
+  endfunction
+
+  function automatic bit access_twiddle(input table_access_t access);
+    return access == TWIDDLE_WRITE || access == TWIDDLE_READ;
+  endfunction
+
+  function automatic bit access_write(input table_access_t access);
+    return access == TWIDDLE_WRITE || access == GAIN_WRITE || access == COMMAND_WRITE;
+  endfunction
+
+  function automatic logic [11:0] access_address(input table_access_t access, input int word);
+    if (access == COMMAND_WRITE) begin
+      return ADDR_CMD;
+    end
+    if (access_twiddle(access)) begin
+      return TWIDDLE_BASE + 12'(word * 4);
+    end
+    return GAIN_BASE + 12'(word * 4);
+  endfunction
+
+  function automatic logic [31:0] held_word(input bit twiddle, input int word);
+    if (twiddle) begin
+      return twiddle_written[word];
+    end
+    return {16'd0, gain_written[word]};
+  endfunction
+
+  // The twiddle word is negated, which keeps its magnitude and the record in the engine in range.
+  function automatic logic [31:0] other_word(input bit twiddle, input logic [31:0] word);
+    logic [31:0] other;
+    if (!twiddle) begin
+      return {16'd0, word[15:0] ^ 16'(random_range(1, 65535))};
+    end
+    other = {16'd0 - word[31:16], 16'd0 - word[15:0]};
+    if (other == word) begin
+      other = word ^ 32'h00010001;
+    end
+    return other;
+  endfunction
+
+  localparam int  CUT_POINTS = 4;       // reset points in each pclk cycle of a transfer
+  localparam int  BOUNDARY_POINTS = 8;  // more points for a write, just after the second wait state
+  localparam real LATE_NS = 50.0;       // end of the second wait state, from the setup drive
+
+  function automatic real cut_delay(input int point);
+    real start;
+    real length;
+    start = point < CUT_POINTS ? 0.0 : 10.0 + 20.0 * real'(point / CUT_POINTS - 1);
+    length = point < CUT_POINTS ? 10.0 : 20.0;
+    case (point % CUT_POINTS)
+      0:       return start + 0.2;
+      1:       return start + 1.0 + (length - 2.0) * real'(random_range(0, 1000)) / 1000.0;
+      2:       return start + length / 2.0 + 0.2;
+      default: return start + length - 0.2;
+    endcase
+  endfunction
+
+  // The outcome of a write changes at the end of the second wait state, so a write gets more points there.
+  function automatic real boundary_delay();
+    return LATE_NS + 0.2 + 8.0 * real'(random_range(0, 1000)) / 1000.0;
+  endfunction
+
+  // A write cut in the setup phase is dropped, one cut in the first two wait states may land, a later one lands.
+  function automatic int cut_window(input real delay);
+    if (delay < 10.0) begin
+      return 0;
+    end
+    if (delay < LATE_NS) begin
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  function automatic string window_name(input int window);
+    case (window)
+      0:       return "setup phase";
+      1:       return "first two wait states";
+      default: return "later";
+    endcase
+  endfunction
+
+  // One transfer with rst_n, presetn or both asserted for the minimum length from delay ns after its setup
+  // phase is driven. It returns at the release, or when the transfer ends if that is later.
+  task automatic cut_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input bit core, input bit apb, input real delay);
+    real release_time;
+    real end_time;
+    @(negedge pclk);
+    fork
+      begin
+        apb_access(write, address, data, cut_data, cut_error, cut_waits, cut_aborted, 1'b1, 40);
+        cut_end_pclk = cycles_p;
+        end_time = $realtime;
+      end
+      begin
+        #(delay);
+        model_active = 1'b0;
+        if (core) begin
+          pulse_allowed = 1'b0;
+          readout_requested = 1'b0;
+          beat_count = 0;
+          rst_n = 1'b0;
+        end
+        if (apb) begin
+          presetn = 1'b0;
+        end
+        cut_assert_pclk = cycles_p;
+        #0.01;
+        if (apb && (apb_ready !== 1'b0 || apb_slverr !== 1'b0)) begin
+          fail($sformatf("apb_ready %b and apb_slverr %b with presetn asserted in a transfer to %h", apb_ready, apb_slverr, address));
+        end
+        #(RESET_NS - 0.01);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    cut_late = end_time > release_time;
+  endtask
+
+  // Wait states of a few undisturbed transfers of one kind. Writes give the value already held, CMD gives 0.
+  task automatic longest_access(input table_access_t access, output int longest);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+    int word;
+    bit twiddle;
+    twiddle = access_twiddle(access);
+    longest = 0;
+    repeat (4) begin
+      word = random_range(0, twiddle ? 255 : 511);
+      apb_access(access_write(access), access_address(access, word), access == COMMAND_WRITE ? 32'd0 : held_word(twiddle, word),
+                 value, error, waits, aborted, 1'b0, 40);
+      if (aborted || error || waits > WINDOW_WAITS) begin
+        fail($sformatf("undisturbed %s gave error %b after %0d wait states", access_name(access), error, waits));
+      end
+      if (waits > longest) begin
+        longest = waits;
+      end
+    end
+  endtask
+
+  // Wrong outcomes of cut writes and refused accesses in the first cycle after presetn alone are counted and
+  // reported once per sweep, like the beats of a readout, so that one kind does not hide the others behind the
+  // error limit.
+  function automatic void cut_outcome(input bit correct, input string message);
+    cuts++;
+    if (!correct) begin
+      cuts_wrong++;
+      if (cuts_wrong <= 4) begin
+        $display("  %s", message);
+      end
+    end
+  endfunction
+
+  // The source acknowledge passes the APB reset synchronizer and its own synchronizer again after presetn, so a
+  // core access in the first cycle after the release must end with PSLVERR. Any other outcome counts.
+  task automatic first_access_served(input bit error, input bit aborted, input int waits, input string what,
+                                     output bit served);
+    first_accesses++;
+    served = 1'b0;
+    if (!aborted && error && waits <= WINDOW_WAITS) begin
+      first_unacknowledged++;
+      return;
+    end
+    first_refused++;
+    if (first_refused == 1) begin
+      first_refusal = $sformatf("%s gave error %b, aborted %b after %0d wait states at %0.3f ns", what, error, aborted, waits, $realtime);
+    end
+  endtask
+
+  task automatic check_sweep(input string what);
+    if (cuts_wrong != 0) begin
+      fail($sformatf("%s: %0d of %0d writes cut by presetn did not end as the collisions table gives", what, cuts_wrong, cuts));
+    end
+    cuts = 0;
+    cuts_wrong = 0;
+    if (first_refused != 0) begin
+      fail($sformatf("%s: %0d of %0d core accesses in the first cycle after presetn did not end with PSLVERR, first: %s",
+                     what, first_refused, first_accesses, first_refusal));
+    end
+    $display("%s: %0d core accesses in the first cycle after presetn, %0d ended with PSLVERR",
+             what, first_accesses, first_unacknowledged);
+    first_accesses = 0;
+    first_refused = 0;
+    first_unacknowledged = 0;
+  endtask
+
+  // presetn alone in a table transfer, and the word read back in the first cycle after the release.
+  task automatic presetn_table_step(input table_access_t access, input real delay, output logic [31:0] status);
+    logic [31:0] held;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] again;
+    bit twiddle;
+    bit error;
+    bit aborted;
+    bit correct;
+    bit served;
+    int waits;
+    int word;
+    int window;
+    twiddle = access_twiddle(access);
+    word = random_range(0, twiddle ? 255 : 511);
+    held = held_word(twiddle, word);
+    data = access_write(access) ? other_word(twiddle, held) : 32'd0;
+    window = cut_window(delay);
+    cut_access(access_write(access), access_address(access, word), data, 1'b0, 1'b1, delay);
+    if (!cut_aborted) begin
+      window = 2;
+    end
+    if (cut_error) begin
+      fail($sformatf("%s of word %0d ended with PSLVERR, presetn %0.1f ns after its setup", access_name(access), word, delay));
+    end else if (!cut_aborted && !access_write(access) && cut_data !== held) begin
+      fail($sformatf("%s of word %0d gave %h before presetn, holds %h", access_name(access), word, cut_data, held));
+    end
+
+    // FIRST CYCLE AFTER THE RELEASE
+    apb_access(1'b0, access_address(access, word), 32'd0, value, error, waits, aborted, 1'b1, 40);
+    shadow_reset();
+    first_access_served(error, aborted, waits, $sformatf("read of %s word %0d", choose(twiddle, "twiddle", "gain"), word), served);
+    if (!served) begin
+      core_read(access_address(access, word), value);
+    end
+    if (access_write(access)) begin
+      correct = (window != 2 && value === held) || (window != 0 && value === data);
+      kept_old += value === held;
+      took_new += value === data;
+      cut_outcome(correct, $sformatf("%s cut by presetn %0.1f ns after its setup (%s): word %0d reads %h, old %h, new %h",
+                                     access_name(access), delay, window_name(window), word, value, held, data));
+    end else if (value !== held) begin
+      fail($sformatf("%s cut by presetn %0.1f ns after its setup: word %0d reads %h, holds %h", access_name(access), delay, word, value, held));
+    end
+
+    // STATUS AND THE SAME WORD AGAIN
+    // Other words are compared when all points are done.
+    read_status(status);
+    if (status[TABLES_VALID] !== 1'b1) begin
+      fail($sformatf("%s cut by presetn %0.1f ns after its setup: TABLES_VALID cleared (STATUS %h)", access_name(access), delay, status));
+    end
+    core_read(access_address(access, word), again);
+    if (again !== value) begin
+      fail($sformatf("%s cut by presetn: word %0d reads %h, first read after the release gave %h", access_name(access), word, again, value));
+    end
+    if (twiddle) begin
+      twiddle_written[word] = again;
+    end else begin
+      gain_written[word] = again[15:0];
+    end
+  endtask
+
+  // presetn alone in a CMD write of READOUT, which starts a readout only if it is carried out.
+  task automatic presetn_command_step(input real delay);
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    bit aborted;
+    bit started;
+    bit served;
+    int waits;
+    int word;
+    int window;
+    beat_count = 0;
+    ready_mode = READY_MOSTLY;
+    readout_requested = 1'b1;
+    window = cut_window(delay);
+    cut_access(1'b1, ADDR_CMD, CMD_READOUT, 1'b0, 1'b1, delay);
+    if (!cut_aborted) begin
+      window = 2;
+    end
+    if (cut_error) begin
+      fail($sformatf("CMD write ended with PSLVERR, presetn %0.1f ns after its setup", delay));
+    end
+
+    // FIRST CYCLE AFTER THE RELEASE
+    word = random_range(0, 511);
+    apb_access(1'b0, GAIN_BASE + 12'(word * 4), 32'd0, value, error, waits, aborted, 1'b1, 40);
+    shadow_reset();
+    first_access_served(error, aborted, waits, $sformatf("read of gain word %0d after a CMD write", word), served);
+    if (!served) begin
+      core_read(GAIN_BASE + 12'(word * 4), value);
+    end
+    if (value !== held_word(1'b0, word)) begin
+      fail($sformatf("gain word %0d reads %h after a CMD write cut by presetn, holds %h", word, value, held_word(1'b0, word)));
+    end
+
+    // READOUT STARTED OR NOT
+    wait_pclk(20);
+    read_status(status);
+    started = beat_count > 0 || status[READOUT_BUSY] === 1'b1 || status[READOUT_PENDING] === 1'b1;
+    cut_outcome(!((window == 0 && started) || (window == 2 && !started)),
+                $sformatf("CMD write of READOUT cut by presetn %0.1f ns after its setup (%s): readout %s",
+                          delay, window_name(window), choose(started, "started", "not started")));
+    if (status[TABLES_VALID] !== 1'b1) begin
+      fail($sformatf("CMD write cut by presetn: TABLES_VALID cleared (STATUS %h)", status));
+    end
+    commands_carried += started;
+    commands_dropped += !started;
+    if (!started) begin
+      readout_requested = 1'b0;
+    end
+  endtask
+
+  // rst_n, alone or with presetn, in a table or CMD transfer during a readout. The CMD write is TABLES_LOADED.
+  task automatic core_table_step(input table_access_t access, input bit apb, input real delay);
+    logic [31:0] held;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] status;
+    string what;
+    bit twiddle;
+    bit error;
+    bit aborted;
+    int waits;
+    int word;
+    what = $sformatf("%s with %s %0.1f ns after its setup", access_name(access), choose(apb, "rst_n and presetn", "rst_n"), delay);
+    twiddle = access_twiddle(access);
+    word = random_range(0, twiddle ? 255 : 511);
+    held = held_word(twiddle, word);
+    data = access == COMMAND_WRITE ? CMD_TABLES_LOADED : access_write(access) ? other_word(twiddle, held) : 32'd0;
+    cut_access(access_write(access), access_address(access, word), data, 1'b1, apb, delay);
+
+    // THE TRANSFER
+    if (apb) begin
+      if (cut_error) begin
+        fail({what, ": PSLVERR before the resets"});
+      end
+    end else if (cut_aborted) begin
+      fail({what, ": the transfer did not end"});
+    end else if (cut_error && cut_end_pclk <= cut_assert_pclk) begin
+      fail({what, ": PSLVERR before rst_n"});
+    end else if (cut_error && cut_end_pclk > cut_assert_pclk + ABORT_PCLK + 1) begin
+      fail($sformatf("%s: PSLVERR %0d pclk cycles after rst_n", what, cut_end_pclk - cut_assert_pclk));
+    end else if (!cut_error && !access_write(access) && cut_data !== held) begin
+      fail($sformatf("%s: read %h without PSLVERR, holds %h", what, cut_data, held));
+    end
+
+    // FIRST CYCLE AFTER THE RELEASE
+    // A core resource answers with PSLVERR until STATUS shows the core out of reset, registers as usual.
+    word = random_range(0, 255);
+    apb_access(1'b0, TWIDDLE_BASE + 12'(word * 4), 32'd0, value, error, waits, aborted, 1'b1, 40);
+    if (cut_late) begin
+      $display("%s: the transfer ended after the release, no access in the first cycle", what);
+    end else if (aborted || !error || waits > (apb ? WINDOW_WAITS : AT_ONCE_WAITS)) begin
+      fail($sformatf("%s: twiddle read in the first cycle after the release gave error %b after %0d wait states",
+                     what, error, waits));
+    end
+    if (apb) begin
+      shadow_reset();
+    end
+    expect_register(ADDR_CTRL, shadow[ADDR_CTRL[6:2]], {what, ": CTRL after the release"});
+    expect_register(ADDR_GATE, shadow[ADDR_GATE[6:2]], {what, ": GATE after the release"});
+
+    // TABLES INVALID
+    if (apb) begin
+      wait_status(ACK_A, 1'b1, 400, {what, ": smp_a acknowledged"});
+    end
+    wait_status(CORE_RESET, 1'b0, 60, {what, ": core out of reset"});
+    wait_pclk(ABORT_PCLK + 2);
+    read_status(status);
+    if (status[TABLES_VALID] !== 1'b0 || status[COLLECTING] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h, TABLES_VALID not cleared", what, status));
+    end
+    core_read(GAIN_BASE + 12'(random_range(0, 511) * 4), value);
+  endtask
+
+  // A readout for the core resets to cut, behind the clear that follows every rst_n.
+  task automatic readout_under_way();
+    if (!readout_requested) begin
+      request_readout(READY_MOSTLY);
+    end
+    while (beat_count < 8) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic compare_tables(input string what);
+    logic [31:0] value;
+    int differ;
+    differ = 0;
+    for (int word = 0; word < 256; word++) begin
+      core_read(TWIDDLE_BASE + 12'(word * 4), value);
+      if (value !== twiddle_written[word]) begin
+        differ++;
+        $display("  %s: twiddle word %0d reads %h, holds %h", what, word, value, twiddle_written[word]);
+      end
+    end
+    for (int bin = 0; bin < 512; bin++) begin
+      core_read(GAIN_BASE + 12'(bin * 4), value);
+      if (value !== {16'd0, gain_written[bin]}) begin
+        differ++;
+        $display("  %s: gain word %0d reads %h, holds %h", what, bin, value, gain_written[bin]);
+      end
+    end
+    if (differ != 0) begin
+      fail($sformatf("%s: %0d table words differ", what, differ));
+    end
+  endtask
+
+  task automatic test_table_resets();
+    logic [31:0] status;
+    table_access_t accesses [0:4];
+    int longest;
+    int waits;
+    int points;
+    int command_points;
+    int gain_point;
+    int command_point;
+    int busy;
+    int readouts;
+    watchdog_ns = $realtime + 1.5e6;
+    load_tables(1'b1);
+    apply_regs();
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // TWIDDLE WINDOW DURING THE TRANSFORM
+    // Each presetn stops the collection, and it is started again with the registers at their reset values. The
+    // restart writes CTRL alone, without the gate model, to leave time for every point within one transform.
+    wait_sample(close_index[0]);
+    wait_status(ENGINE_BUSY, 1'b1, 400, "table resets: engine busy with record 0");
+    wait_core(600);
+    longest_access(TWIDDLE_WRITE, longest);
+    longest_access(TWIDDLE_READ, waits);
+    longest = waits > longest ? waits : longest;
+    points = CUT_POINTS * (longest + 3);
+    busy = 0;
+    kept_old = 0;
+    took_new = 0;
+    for (int point = 0; point < points + BOUNDARY_POINTS; point++) begin
+      for (int write = 1; write >= 0; write--) begin
+        if (write || point < points) begin
+          presetn_table_step(write ? TWIDDLE_WRITE : TWIDDLE_READ, point < points ? cut_delay(point) : boundary_delay(), status);
+          busy += int'(status[ENGINE_BUSY]);
+          reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] | 32'h1);
+        end
+      end
+    end
+    $display("twiddle window: presetn at %0d points of a write and %0d of a read (%0d wait states), %0d of %0d with the engine busy, writes kept %0d old and took %0d new, %0.1f us",
+             points + BOUNDARY_POINTS, points, longest, busy, 2 * points + BOUNDARY_POINTS, kept_old, took_new, $realtime / 1000.0);
+    if (busy != 2 * points + BOUNDARY_POINTS) begin
+      fail("bench: the engine went idle before the twiddle points were done");
+    end
+    check_sweep("twiddle window");
+
+    // GAIN WINDOW AND CMD DURING READOUTS
+    // The readouts stream cleared spectra, so every beat is 0 whatever gain it meets.
+    wait_status(ENGINE_BUSY, 1'b0, 30000, "table resets: record 0 accumulated");
+    stop_collection();
+    record_queue.delete();
+    command(CMD_CLEAR);
+    wait_pclk(ABORT_PCLK + 2);
+    wait_status(CLEARING, 1'b0, 400, "table resets: spectra cleared");
+    request_readout(READY_MOSTLY);
+    wait_core(40);
+    longest_access(GAIN_WRITE, longest);
+    longest_access(GAIN_READ, waits);
+    longest = waits > longest ? waits : longest;
+    points = CUT_POINTS * (longest + 3);
+    wait_readout(40000, "table resets: first readout");
+    check_readout("table resets: first readout");
+    longest_access(COMMAND_WRITE, waits);
+    command_points = CUT_POINTS * (waits + 3);
+    gain_point = 0;
+    command_point = 0;
+    busy = 0;
+    readouts = 0;
+    kept_old = 0;
+    took_new = 0;
+    commands_carried = 0;
+    commands_dropped = 0;
+    while (gain_point < points + BOUNDARY_POINTS || command_point < command_points + BOUNDARY_POINTS) begin
+      if (!readout_requested && command_point < command_points + BOUNDARY_POINTS) begin
+        presetn_command_step(command_point < command_points ? cut_delay(command_point) : boundary_delay());
+        command_point++;
+      end
+      if (!readout_requested && gain_point < points + BOUNDARY_POINTS) begin
+        request_readout(READY_MOSTLY);
+      end
+      if (gain_point < points + BOUNDARY_POINTS) begin
+        while (beat_count < 8) begin
+          @(negedge pclk);
+        end
+        presetn_table_step(GAIN_WRITE, gain_point < points ? cut_delay(gain_point) : boundary_delay(), status);
+        busy += int'(status[READOUT_BUSY]);
+        if (gain_point < points) begin
+          presetn_table_step(GAIN_READ, cut_delay(gain_point), status);
+          busy += int'(status[READOUT_BUSY]);
+        end
+        gain_point++;
+      end
+      if (readout_requested && (beat_count > 700 || gain_point >= points + BOUNDARY_POINTS)) begin
+        wait_readout(40000, "table resets: readout across presetn");
+        readouts++;
+        check_readout($sformatf("table resets: readout %0d", readouts));
+      end
+    end
+    $display("gain window: presetn at %0d points of a write and %0d of a read (%0d wait states), %0d of %0d with a readout running, over %0d readouts, writes kept %0d old and took %0d new, %0.1f us",
+             points + BOUNDARY_POINTS, points, longest, busy, 2 * points + BOUNDARY_POINTS, readouts, kept_old, took_new, $realtime / 1000.0);
+    $display("CMD window: presetn at %0d points of a READOUT write (%0d wait states), %0d carried out and %0d dropped",
+             command_points + BOUNDARY_POINTS, waits, commands_carried, commands_dropped);
+    if (busy != 2 * points + BOUNDARY_POINTS) begin
+      fail("bench: a readout ended before the gain points were done");
+    end
+    check_sweep("gain window and CMD");
+    compare_tables("after the presetn points");
+
+    // RST_N ALONE, THEN BOTH RESETS
+    accesses = '{TWIDDLE_WRITE, GAIN_WRITE, COMMAND_WRITE, GAIN_READ, TWIDDLE_READ};
+    for (int step = 0; step < 15; step++) begin
+      readout_under_way();
+      core_table_step(accesses[step % 5], step >= 10, cut_delay(random_range(0, CUT_POINTS * (longest + 2) - 1)));
+    end
+
+    // TABLES AFTER A CORE RESET
+    load_tables(1'b1);
+    apply_regs();
+    start_collection(case_samples, 0);
+    wait_core(400);
+    stop_collection();
+    compare_tables("after the reload");
+    $display("table resets: tables reloaded and collection started after 10 rst_n and 5 rst_n with presetn, %0.1f us", $realtime / 1000.0);
+  endtask
+
   // SHORT PAUSES OF SMP_A
   // A pause that misses m rising edges stretches one level of the divided clock to 4 + m periods. Up to
   // 160 ns such a level holds at most 8 pclk samples, so at most 7 cycles pass without an edge and a
@@ -3121,6 +3680,11 @@ module cowlitz_pna_tb;
     end else if (test_name == "resets") begin
       test_resets();
       reset_after_command();
+      test_table_resets();
+    end else if (test_name == "table_resets") begin
+      bring_up();
+      load_case("workload_a");
+      test_table_resets();
     end else if (test_name == "reset_sweep") begin
       test_reset_sweep();
     end else if (test_name == "switch") begin
