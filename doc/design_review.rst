@@ -163,3 +163,33 @@ before the RTL was written.
        start until firmware has rewritten both tables and written
        CMD.TABLES_LOADED.
      - ``+test=resets``
+
+Later findings
+--------------
+
+These were found after RTL freeze. Each changed the RTL, with its failing
+test as the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``presetn`` alone while a twiddle or gain write waits for its SRAM
+       cycle clears the core's pending request and the pclk registers that
+       hold the address, data and direction, which feed the SRAM directly.
+       The write that the core has taken becomes a read of word 0, and an
+       asynchronous change in the SRAM's own cycle can disturb the access,
+       while TABLES_VALID stays set. Found by reasoning, then shown by the
+       test below, which lost writes cut 50 to 65 ns after their setup.
+     - medium
+     - A taken table access runs to its end through ``presetn``. The core
+       keeps its own copy of the fields and its busy flag is cleared only by
+       ``rst_n``. The pclk fields are cleared only while both resets are
+       asserted.
+     - ``+test=resets`` (its table-access part, also ``+test=table_resets``)

@@ -185,6 +185,17 @@ are the exception, as an event that meets the release can leave them set or
 clear. They are read three cycles later and have settled by then. While
 ``presetn`` is low, the APB interface ignores ``apb_sel``.
 
+A twiddle or gain access that the core has already taken is not cut by
+``presetn``. It runs to its end with the core's own copy of the address, data
+and direction, even while it waits for a free SRAM cycle, and its answer is
+dropped. The pclk fields from which that copy is loaded are cleared only
+while both resets are asserted, so ``presetn`` alone never changes an input
+of the twiddle or gain SRAM between ``core_clk`` edges. The directed test of
+resets during table accesses found the first design, which cleared those
+fields and the core's request with ``presetn``, losing a gain write that
+waited behind a readout, and this rule was added after RTL freeze because of
+that failure.
+
 In scan mode both reset synchronizers are bypassed and the reset ports drive
 the flops directly.
 

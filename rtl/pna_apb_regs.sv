@@ -228,11 +228,6 @@ module pna_apb_regs (
       apb_slverr     <= 1'b0;
       apb_rdata      <= 32'd0;
       request_toggle <= 1'b0;
-      access_command <= 1'b0;
-      access_gain    <= 1'b0;
-      access_write   <= 1'b0;
-      access_addr    <= 9'd0;
-      access_wdata   <= 32'd0;
     end else begin
       if (access_phase & apb_ready) begin
         apb_ready  <= 1'b0;
@@ -252,11 +247,6 @@ module pna_apb_regs (
               apb_slverr <= 1'b1;
               apb_rdata  <= 32'd0;
             end else begin
-              access_command <= register_space;
-              access_gain    <= apb_addr[11];
-              access_write   <= apb_write;
-              access_addr    <= apb_addr[11] ? apb_addr[10:2] : {1'b0, apb_addr[9:2]};
-              access_wdata   <= apb_wdata;
               request_toggle <= ~request_toggle;
               access_state   <= ACCESS_WAIT;
             end
@@ -294,6 +284,33 @@ module pna_apb_regs (
           access_state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // ACCESS FIELDS
+  // The fields survive presetn alone, so a table access that the core has taken keeps its address
+  // and data until the SRAM has done it. They are cleared only while both resets are asserted.
+  logic select_rst_n;
+  logic access_take;
+
+  assign select_rst_n = apb_rst_n | core_rst_n;
+
+  assign access_take = apb_rst_n & (access_state == ACCESS_IDLE) & (setup_phase | (access_phase & ~apb_ready)) &
+                       core_space & core_available & ~outstanding;
+
+  always_ff @(posedge pclk or negedge select_rst_n) begin
+    if (!select_rst_n) begin
+      access_command <= 1'b0;
+      access_gain    <= 1'b0;
+      access_write   <= 1'b0;
+      access_addr    <= 9'd0;
+      access_wdata   <= 32'd0;
+    end else if (access_take) begin
+      access_command <= register_space;
+      access_gain    <= apb_addr[11];
+      access_write   <= apb_write;
+      access_addr    <= apb_addr[11] ? apb_addr[10:2] : {1'b0, apb_addr[9:2]};
+      access_wdata   <= apb_wdata;
     end
   end
 
@@ -355,7 +372,6 @@ module pna_apb_regs (
   logic current_dead;
   logic target_alive;
   logic switch_apply;
-  logic select_rst_n;
 
   assign current_dead = sel_b ? ~alive_b : ~alive_a;
   assign target_alive = mode ? alive_b : alive_a;
@@ -363,7 +379,6 @@ module pna_apb_regs (
 
   // The applied source survives presetn alone, so a running record or readout keeps its clock.
   // It returns to A only when both resets are asserted together, as at power-up.
-  assign select_rst_n = apb_rst_n | core_rst_n;
 
   always_ff @(posedge pclk or negedge select_rst_n) begin
     if (!select_rst_n) begin
@@ -449,12 +464,6 @@ module pna_apb_regs (
   assign cfg_period      = period;
   assign cfg_nco_freq    = nco_freq;
   assign cfg_max_gap     = max_gap;
-
-  // Table fields are held by pclk registers until the core reports the access done.
-  assign tbl_gain  = access_gain;
-  assign tbl_write = access_write;
-  assign tbl_addr  = access_addr;
-  assign tbl_wdata = access_wdata;
 
   // HANDSHAKE RESET
   // presetn clears the core side of every handshake at once. Its release is asynchronous to
@@ -543,6 +552,7 @@ module pna_apb_regs (
   logic        request_core;
   logic        request_new;
   logic        table_busy;
+  logic        table_started;
   logic        table_ack;
   logic        command_take;
 
@@ -555,7 +565,7 @@ module pna_apb_regs (
 
   assign request_new  = link_ready & ~table_busy & (request_core ^ request_seen_core);
   assign command_take = request_new & access_command;
-  assign table_ack    = access_gain ? gain_tbl_ack : tw_tbl_ack;
+  assign table_ack    = tbl_gain ? gain_tbl_ack : tw_tbl_ack;
 
   // After a reset the current request toggle is taken as already served, so an access aborted
   // by a reset never runs afterwards.
@@ -563,12 +573,9 @@ module pna_apb_regs (
     if (!link_rst_n) begin
       request_seen_core <= 1'b0;
       done_toggle       <= 1'b0;
-      table_busy        <= 1'b0;
-      tbl_req           <= 1'b0;
       cmd_clear         <= 1'b0;
       cmd_readout       <= 1'b0;
     end else begin
-      tbl_req     <= 1'b0;
       cmd_clear   <= 1'b0;
       cmd_readout <= 1'b0;
 
@@ -581,22 +588,48 @@ module pna_apb_regs (
           cmd_clear   <= access_wdata[0];
           cmd_readout <= access_wdata[1];
           done_toggle <= request_core;
-        end else begin
-          tbl_req    <= 1'b1;
-          table_busy <= 1'b1;
         end
       end else if (table_busy & table_ack) begin
-        table_busy  <= 1'b0;
         done_toggle <= request_seen_core;
       end
     end
   end
 
+  // TABLE ACCESS
+  // A taken table access runs to its end through presetn, with the core's own copy of the fields,
+  // because an SRAM access cut by an asynchronous reset can disturb the table. The copy follows
+  // the held pclk fields while no access runs and holds from the cycle the access is taken.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      table_busy    <= 1'b0;
+      table_started <= 1'b0;
+      tbl_gain      <= 1'b0;
+      tbl_write     <= 1'b0;
+      tbl_addr      <= 9'd0;
+      tbl_wdata     <= 32'd0;
+    end else begin
+      table_started <= table_busy;
+      if (request_new & ~access_command) begin
+        table_busy <= 1'b1;
+      end else if (table_busy & table_ack) begin
+        table_busy <= 1'b0;
+      end
+      if (!table_busy) begin
+        tbl_gain  <= access_gain;
+        tbl_write <= access_write;
+        tbl_addr  <= access_addr;
+        tbl_wdata <= access_wdata;
+      end
+    end
+  end
+
+  assign tbl_req = table_busy & ~table_started;
+
   // Read data is held without a reset, so a core reset that lands after the done toggle has
   // left cannot change the word that the pclk side is about to return.
   always_ff @(posedge clk) begin
     if (table_busy & table_ack) begin
-      core_rdata <= access_gain ? {16'd0, gain_tbl_rdata} : tw_tbl_rdata;
+      core_rdata <= tbl_gain ? {16'd0, gain_tbl_rdata} : tw_tbl_rdata;
     end
   end
 

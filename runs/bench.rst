@@ -28,3 +28,92 @@ The throughput figure runs from the capture of the sample that closes slot
 1,023 to the first APB read that shows RECORDS incremented, so it is an upper
 bound of the strobe-to-last-write figure (it adds the tracker latency and the
 status snapshot delay). Not run: gate-level simulation.
+
+Resets during table accesses
+----------------------------
+
+The directed test ``table_resets`` runs at the end of ``+test=resets``,
+because the bench already has its twelve runs. It can also be run alone with
+``+test=table_resets``. It follows the collisions table of the interface
+(resets during twiddle, gain and CMD accesses, and an access in the first
+``pclk`` cycle after each reset).
+
+The test asserts ``presetn`` for its minimum length of 200 ns at four points
+in every ``pclk`` cycle of a transfer: just after the rising edge, at a random
+phase, just after the falling edge and just before the next rising edge. Each
+write gets eight more points in the 8 ns after the end of the second wait
+state. The transfers are the following:
+
+- twiddle writes and reads while the engine transforms a record
+- gain writes and reads during readouts with ``m_axis_tready`` high seven
+  cycles in eight
+- CMD writes of READOUT, which show whether the command was carried out
+
+Each cut transfer is followed by a core access in the first ``pclk`` cycle
+after the release, a STATUS read and a read of the word. When all points are
+done, all 768 table words are compared. Then ``rst_n`` alone is asserted ten
+times and with ``presetn`` five times during window and CMD transfers, each at
+its minimum length. Finally the tables are reloaded as after a core reset and
+collection is started. A write cut 50 ns or more after its setup phase is
+driven must hold the new word.
+
+The first run, on the frozen RTL at ``6f84a4d``, also failed every core
+access in the first cycle after ``presetn`` alone, which ended with PSLVERR
+after two wait states. That outcome is the documented one for an access while
+no source is acknowledged: the acknowledge passes the APB reset synchronizer
+and its own synchronizer again after ``presetn``. The collisions table first
+said such an access was served, which was wrong, so the row was corrected and
+the test now requires PSLVERR there. With that test, ``signoff run
+signoff/cowlitz_pna.toml --only design,bench`` on the frozen RTL gives::
+
+    FAIL  bench        17 of 18 items passed, 36 s
+            fail run/test=resets,seed=1: BENCH FAIL at 1649018.374 ns: twiddle window: 4 of 48 writes cut
+                 by presetn did not end as the collisions table gives
+
+and the bench printed::
+
+      twiddle write cut by presetn 50.2 ns after its setup (later): word 242 reads 7f860afb, old 7f860afb, new 807af505
+      twiddle write cut by presetn 56.5 ns after its setup (later): word 117 reads 54326068, old 54326068, new abce9f98
+      twiddle write cut by presetn 50.8 ns after its setup (later): word 53 reads 28e5794a, old 28e5794a, new d71b86b6
+      twiddle write cut by presetn 51.0 ns after its setup (later): word 252 reads 7ff50324, old 7ff50324, new 800bfcdc
+    BENCH FAIL at 1649018.374 ns: twiddle window: 4 of 48 writes cut by presetn did not end as the collisions table gives
+    twiddle window: 88 core accesses in the first cycle after presetn, 88 ended with PSLVERR
+      gain write cut by presetn 53.6 ns after its setup (later): word 303 reads 000046d9, old 000046d9, new 00001880
+      gain write cut by presetn 55.8 ns after its setup (later): word 445 reads 000038bc, old 000038bc, new 00008de0
+    BENCH FAIL at 2141298.374 ns: gain window and CMD: 2 of 88 writes cut by presetn did not end as the collisions table gives
+    gain window and CMD: 128 core accesses in the first cycle after presetn, 128 ended with PSLVERR
+    BENCH FAIL: 2 errors in test resets
+
+A window write whose request had reached the core is lost when ``presetn``
+comes before its SRAM cycle. ``presetn`` cleared the core's pending request
+and the pclk registers that held the address, data and direction, which fed
+the SRAM directly, so a pending write became a read of word 0. With the SRAM
+busy (the engine or a readout) the window of loss reached about 60 to 65 ns
+after the setup phase, and an asynchronous change of those registers in the
+SRAM's own cycle could also disturb the access itself. Reads, CMD writes,
+TABLES_VALID, the comparison of all table words, ``rst_n`` alone, both resets
+together and the reload passed.
+
+The fix keeps a taken table access running through ``presetn``: the core
+holds its own copy of the fields, loaded while no access runs, and its busy
+flag is cleared only by ``rst_n``. The pclk fields are cleared only when both
+resets are asserted. With the fix the same bench passes, 18 of 18 items, and
+``+test=resets`` prints ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the test
+     - With the test
+   * - ``+test=resets`` run
+     - 1.10 s
+     - 2.02 s
+   * - sum of the 12 runs (``rtl_simulation_s``)
+     - 12.6 s
+     - 12.5 s
+   * - bench check, with the build
+     - 33 s
+     - 42 s
+
+The sum of the runs varies by about 1 s between runs of the tool.

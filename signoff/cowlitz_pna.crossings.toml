@@ -38,8 +38,8 @@ reason = "presetn clears the core side of every handshake at once. Until the arm
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset_sync.stage2"]
-to = ["u_apb_regs.sel_b"]
-reason = "The applied source is cleared only while both resets are asserted. When rst_n is released first, presetn still holds MODE at source A, so no switch can be applied and the flop's input equals its reset value (Cowlitz-PNA specification, Resets)."
+to = ["u_apb_regs.sel_b", "u_apb_regs.access_command", "u_apb_regs.access_gain", "u_apb_regs.access_write", "u_apb_regs.access_addr", "u_apb_regs.access_wdata"]
+reason = "The applied source and the access fields are cleared only while both resets are asserted. When rst_n is released first, presetn still holds MODE at source A and the access sequencer idle, so no switch can be applied, no access can start, and each flop's input equals its reset value (Cowlitz-PNA specification, Resets)."
 
 # HANDSHAKE SYNCHRONIZERS
 [[crossing]]
@@ -108,8 +108,14 @@ reason = "The kill enable falls straight from the alive flag only after 8 pclk c
 
 # TABLE ACCESS
 [[crossing]]
+scheme = "other"
+from = ["u_apb_regs.access_gain", "u_apb_regs.access_write", "u_apb_regs.access_addr", "u_apb_regs.access_wdata"]
+to = ["u_apb_regs.tbl_gain", "u_apb_regs.tbl_write", "u_apb_regs.tbl_addr", "u_apb_regs.tbl_wdata"]
+reason = "The core's copy of the table fields follows the pclk fields while no table access runs and holds from the cycle in which one is taken. The pclk fields change only when an access starts, in the same pclk cycle as the request toggle, which passes two core_clk flops before the access is taken, so the copy that an access uses was loaded from settled fields (Cowlitz-PNA specification, Resets)."
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.access_command", "u_apb_regs.tbl_gain", "u_apb_regs.tbl_write", "u_apb_regs.tbl_addr", "u_apb_regs.tbl_wdata"]
+from = ["u_apb_regs.access_command", "u_apb_regs.access_wdata"]
 gated_by = ["u_apb_regs.u_request_sync"]
 reason = "access fields are held from the request toggle until the done toggle returns"
 
