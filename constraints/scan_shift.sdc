@@ -37,8 +37,7 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks sm
 # TABLE MEMORIES
 # Shift leaves what the twiddle and gain SRAMs store unobserved: with scan_en held every register takes its
 # scan input, so no SRAM output reaches a register, and firmware loads both tables after any scan test. Their
-# input hold (0.8 ns at the slow corner) against the APB registers is therefore not timed in shift. The scan
-# flush simulation shifts every chain with these inputs toggling.
+# input hold (0.8 ns at the slow corner) against the registers that drive them is therefore not timed in shift.
 set_false_path -hold -to [get_pins {u_twiddle.u_macro/A_DIN* u_twiddle.u_macro/A_ADDR* u_twiddle.u_macro/A_BM*
   u_twiddle.u_macro/A_MEN u_twiddle.u_macro/A_WEN u_twiddle.u_macro/A_REN
   u_gain.u_macro/A_DIN* u_gain.u_macro/A_ADDR* u_gain.u_macro/A_BM*

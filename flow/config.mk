@@ -46,6 +46,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
+# Source attributes would carry the checkout's path into the netlist, so they are dropped after reading.
+export SYNTH_REPEATABLE_BUILD = 1
 export POST_SYNTH_TCL     = $(COWLITZ_FLOW)/hooks/keep_clock_mux.tcl
 
 # FLOORPLAN
