@@ -209,6 +209,15 @@ latency-report:
 check-final:
 	$(OPENROAD) -python scripts/check_floorplan.py --final $(ODB) $(REPORTS)/outline.json $(REPORTS)/scan_excluded.txt
 
+# Paths from the twiddle and gain SRAM outputs in shift, the ground of the shift hold exception on their inputs.
+TABLE_MODE ?= scan_shift
+.PHONY: shift-table-paths
+shift-table-paths:
+	mkdir -p $(REPORTS)
+	TABLE_MODE=$(TABLE_MODE) TABLE_ODB=$(ODB) COWLITZ_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/shift_table_paths.tcl > $(REPORTS)/shift_table_paths.txt 2>&1; \
+	  status=$$?; grep -v '^PATH' $(REPORTS)/shift_table_paths.txt | tail -4; exit $$status
+
 # Scan flush through every chain and the four-state run after reset, on the final netlist.
 NETLIST ?= $(VIEWS).v
 .PHONY: scan-sim four-state
@@ -266,7 +275,7 @@ signoff: finish views
 	test "$$(cat build/signoff_full.status)" = 0 && test $$own = 0
 
 OWN_CHECKS = latency=latency-report final_database=check-final scan_shift=scan-sim four_state=four-state \
-             switch_over=switch-sim
+             switch_over=switch-sim shift_table_paths=shift-table-paths
 own-checks:
 	mkdir -p build/own_checks
 	python3 scripts/own_checks.py build/own_checks/summary.txt $(OWN_CHECKS)
