@@ -244,6 +244,26 @@ timing:
 clean-flow:
 	rm -rf $(WORK_DIR)
 
+# HAND-OFF
+# Every view of the final database in one folder, and the read-back of each view against that database.
+HANDOFF      := build/handoff
+HANDOFF_WORK := $(WORK_DIR)/handoff
+.PHONY: handoff handoff-check
+handoff: $(STAMPS)/finish.done
+	mkdir -p $(LOGS)
+	python3 scripts/handoff/handoff.py --odb $(RESULTS)/6_final.odb --gds $(RESULTS)/6_final.gds --out $(HANDOFF) \
+	  --work $(HANDOFF_WORK) > $(LOGS)/handoff.log 2>&1 || { tail -30 $(LOGS)/handoff.log; exit 1; }
+	grep -E "^(PASS|FAIL|time total)" $(LOGS)/handoff.log
+
+# Reads the views that make handoff left, with the figures of the committed SDC that it measured.
+handoff-check:
+	status=0; \
+	$(OPENROAD) -python -exit scripts/handoff/check_lef.py $(RESULTS)/6_final.odb $(HANDOFF)/cowlitz_pna.lef || status=1; \
+	$(OPENROAD) -python -exit scripts/handoff/check_gds.py $(RESULTS)/6_final.odb $(HANDOFF)/cowlitz_pna.gds || status=1; \
+	python3 scripts/handoff/check_sdc.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) || status=1; \
+	python3 scripts/handoff/check_liberty.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/liberty || status=1; \
+	exit $$status
+
 # VERIFICATION AND SIGN-OFF
 SIGNOFF        = signoff run signoff/cowlitz_pna.toml
 SIGNOFF_CORES ?= 6
@@ -267,7 +287,7 @@ early: $(STAMPS)/place.done
 
 # The whole sign-off: every flow stage from the committed files, then signoff's run in all modes at both
 # corners beside the project's own checks on the final database and netlist. Misses stand in signoff/pending.
-signoff: finish views
+signoff: finish views handoff
 	mkdir -p build/own_checks
 	{ $(SIGNOFF) -j $(SIGNOFF_CORES) --out build/signoff_full > build/signoff_full.log 2>&1; echo $$? > build/signoff_full.status; } & \
 	$(MAKE) --no-print-directory own-checks > build/own_checks/make.log 2>&1; own=$$?; wait; \
@@ -275,7 +295,7 @@ signoff: finish views
 	test "$$(cat build/signoff_full.status)" = 0 && test $$own = 0
 
 OWN_CHECKS = latency=latency-report final_database=check-final scan_shift=scan-sim four_state=four-state \
-             switch_over=switch-sim shift_table_paths=shift-table-paths
+             switch_over=switch-sim shift_table_paths=shift-table-paths handoff=handoff-check
 own-checks:
 	mkdir -p build/own_checks
 	python3 scripts/own_checks.py build/own_checks/summary.txt $(OWN_CHECKS)
