@@ -453,3 +453,115 @@ Before and after the rewritten repair:
    * - insertion func_a (ns)
      - 2.594
      - 2.418
+
+dev-1: the fixed RTL through the whole flow
+-------------------------------------------
+
+``make finish views`` and then ``make signoff`` in a clean clone at
+``/var/cache/cowlitz_dev/main``, at ``6f84a4d`` with the flow inputs of
+``4b724d8`` laid over it (the fixed RTL, the synthesis setting that drops
+source attributes, the fixed-outline limit and the new crossing entries), 8
+threads. The flow took about 60 minutes from synthesis to the final views.
+Its placed database is the one of repro-1 (runs/reproducibility.rst).
+
+Every signoff check passed but the two it could not yet pass: ``record``,
+since ``runs/signoff.csv`` still held signoff-2's figures, and ``drc``, whose
+result is below. The own checks all passed. The new table fields added 46
+scan flops, so the chains are 841 or 842 flops long. The signoff figures
+against signoff-2::
+
+    slack func_a slow  setup +0.167  u_fft_bank1.u_macro/A_DOUT[57] -> u_fft_bank1.rdata[57]/D
+    slack scan_shift fast hold +0.048  u_apb_regs.apb_rdata[3]/Q -> apb_rdata[3] (output hold)
+    slack func_a fast hold +0.057  u_apb_regs.tbl_wdata[0]/Q -> u_twiddle.u_macro/A_DIN[0]
+
+The read path of ``u_fft_bank1`` lost 0.13 ns because the repair had delayed
+that SRAM's tap (0.274 ns of measured lead, over the 0.27 threshold), which
+brought its clock 0.1 ns later. The hold figures were 20 to 30 ps below the
+repair's own extraction after routing (0.066 and 0.068 ns), which the hold
+margin of 0.08 ns did not cover.
+
+dev-2 and dev-3: the routed repair again
+----------------------------------------
+
+Both ran only the repair and the later stages, from dev-1's filled routed
+database, in a copy at ``/var/cache/cowlitz_dev2/main``, with selected signoff
+checks (all but drc, coverage, mutants, equiv and rtl, which the repair does
+not change) and the own checks.
+
+dev-2 raised the tap threshold to 0.30 ns, which left the taps of
+``u_fft_bank1`` and ``u_gain`` undelayed, and the hold margin to 0.11 ns.
+Setup rose to +0.281 ns and hold to +0.060 ns, but the latency report failed
+skew::
+
+    FAIL skew_func_a: 0.622 ns over 6406 core_clk sinks, u_gain.u_macro/A_CLK earliest (at most 0.6)
+
+The gain SRAM's clock pin, 0.281 ns ahead of the flops' mean, was 0.622 ns
+ahead of the latest flop. The skew limit, not the lead limit, binds the
+schedule, and ``u_fft_bank1`` left undelayed would have stood within about
+10 ps of it too. So dev-3 returned the threshold to 0.27 ns and kept the
+hold margin of 0.11 ns.
+
+dev-3 passed every check it ran, and every own check, hand-off build
+included. Its figures are those of ``runs/signoff.csv``, which signoff wrote
+with ``--record`` from this run. DRC of its GDS was started late in the
+session and is recorded below if it ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2 (frozen RTL)
+     - dev-1
+     - dev-2
+     - dev-3
+   * - setup func_a slow (ns)
+     - +0.231
+     - +0.167
+     - +0.281
+     - +0.173
+   * - worst hold (ns)
+     - +0.081
+     - +0.048
+     - +0.060
+     - +0.059
+   * - worst hold in scan_shift, fast (ns)
+     - +0.081
+     - +0.048
+     - +0.080
+     - +0.081
+   * - skew within core_clk (ns)
+     - 0.467
+     - 0.579
+     - 0.622 (miss)
+     - 0.588
+   * - SRAM lead (ns)
+     - 0.100 to 0.237
+     - 0.084 to 0.244
+     - 0.088 to 0.281
+     - 0.085 to 0.244
+   * - insertion func_a / func_b (ns)
+     - 2.418 / 2.413
+     - 2.529 / 2.529
+     - 2.534 / 2.534
+     - 2.537 / 2.537
+   * - cell area (mm2), utilization
+     - 1.107, 52.1%
+     - 1.113, 52.3%
+     - 1.115, 52.3%
+     - 1.115, 52.3%
+   * - power (mW)
+     - 59.47
+     - 60.96
+     - 60.97
+     - 60.97
+
+The table fields' copy and its 46 scan flops moved placement, so the later
+databases are not those of signoff-2 and lost setup on the SRAM read path
+and hold margin. The worst hold of dev-3 is the new path from the core's copy
+of the table data to ``u_twiddle.u_macro/A_DIN[0]`` (+0.059 ns, func_a fast).
+The repair's own extraction after routing read +0.069 ns there, and its hold
+repair had read it above its 0.11 ns margin before routing: the repair
+inserts the twiddle tap's delay buffer in the same step, and the new clock
+net carries no parasitics until it is routed (EST-0027), so the later SRAM
+clock was not yet seen. A hold round on the routed extraction would close
+that gap; it is not in the flow yet. No check fails on it.
