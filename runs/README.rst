@@ -111,6 +111,46 @@ Area is the standard-cell area, fill left out.
      - 0 router markers; signoff drc clean
      - 1.107
      - route.rst
+   * - dev-1
+     - fixed RTL, flow inputs of ``4b724d8``
+     - ``make finish views``, ``make signoff`` in a clean clone
+     - +0.167
+     - 0
+     - +0.048 (scan_shift, fast)
+     - 0
+     - 0 router markers; signoff drc see route.rst
+     - 1.113
+     - route.rst
+   * - repro-1
+     - ``4b724d8``
+     - ``make place`` in two clean clones at two paths
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - identical databases
+     - reproducibility.rst
+   * - dev-2
+     - fixed RTL, tap threshold 0.30 ns, hold margin 0.11 ns
+     - routed repair on dev-1's input, selected signoff checks
+     - +0.281
+     - 0
+     - +0.060 (func_a, fast)
+     - 0
+     - 0 router markers; skew 0.622 ns (miss)
+     - 1.115
+     - route.rst
+   * - dev-3
+     - fixed RTL, repair of ``a9bc966``
+     - routed repair, finishing, views, hand-off, all signoff checks but drc, coverage, mutants, equiv, rtl
+     - +0.173
+     - 0
+     - +0.059 (func_a, fast)
+     - 0
+     - 0 router markers; drc not finished
+     - 1.115
+     - route.rst, handoff.rst
 
 Verification runs on RTL:
 
@@ -129,6 +169,18 @@ Verification runs on RTL:
      - ``bd30bf4``
      - 12 of 12 pass, ``bench_record_cycles`` 11,897
      - bench.rst
+   * - bench-3
+     - ``6f84a4d`` with the reset test, frozen RTL
+     - 11 of 12 pass; ``resets`` loses window writes cut by ``presetn``
+     - bench.rst
+   * - bench-4
+     - ``8bfe95e``
+     - 12 of 12 pass
+     - bench.rst
+   * - mutants-5
+     - ``b0ab234``
+     - 27 of 30 and 17 of 20 caught, lines 97.3%, branches 93.4%
+     - mutants.rst
    * - mutants-1
      - ``32db854``
      - 20 of 30 caught in the whole draw (fail), control passed

@@ -136,3 +136,26 @@ Argued equivalent, with no test:
   where the original's queue overflows.
 
 The four survivors of the whole draw are those of mutants-2.
+
+mutants-5: the RTL change after freeze
+--------------------------------------
+
+``make mutants`` (``signoff run signoff/cowlitz_pna.toml --only
+lock,design,bench,coverage,mutants``) at ``b0ab234``, with the fixed access
+fields and the bench's test of resets during table accesses::
+
+    PASS  coverage     3 of 3 items passed, 54 s
+    PASS  bench        18 of 18 items passed, 55 s
+    PASS  mutants      2 of 2 items passed, 281 s
+      all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+      control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+      lines 97.272 %, branches 93.354 %
+
+The draw changed only where the RTL did. Survivor 29 of mutants-4, in the
+access sequencer of ``u_apb_regs``, is gone with the fields' new block, and
+the record writer's survivor is now number 99 (it was 100). The survivors
+are 1, 14 and 19 of the whole draw, as in mutants-2, and 90, 97 and 99 of
+the control draw, as in mutants-4. The uncovered lines in
+``pna_apb_regs.sv`` are the confirm state's return to waiting, when a done
+toggle seen one cycle has gone the next, and the sequencer's default arm,
+which no state code reaches. Both were uncovered before the change too.
