@@ -158,4 +158,4 @@ are 1, 14 and 19 of the whole draw, as in mutants-2, and 90, 97 and 99 of
 the control draw, as in mutants-4. The uncovered lines in
 ``pna_apb_regs.sv`` are the confirm state's return to waiting, when a done
 toggle seen one cycle has gone the next, and the sequencer's default arm,
-which no state code reaches. Both were uncovered before the change too.
+which no state code reaches.
