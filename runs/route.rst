@@ -464,9 +464,19 @@ source attributes, the fixed-outline limit and the new crossing entries), 8
 threads. The flow took about 60 minutes from synthesis to the final views.
 Its placed database is the one of repro-1 (runs/reproducibility.rst).
 
-Every signoff check passed but the two it could not yet pass: ``record``,
-since ``runs/signoff.csv`` still held signoff-2's figures, and ``drc``, whose
-result is below. The own checks all passed. The new table fields added 46
+Every signoff check passed, DRC included, but ``record``, since
+``runs/signoff.csv`` still held signoff-2's figures and lacked three that
+signoff 1.6d records::
+
+    PASS  drc          3 of 3 items passed, 8769 s
+            note: density was not checked
+    FAIL  record       12 of 13 items passed, 0 s
+            fail listed: 3 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+                 exceptions, max_delays_ns
+    SIGNOFF FAIL cowlitz_pna (not signed off): 28 passed; failed: record; not applicable: lock, frozen,
+                 rebuilt, levels, faults
+
+The own checks all passed. The new table fields added 46
 scan flops, so the chains are 841 or 842 flops long. The signoff figures
 against signoff-2::
 

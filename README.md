@@ -23,9 +23,12 @@ The design is not signed off: no `make signoff` from an empty build has given
 SIGNOFF PASS yet. Only SIGNOFF PASS of the installed `signoff` command counts
 as signed off. The last development runs (dev-1 to dev-3, runs/route.rst)
 passed every signoff check that they ran and every own check, on the RTL with
-its one change after freeze, with the flow inputs of commit `a9bc966`. DRC of
-the final database (dev-3) has not finished, and the clean run that would give
-the verdict has not been made.
+its one change after freeze, with the flow inputs of commit `a9bc966`. dev-1,
+a full `make signoff` in a clean clone, failed only `record`, as
+`runs/signoff.csv` then held the frozen RTL's figures; its DRC passed. DRC of
+the final database (dev-3), whose repair differs from dev-1's only in its hold
+margin, has not finished, and the clean run that would give the verdict has
+not been made.
 
 ## RTL
 
@@ -72,7 +75,7 @@ same RTL and synthesis, and mutants and coverage from mutants-5 at
 | `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.331 / 4.364 ns slow, 4.343 / 4.352 ns fast | 4.326 / 4.369, 4.339 / 4.356 |
 | Crossings, equivalence, RTL match, structure, gatesim | pass | pass (equivalence and RTL match in dev-1) | pass |
 | Routing, electrical, clocks, antenna, grid, power, IR, macros, sdc, LVS | pass | pass | pass |
-| DRC | clean | not finished for dev-3; dev-1 below | pass |
+| DRC | clean | dev-1 pass (signoff notes that density was not checked); dev-3 not finished | pass |
 | Reproducible at any checkout path | identical results | identical netlists and placed databases at two paths (repro-1) | not so |
 
 ## What is closed and what is open
