@@ -244,6 +244,15 @@ timing:
 clean-flow:
 	rm -rf $(WORK_DIR)
 
+# FORMAL
+# The equivalence proofs of the surviving mutants, and the variants that each proof must reject.
+.PHONY: proofs proof-variants
+proofs:
+	status=0; for proof in head_slot acc_active record_release; do formal/prove.sh $$proof || status=1; done; exit $$status
+
+proof-variants:
+	status=0; for variant in tests/cases/formal/*.patch; do formal/prove.sh $$variant || status=1; done; exit $$status
+
 # HAND-OFF
 # Every view of the final database in one folder, and the read-back of each view against that database.
 HANDOFF      := build/handoff

@@ -159,3 +159,92 @@ the control draw, as in mutants-4. The uncovered lines in
 ``pna_apb_regs.sv`` are the confirm state's return to waiting, when a done
 toggle seen one cycle has gone the next, and the sequencer's default arm,
 which no state code reaches.
+
+mutants-6: proofs of the equivalent survivors
+---------------------------------------------
+
+The three control survivors of mutants-4 and mutants-5 that no test can reach are now
+proved equivalent, each by a miter of two copies in ``formal/``. The mutant
+copy is made at run time from the RTL by ``formal/prove.sh``, which fails if
+the edit no longer matches the source. The proofs use SymbiYosys with
+k-induction (``smtbmc yices``, depth 4) and invariants that are proved along
+with the outputs. ``make proofs`` runs them in about 33 s on one thread::
+
+    [head_slot_prove] summary: successful proof by k-induction.
+    [head_slot_cover] summary:   reached cover statement ... step 12
+    [head_slot_cover] summary:   reached cover statement ... step 24
+    [acc_active_prove] summary: successful proof by k-induction.
+    [record_release_prove] summary: successful proof by k-induction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Miter
+     - Assumptions
+   * - 97, ``close_valid`` inverted in ``u_gap_filler_b.head_slot``
+     - slot tracker and gap filler, all outputs of the gap filler compared
+     - the close queue never holds more than 8 entries
+   * - 90, ``u_averager.acc_active`` stuck at 0
+     - engine and averager, the three starts that read ``acc_active``
+       compared
+     - none
+   * - 99 (100 in mutants-4), ``record_release`` stuck at 1 in ``release_seen``
+     - record writer and the engine's strobe logic, the strobe and every
+       loader read compared
+     - slots written in order from 0 after a start, no queue overflow, slot
+       1,023 written into an empty queue, collection runs only after a start
+
+For survivor 90 the three starts are the only nets that the mutant changes,
+so both copies stay in the same state while they agree. The proof needs no
+assumption, because the engine holds ``fft_done`` and ``engine_busy`` for the
+whole accumulate step.
+
+For survivor 99 the argument of mutants-4 was incomplete. The mutant lets a
+channel's queue drain up to two cycles earlier after each release. If the
+queue did not drain before the next record's last slot, that record's strobe
+would also come earlier. This needs writes in every cycle for a whole record,
+far above the specified rates, so the proof assumes that slot 1,023 meets an
+empty queue. Collection can also stop while the mutant is ahead, which leaves
+up to three slots written only by the mutant. The proof shows that the next
+start writes them again before the engine reads them.
+
+The limit on the close queue (97) and the empty queue at a record end (99)
+are checked by simulation, not proved. A new section of the bench runs at
+the highest specified rates, 8 MHz in mode A (in the ``gaps_interp`` run) and
+7 MHz in mode B (in the ``mode_b`` run), with MAX_GAP at 31 in interpolate
+mode. Channel A misses the 31 slots before slot 1,023 and has a 12-sample
+pulse there, so it writes last, while channel B queues the next record's
+writes, and B has a gap of 31 slots in mid-record. The queue assertions of
+the gap fillers and the record writer are the check, with GAPS, RECORDS and
+DROPPED. Measured once with a copy of the RTL that printed the queue levels,
+the section reaches 5 of 8 close-queue entries and 4 of 8 write-queue
+entries. A copy of the RTL whose write-queue assertion allowed only 3
+entries failed both runs in the new section, and ``gaps_interp`` passed on it
+without the section. The two runs take about 0.5 s more.
+
+The ``queue_fill`` test of the ``mode_b`` run stays. It is a stress test at a
+period of 4.0 cycles (28.75 MHz), outside the specified rates, and fills the
+write queue to exactly 8 entries.
+
+Each proof must fail on the variants in ``tests/cases/formal``, which
+``make proof-variants`` runs (about 3 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - 97 without the close-queue limit
+     - counterexample at step 19: 16 closes wrap the level and the
+       mutant's head slot is stale
+   * - every close reloads the head slot
+     - ``wr_slot`` differs at step 6
+   * - 90 with ``fft_done`` and ``engine_busy`` free
+     - ``acc_start`` differs at step 514, after the clear
+   * - a writer that does not hold a finished channel
+     - the mutant writes the word the loader reads, step 13
+
+The first variant fails on an invariant (the head slot), not yet on an
+output. The proofs cover the units named above, with the rest of the design
+taken as free inputs, and not the whole design.

@@ -3660,11 +3660,122 @@ module cowlitz_pna_tb;
     readout_and_check(READY_RANDOM, "queue fill: records 0 and 3");
   endtask
 
+  // SPECIFIED RATES
+  // The highest pulse rate of the source (8 MHz in mode A, 7 MHz in mode B) with a valid sample in every
+  // cycle and MAX_GAP at 31 in interpolate mode. Channel A misses the 31 slots before slot 1,023 and has a
+  // 12-sample pulse there, so it writes slot 1,023 last, after the longest fill burst. Channel B writes
+  // slot 1,023 early and queues its writes of the next record until the engine releases the record, and it
+  // also has a gap of 31 slots in mid-record while A goes on. The queue assertions of the gap fillers and
+  // the record writer are the check here, with the gate, the gap counts and the record count.
+  localparam int RATE_LEAD = 8;
+  localparam int RATE_SLOTS = 1024 + 24;
+  localparam int RATE_LONG = 12;
+  localparam int RATE_GAP = 31;
+  localparam int RATE_B_GAP = 600;   // first missing slot of B's gap
+
+  task automatic test_specified_rates(input bit mode_b);
+    logic [31:0] period;
+    real slot_cycles;
+    int first;
+    int length [0:1];
+    int closes;
+    int missing;
+    int dropped;
+    real angle;
+    real radius;
+    longint start;
+    logic [31:0] value;
+    watchdog_ns = $realtime + 1.0e6;
+    cordic_angles();
+    period = mode_b ? 32'h000E4925 : 32'h000E6000;
+    slot_cycles = real'(period) / 65536.0;
+
+    // REGISTERS
+    reg_write(ADDR_CTRL, 32'h2);
+    reg_write(ADDR_GATE, 32'h00064080);
+    reg_write(ADDR_LEVEL, 32'h00000400);
+    reg_write(ADDR_TRACK, 32'h00010602);
+    reg_write(ADDR_PERIOD, period);
+    reg_write(ADDR_NCO_FREQ, random_word());
+    reg_write(ADDR_GAP, 32'(RATE_GAP));
+    reg_read(ADDR_DROPPED, value);
+    dropped = int'(value[15:0]);
+
+    // SAMPLES
+    case_samples = RATE_LEAD + int'($ceil(slot_cycles * real'(RATE_SLOTS + 2)));
+    for (int n = 0; n < case_samples; n++) begin
+      samples[n] = 64'd0;
+    end
+    for (int slot = 0; slot < RATE_SLOTS; slot++) begin
+      length[0] = random_range(1, 3);
+      length[1] = random_range(1, 3);
+      if (slot >= 1023 - RATE_GAP && slot < 1023) begin
+        length[0] = 0;
+      end
+      if (slot == 1023) begin
+        length[0] = RATE_LONG;
+        length[1] = 1;
+      end
+      if (slot >= RATE_B_GAP && slot < RATE_B_GAP + RATE_GAP) begin
+        length[1] = 0;
+      end
+      if (slot == RATE_B_GAP + RATE_GAP) begin
+        length[1] = RATE_LONG;
+      end
+      first = RATE_LEAD + int'($floor(slot_cycles * real'(slot)));
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int offset = 0; offset < length[channel]; offset++) begin
+          angle = 2.0 * 3.14159265358979323846 * real'(random_word() % 65536) / 65536.0;
+          radius = 9500.0 + real'(random_range(0, 1000));
+          samples[first + offset][channel * 32 +: 16] = 16'(int'($floor(radius * $cos(angle) + 0.5)));
+          samples[first + offset][channel * 32 + 16 +: 16] = 16'(int'($floor(radius * $sin(angle) + 0.5)));
+        end
+      end
+    end
+    closes = hold_model(int'(info[8]));
+    $display("specified rates, mode %s: PERIOD %h, %0d slots closed, %0d and %0d missing",
+             mode_b ? "B" : "A", period, closes, model_gaps[0], model_gaps[1]);
+    // Slots after the last pulses close as missing in both channels.
+    missing = RATE_GAP + (closes > RATE_SLOTS ? closes - RATE_SLOTS : 0);
+    if (closes < 1024 + 16 || model_gaps[0] != missing || model_gaps[1] != missing) begin
+      fail("bench: the specified rate stream does not close the record with the two gaps of MAX_GAP slots");
+      return;
+    end
+
+    // COLLECTION
+    case_name = "specified rates";
+    close_index[0] = -1;
+    close_index[1] = -1;
+    record_queue.delete();
+    start_collection(case_samples, 0);
+    wait_stream_end();
+    wait_counter(ADDR_RECORDS, 1, 30000, "specified rates: record accumulated");
+    wait_core(400);
+    expect_register(ADDR_RECORDS, 32'd1, "specified rates: RECORDS");
+    expect_register(ADDR_DROPPED, 32'(dropped), "specified rates: DROPPED");
+    expect_register(ADDR_GAPS_A, 32'(model_gaps[0]), "specified rates: GAPS_A");
+    expect_register(ADDR_GAPS_B, 32'(model_gaps[1]), "specified rates: GAPS_B");
+    stop_collection();
+
+    // The record is cleared so that the next test counts from 0.
+    command(CMD_CLEAR);
+    start = cycles_p;
+    do begin
+      reg_read(ADDR_RECORDS, value);
+      if (cycles_p - start > 100) begin
+        fail($sformatf("specified rates: RECORDS reads %0d after the CLEAR", value[15:0]));
+        break;
+      end
+    end while (value[15:0] != 16'd0);
+    wait_status(CLEARING, 1'b0, 400, "specified rates: clear done");
+  endtask
+
   task automatic run_test();
     if (test_name == "workload") begin
       test_case("workload_a", 1'b1);
     end else if (test_name == "mode_b") begin
       test_case(test_name, 1'b0);
+      test_specified_rates(1'b1);
       test_queue_fill();
     end else if (test_name == "start_offset") begin
       test_case(test_name, 1'b0);
@@ -3675,6 +3786,7 @@ module cowlitz_pna_tb;
     end else if (test_name == "gaps_interp") begin
       test_case(test_name, 1'b0);
       test_clear_collect();
+      test_specified_rates(1'b0);
     end else if (test_name == "readout_random") begin
       test_readout_random();
     end else if (test_name == "resets") begin

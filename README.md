@@ -111,7 +111,13 @@ Open:
   of such nets left opens. It rests on that behaviour of the router.
 - The planned size of 32,000 cells could not be reached; 61,864 cells with 12
   CORDIC iterations, inside the ceiling of 64,000.
-- Mutant survivors and their proofs: runs/mutants.rst.
+- Three survivors of the whole draw (1, 14, 19) are argued equivalent in
+  runs/mutants.rst, not proved. The three control survivors (90, 97, 99) are
+  proved equivalent by kept proofs (`make proofs`, outside CI), two of them
+  under assumptions on queue levels that the bench checks at the specified
+  rates by simulation only.
+- The full-queue test (`queue_fill`) is a stress test at 28.75 MHz, outside
+  the specified pulse rates.
 - The throughput figure is an upper bound measured at the ports.
 - The crossing list rests partly on entries that signoff takes on their
   reason alone (kill gates, resets into the handshake flops, PERIOD, the
@@ -146,6 +152,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make scan-sim`, `make four-state`, `make switch-sim` | gate-level scan flush, four-state run after reset, switch-over on RTL and netlist with SDF |
 | `make handoff`, `make handoff-check` | every hand-off view of the final database in build/handoff, and their read-back |
 | `make shift-table-paths` | paths from the table SRAM outputs in scan_shift |
+| `make proofs`, `make proof-variants` | the equivalence proofs of the surviving control mutants (SymbiYosys), and the variants each must reject |
 | `make timing STAGE=... MODE=...` | setup slack of a stage's database |
 
 `build/` holds every result and may be a link to a folder elsewhere. A flow
