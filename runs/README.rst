@@ -181,6 +181,10 @@ Verification runs on RTL:
      - ``b0ab234``
      - 27 of 30 and 17 of 20 caught, lines 97.3%, branches 93.4%
      - mutants.rst
+   * - mutants-6
+     - ``b747cad``
+     - 27 of 30 and 17 of 20 caught, lines 97.3%, branches 93.5%; three control survivors proved equivalent
+     - mutants.rst
    * - mutants-1
      - ``32db854``
      - 20 of 30 caught in the whole draw (fail), control passed

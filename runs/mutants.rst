@@ -248,3 +248,22 @@ Each proof must fail on the variants in ``tests/cases/formal``, which
 The first variant fails on an invariant (the head slot), not yet on an
 output. The proofs cover the units named above, with the rest of the design
 taken as free inputs, and not the whole design.
+
+``make mutants`` at ``b747cad``, with the section at the specified rates in
+the bench::
+
+    PASS  bench        18 of 18 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 88 s
+    PASS  mutants      2 of 2 items passed, 386 s
+      all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+      control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+      lines 97.335 %, branches 93.513 %
+
+signoff still lists 90, 97 and 99 as survivors, since its own equivalence
+analysis does not decide them. ``make proofs`` passed all three proofs and
+``make proof-variants`` at the same commit printed::
+
+    PASS head_slot deep: counterexample on head_slot_unlimited.patch
+    PASS head_slot bmc: counterexample on head_slot_reload.patch
+    PASS acc_active bmc: counterexample on acc_active_free_engine.patch
+    PASS record_release bmc: counterexample on record_release_no_hold.patch

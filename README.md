@@ -49,16 +49,16 @@ flow inputs of `4b724d8`), then the routed repair, finishing, views and
 hand-off run again with the repair of `a9bc966`. Its figures come from
 `signoff run --only` (every check but drc, coverage, mutants, equiv and rtl)
 and the own checks on that database; equiv and rtl come from dev-1 on the
-same RTL and synthesis, and mutants and coverage from mutants-5 at
-`b0ab234`. signoff-2 is the last full run on the frozen RTL
+same RTL and synthesis, and mutants and coverage from mutants-6 at
+`b747cad`. signoff-2 is the last full run on the frozen RTL
 (`87bea04`).
 
 | Target | Specification | dev-3 (fixed RTL) | signoff-2 (frozen RTL) |
 |---|---|---|---|
 | Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 |
 | Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | 12 of 12 |
-| Mutants, whole draw / control logic | 85% / 70% | 90.0% / 85.0% (mutants-5) | 86.7% / 85.0% |
-| Coverage, lines / branches | 90% / 90% | 97.3% / 93.4% (mutants-5) | 97.2% / 93.2% |
+| Mutants, whole draw / control logic | 85% / 70% | 90.0% / 85.0% (mutants-6) | 86.7% / 85.0% |
+| Coverage, lines / branches | 90% / 90% | 97.3% / 93.5% (mutants-6) | 97.2% / 93.2% |
 | Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 61,816 |
 | Setup slack, slow corner | met | +0.173 ns func_a (`u_fft_bank1` read path) | +0.231 ns |
 | Hold slack | met at every corner | +0.059 ns (func_a fast, twiddle SRAM data input); +0.081 ns in scan_shift | +0.081 ns |
