@@ -650,7 +650,7 @@ block's own, and the chip-level grid drop adds to it.
 Scan
 ----
 
-Full scan in 8 balanced chains of 835 or 836 flops, inserted after synthesis
+Full scan in 8 balanced chains of 841 or 842 flops (run dev-3), inserted after synthesis
 and stitched by placement. No chain ends on a synchronizer's first
 stage. The clock mux's enable synchronizers and dividers run on the raw sample
 clocks and are left out of the chains: they must keep the mux glitch-free while

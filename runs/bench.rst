@@ -117,3 +117,13 @@ resets are asserted. With the fix the same bench passes, 18 of 18 items, and
      - 42 s
 
 The sum of the runs varies by about 1 s between runs of the tool.
+
+Specified rates and the full-queue stress test
+----------------------------------------------
+
+A section at the highest specified pulse rates, 8 MHz in mode A (inside the
+``gaps_interp`` run) and 7 MHz in mode B (inside the ``mode_b`` run), with
+MAX_GAP at 31, exercises the queue-depth assertions of the gap fillers and
+the record writer (runs/mutants.rst, mutants-6). The ``queue_fill`` test of
+the ``mode_b`` run is a stress test at 28.75 MHz, outside the specified
+rates, and is kept as such. The 12 runs passed at ``b747cad``.

@@ -513,8 +513,12 @@ hold margin of 0.11 ns.
 
 dev-3 passed every check it ran, and every own check, hand-off build
 included. Its figures are those of ``runs/signoff.csv``, which signoff wrote
-with ``--record`` from this run. DRC of its GDS was started late in the
-session and is recorded below if it ended.
+with ``--record`` from this run. ``signoff run --only drc`` on its GDS was
+stopped before it ended, with the extra rule decks 0 and 4 still running
+(each took 1.5 and 2.4 hours in dev-1), so signoff gave no DRC verdict for
+dev-3. The report files of the decks that had ended (front, back, wells and
+extra decks 1, 2, 3 and 5) held no marker when read, and had the same sizes as
+dev-1's clean ones. That reading is ours, not signoff's.
 
 .. list-table::
    :header-rows: 1

@@ -96,7 +96,8 @@ Open:
 - The design is not signed off. The next step is `make signoff` from an empty
   build at the current commit; `runs/signoff.csv` holds dev-3's figures,
   which that run must repeat within 2%.
-- DRC of dev-3's GDS had not finished when these records were written.
+- signoff gave no DRC verdict for dev-3: its run was stopped with two extra
+  rule decks unfinished (runs/route.rst).
 - Setup and hold margins are below signoff-2's: +0.173 ns of setup (+0.231
   before) and +0.059 ns of hold (+0.081 before). The worst hold is the new
   path from the core's copy of the table data to the twiddle SRAM, which the
