@@ -48,3 +48,8 @@ The development clone of run dev-1 at ``/var/cache/cowlitz_dev/main``, a
 third path with the same flow inputs, gave the same four hashes. Each build
 took about 7 minutes to placement. Stages after placement were not compared
 in this run.
+
+The continuous-integration check of ``b747cad`` in a clean clone at
+``/var/cache/cowlitz_ci4/main`` (``.ci/run`` with an empty environment but
+``PATH`` and a new ``HOME``) passed, and its ``1_2_yosys.v`` and
+``3_place.odb`` had the same hashes again (``71015acd``, ``97effc25``).
