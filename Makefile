@@ -276,6 +276,8 @@ handoff-check:
 # VERIFICATION AND SIGN-OFF
 SIGNOFF        = signoff run signoff/cowlitz_pna.toml
 SIGNOFF_CORES ?= 6
+# The release bars (nothing may be open): make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci model-test bench mutants early signoff own-checks
 model-test:
@@ -298,7 +300,7 @@ early: $(STAMPS)/place.done
 # corners beside the project's own checks on the final database and netlist. Misses stand in signoff/pending.
 signoff: finish views handoff
 	mkdir -p build/own_checks
-	{ $(SIGNOFF) -j $(SIGNOFF_CORES) --out build/signoff_full > build/signoff_full.log 2>&1; echo $$? > build/signoff_full.status; } & \
+	{ $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff_full > build/signoff_full.log 2>&1; echo $$? > build/signoff_full.status; } & \
 	$(MAKE) --no-print-directory own-checks > build/own_checks/make.log 2>&1; own=$$?; wait; \
 	cat build/signoff_full.log build/own_checks/summary.txt; \
 	test "$$(cat build/signoff_full.status)" = 0 && test $$own = 0

@@ -147,6 +147,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3 with NumPy.
 |---|---|
 | `make ci` | the test command: model self-check, bench with mutants and coverage, flow through placement with its checks, and signoff's early run |
 | `make signoff` | every flow stage from the committed files, then `signoff run signoff/cowlitz_pna.toml` beside the own checks |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with signoff's release bars (nothing may be open) |
 | `make bench`, `make mutants` | signoff's bench checks, and with coverage and mutants |
 | `make synth` ... `make route`, `make eco`, `make finish`, `make views` | the flow stages; each runs again only when the content of its inputs changed |
 | `make latency-report`, `make check-final` | clock latency report; floorplan, utilization and scan checks on the final database |
