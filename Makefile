@@ -197,9 +197,11 @@ ci-flow: $(STAMPS)/place.done
 	$(MAKE) --no-print-directory check-floorplan
 
 # Clock latency report of the hand-off, every mode and corner, and the floorplan, utilization and scan
-# checks on a later database. Both read the final database unless ODB (and SPEF) are given.
+# checks on a later database. Both read the final database unless ODB (and SPEF) are given. The latency
+# is timed on the hand-off's extraction of each corner, whose capacitance is scaled as sign-off scales its
+# own. The flow's nominal extraction put the flops' mean arrival 51 ps early at the slow corner in run dev-3.
 ODB  ?= $(RESULTS)/6_final.odb
-SPEF ?= $(RESULTS)/6_final.spef
+SPEF ?= $(HANDOFF)/cowlitz_pna_{corner}.spef
 .PHONY: latency-report check-final
 latency-report:
 	mkdir -p $(REPORTS)

@@ -21,7 +21,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 parser = argparse.ArgumentParser(description="Clock latency report of core_clk and the APB clock in every mode.")
 parser.add_argument("--work", required=True, help="folder of the session logs")
 parser.add_argument("--odb", help="database to measure; without it the logs already in --work are read")
-parser.add_argument("--spef", default="", help="parasitics; without it they are estimated from placement")
+parser.add_argument("--spef", default="", help="parasitics, with {corner} for a file of each corner; without it they are "
+                    "estimated from placement")
 parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
 args = parser.parse_args()
 
@@ -42,7 +43,7 @@ if args.odb:
     for mode in MODES:
         for corner in CORNERS:
             log = os.path.join(args.work, f"{mode}_{corner}.log")
-            env = dict(os.environ, LATENCY_ODB=os.path.abspath(args.odb), LATENCY_SPEF=os.path.abspath(args.spef) if args.spef else "",
+            env = dict(os.environ, LATENCY_ODB=os.path.abspath(args.odb), LATENCY_SPEF=os.path.abspath(args.spef.format(corner=corner)) if args.spef else "",
                        LATENCY_MODE=mode, LATENCY_CORNER=corner, COWLITZ_ROOT=ROOT,
                        FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
             command = [os.environ.get("OPENROAD", "openroad"), "-no_init", "-exit", "-threads", "4",
