@@ -10,6 +10,8 @@ RESULTS  := $(WORK_DIR)/results/ihp-sg13g2/cowlitz_pna/base
 REPORTS  := $(WORK_DIR)/reports/ihp-sg13g2/cowlitz_pna/base
 LOGS     := $(WORK_DIR)/logs/ihp-sg13g2/cowlitz_pna/base
 STAMPS   := $(WORK_DIR)/stamps
+HANDOFF  := build/handoff
+HANDOFF_WORK := $(WORK_DIR)/handoff
 ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_DIR)
 OPENROAD ?= openroad
 
@@ -171,13 +173,17 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	$(ORFS) do-gds
 	touch $@
 
-# Netlist and SDF at each corner for the gate-level simulations, one corner a session.
+# Netlist and SDF at each corner for the gate-level simulations, one corner a session, on the hand-off's
+# extraction of that corner.
 VIEWS := $(WORK_DIR)/views/cowlitz_pna
 views: $(VIEWS).slow.sdf $(VIEWS).fast.sdf
 
-$(VIEWS).%.sdf: $(STAMPS)/finish.done scripts/write_views.tcl
+$(HANDOFF)/cowlitz_pna_slow.spef $(HANDOFF)/cowlitz_pna_fast.spef &: $(STAMPS)/finish.done
+	$(MAKE) --no-print-directory handoff
+
+$(VIEWS).%.sdf: $(STAMPS)/finish.done scripts/write_views.tcl $(HANDOFF)/cowlitz_pna_%.spef
 	mkdir -p $(dir $(VIEWS))
-	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=$* VIEW_OUT=$(VIEWS) \
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/cowlitz_pna_$*.spef VIEW_CORNER=$* VIEW_OUT=$(VIEWS) \
 	  COWLITZ_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads 4 scripts/write_views.tcl \
 	  > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
@@ -257,8 +263,6 @@ proof-variants:
 
 # HAND-OFF
 # Every view of the final database in one folder, and the read-back of each view against that database.
-HANDOFF      := build/handoff
-HANDOFF_WORK := $(WORK_DIR)/handoff
 .PHONY: handoff handoff-check
 handoff: $(STAMPS)/finish.done
 	mkdir -p $(LOGS)
@@ -300,7 +304,7 @@ early: $(STAMPS)/place.done
 
 # The whole sign-off: every flow stage from the committed files, then signoff's run in all modes at both
 # corners beside the project's own checks on the final database and netlist. Misses stand in signoff/pending.
-signoff: finish views handoff
+signoff: finish handoff views
 	mkdir -p build/own_checks
 	{ $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff_full > build/signoff_full.log 2>&1; echo $$? > build/signoff_full.status; } & \
 	$(MAKE) --no-print-directory own-checks > build/own_checks/make.log 2>&1; own=$$?; wait; \
