@@ -256,7 +256,7 @@ clean-flow:
 # The equivalence proofs of the surviving mutants, and the variants that each proof must reject.
 .PHONY: proofs proof-variants
 proofs:
-	status=0; for proof in head_slot acc_active record_release; do formal/prove.sh $$proof || status=1; done; exit $$status
+	status=0; for proof in head_slot acc_active record_release cordic_angle twiddle_read; do formal/prove.sh $$proof || status=1; done; exit $$status
 
 proof-variants:
 	status=0; for variant in tests/cases/formal/*.patch; do formal/prove.sh $$variant || status=1; done; exit $$status

@@ -17,6 +17,7 @@ tasks=${*:-}
 
 # MUTANTS
 # Each survivor is made from the RTL at run time, so the proof always sees the current source.
+kit=""
 case $name in
   head_slot)
     source=pna_gap_filler
@@ -33,6 +34,17 @@ case $name in
     edit="s/assign release_seen = announced & record_release;/assign release_seen = announced \& 1'b1;/"
     kept="prove"
     ;;
+  cordic_angle)
+    source=pna_cordic
+    edit="s/z\[j+1\] <= z\[j\] \([+-]\) angle(j);/z[j+1] <= (z[j] \& ~20'(j == 7)) \1 angle(j);/"
+    kept="prove cover"
+    ;;
+  twiddle_read)
+    source=pna_sram_1p_256x32
+    edit="s/end else if (read_pending) begin/end else if (1'b1) begin/"
+    kept="prove"
+    kit="RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    ;;
   *)
     echo "unknown proof $name"
     exit 1
@@ -45,13 +57,24 @@ if [ -n "$variant" ]; then
   work=$work.$(basename "$variant" .patch)
 fi
 rm -rf "$work"
-mkdir -p "$work/rtl" "$work/mutant" "$work/formal"
+mkdir -p "$work/rtl" "$work/mutant" "$work/formal" "$work/kit"
 cp "$root"/rtl/*.sv "$work/rtl/"
-cp "$root/formal/$name.sby" "$root/formal/${name}_miter.sv" "$root/formal/sg13g2_slgcp_1.sv" "$work/formal/"
+cp "$root/formal/$name.sby" "$root/formal/${name}_miter.sv" "$root"/formal/sg13g2_slgcp_1*.sv "$work/formal/"
 
-sed -e "s/^module $source (/module ${source}_mutant (/" -e "$edit" "$root/rtl/$source.sv" > "$work/mutant/${source}_mutant.sv"
+# KIT MODELS
+# SRAM models are read from the installed kit and linked into the work folder only.
+for model in $kit; do
+  path=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$model
+  if [ ! -f "$path" ]; then
+    echo "FAIL $name: kit model $path not found"
+    exit 1
+  fi
+  ln -s "$path" "$work/kit/$model"
+done
+
+sed -e "s/^module $source \(#\?(\)/module ${source}_mutant \1/" -e "$edit" "$root/rtl/$source.sv" > "$work/mutant/${source}_mutant.sv"
 changed=$(diff "$root/rtl/$source.sv" "$work/mutant/${source}_mutant.sv" | grep -c '^>')
-if [ "$changed" -lt 2 ]; then
+if [ "$changed" -lt 2 ] || ! grep -q "^module ${source}_mutant " "$work/mutant/${source}_mutant.sv"; then
   echo "FAIL $name: the mutant edit no longer matches rtl/$source.sv"
   exit 1
 fi

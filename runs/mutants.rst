@@ -267,3 +267,82 @@ analysis does not decide them. ``make proofs`` passed all three proofs and
     PASS head_slot bmc: counterexample on head_slot_reload.patch
     PASS acc_active bmc: counterexample on acc_active_free_engine.patch
     PASS record_release bmc: counterexample on record_release_no_hold.patch
+
+mutants-7: proofs of the whole draw's survivors
+-----------------------------------------------
+
+Survivors 1 and 14 of the whole draw now have kept proofs in the scheme of
+mutants-6, ``cordic_angle`` and ``twiddle_read``. ``make proofs`` passed all
+five proofs in 42 s, with these lines for the new ones::
+
+    [cordic_angle_prove] summary: successful proof by k-induction.
+    [cordic_angle_cover] summary:   reached cover statement ... step 2
+    [cordic_angle_cover] summary:   reached cover statement ... step 7
+    [twiddle_read_prove] summary: successful proof by k-induction.
+
+``make proof-variants`` gave a counterexample on all six variants in 3 min
+39 s::
+
+    PASS acc_active bmc: counterexample on acc_active_free_engine.patch
+    PASS cordic_angle bmc: counterexample on cordic_angle_rounded_up.patch
+    PASS head_slot bmc: counterexample on head_slot_reload.patch
+    PASS head_slot deep: counterexample on head_slot_unlimited.patch
+    PASS record_release bmc: counterexample on record_release_no_hold.patch
+    PASS twiddle_read bmc: counterexample on twiddle_read_write_answer.patch
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Miter
+     - Assumptions
+   * - 1, ``u_cordic_b.z[7]`` bit 0 stuck at 0 (``z[140]`` in the draw)
+     - the CORDIC with 12 iterations as in the top, ``out_valid``,
+       ``out_phase`` and ``out_tag`` compared in every cycle
+     - the clock gate cell always open
+   * - 14, ``u_twiddle.read_pending`` stuck at 1
+     - twiddle unit and SRAM wrapper, ``tw_c``, ``tw_s`` and ``tbl_ack`` in
+       every cycle, ``tbl_rdata`` on the answer to a table read
+     - the macro is a black box whose output is free in each cycle and the
+       same in both copies
+
+The argument of the second run for survivor 1 was wrong. Bit 0 of ``z[7]`` is
+not always 0: a reset leaves zeros in every stage, and when the first sample
+starts the gated clock, a zero in stage 6 or stage 4 reaches ``z[7]`` as an odd
+sum (2,607, or 10,417 + 5,213 + 2,607). The cover task reaches it. The mutant
+is still equivalent, because entries 7 to 11 add up to 2,526, an even number.
+Whenever the mutant's ``z[7]`` is one less, ``z[12]`` of the design is odd and
+the mutant's differs from it only in bit 0, which the rounding drops. For the
+same reason a single odd entry among 0 to 6, or an odd start value, leaves the
+outputs equal (the ``bmc`` task found no counterexample in 20 cycles with entry
+6 alone at 2,608), so the variant rounds entries 6 and 11 up. The proof clocks
+the gated registers in every cycle; the two copies share one gate, so their
+gated registers hold together and this covers the gated design.
+
+Survivor 14 is equivalent whatever the macro returns, so the proof does not
+use the kit's model: the twiddle unit takes the read data two cycles after
+each read, when both copies have loaded the macro output of that read. The
+difference that remains is the answer to a table write before the first read
+after ``rst_n``, as when firmware rewrites the tables after every core reset.
+The design answers 0, the mutant the macro output, which holds the last read
+before the reset or its power-up value. The variant shows it with the macro
+output held between reads as the kit's model holds it. The access responder
+takes that answer into its read data, but ``apb_rdata`` is 0 for a write, and
+a read's own answer reloads the register on the edge that toggles its done
+flag. This last step is read from the RTL and not proved. It relies on the
+specified minimum ``rst_n`` length, so that the ``pclk`` side sees every core
+reset and ends a waiting access with ``apb_slverr``.
+
+Survivor 19 is not equivalent. A simulation of the clock mux alone against a
+copy with the mutant, at the bench's clock periods, showed that when a
+stopped ``smp_a`` returns while selected, ``core_clk`` restarts on the fourth
+rising edge of ``smp_a`` after the monitor declares it alive, and on the third
+in the mutant, in six return phases stopped high and low. After ``presetn``
+with ``smp_a`` stopped, the count from the return was also four against three.
+On a return ``ACK_A`` rose 3 ``pclk`` cycles after the monitor's flag, in the mutant 2 or 3.
+With source B selected both copies behaved the same. The dead-source
+detection, the return to alive and the switch-over are unchanged, since the
+monitors run on ``pclk`` and source A's enable stays clear while B is selected.
+The ``dead_clock`` run switches to B before ``smp_a`` returns, so it cannot see
+the difference, and the documents do not state the restart latency. The
+survivor stays, as a weakness of the bench.
