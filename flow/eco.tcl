@@ -153,7 +153,9 @@ if {$step eq "func"} {
   # route-3). Such a tap gets one delay buffer, about 0.1 ns, between it and the macro, so that the trunk
   # net that feeds the tap keeps its wires. Arrivals here carry the 5% late derate. The skew limit binds
   # first: with the gain SRAM's tap left at 0.289 here, its pin was 0.622 ns ahead of the latest flop at
-  # sign-off in run dev-2, and with u_fft_bank0's at 0.264 it was 0.604 ns in run dev-3, against 0.6.
+  # sign-off in run dev-2, with u_fft_bank0's at 0.264 it was 0.604 ns in run dev-3, and with u_record_b's
+  # at 0.244 it was 0.597 ns in run dev-4, against 0.6. Every SRAM tap led by more than 0.23 ns is delayed,
+  # as the read paths of the record SRAMs had 0.36 ns and more to spare in run dev-3.
   source $root/flow/hooks/clock_balance.tcl
   set groups [cowlitz_clock::groups]
   set measured [cowlitz_clock::measure $groups]
@@ -172,7 +174,7 @@ if {$step eq "func"} {
     lassign $group name root sinks kind
     set lead [expr {$flop_mean - [lindex [dict get $measured $name] 0]}]
     puts [format "eco sram lead: %s %.3f ns" $name $lead]
-    if {$kind ne "sram" || $lead <= 0.25} {
+    if {$kind ne "sram" || $lead <= 0.23} {
       continue
     }
     set tap [$block findInst $name]
