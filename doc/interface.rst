@@ -455,6 +455,21 @@ Collisions
    * - APB access to a core resource while the core is in reset, the
        acknowledged source is dead or no source is acknowledged
      - Ends at once with ``apb_slverr``. Register accesses are served as usual.
+   * - The acknowledged source stops and runs again
+     - ``core_clk`` stops when the clock-alive monitor declares the source
+       dead, and restarts by itself. It restarts on the fourth rising edge of
+       the source after the monitor declares the source alive again. Two
+       rising edges release the reset of the source's enable synchronizer, two
+       falling edges pass the enable, and the clock gate opens in the low
+       phase that follows. The core keeps its state, so a readout that waits
+       on ``core_clk`` goes on with its next beat.
+   * - ``presetn`` while the acknowledged source is stopped
+     - The clock-alive monitors start as alive. If the source runs again
+       before the release or within 60 ns of it, the monitor does not declare
+       it dead again, and ``core_clk`` restarts on the fourth rising edge of
+       the source after it runs again. A source that returns later can be
+       declared dead once more and then restarts as in the row above. The core
+       keeps its state.
    * - ``rst_n`` during a readout
      - The readout stops at once, ``m_axis_tvalid`` drops, and the spectra are
        cleared after release.

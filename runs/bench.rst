@@ -127,3 +127,86 @@ MAX_GAP at 31, exercises the queue-depth assertions of the gap fillers and
 the record writer (runs/mutants.rst, mutants-6). The ``queue_fill`` test of
 the ``mode_b`` run is a stress test at 28.75 MHz, outside the specified
 rates, and is kept as such. The 12 runs passed at ``b747cad``.
+
+Return of ``smp_a`` while selected
+----------------------------------
+
+Survivor 19 of the mutation check (Mutants and coverage on RTL, mutants-7),
+``u_clock_mux.u_dead_reset_a.stage1`` never reset, lived because the
+``dead_clock`` run switched to B before ``smp_a`` returned. The run now ends
+with a directed check of the restart that Cowlitz-PNA interface, Collisions,
+gives for a source that stops and returns while selected. It runs
+twice, with ``smp_a`` stopped high and then low, on the RTL of ``fd7f07d``:
+
+1. One ``workload_a`` record is collected on A, and its readout starts with
+   ``m_axis_tready`` low. The held beat must be beat 0 of the model.
+2. ``smp_a`` stops until STATUS shows it dead and ACK_A low, and runs again.
+   Once ACK_A is back the held beat must still be beat 0.
+3. ``smp_a`` stops again and ``presetn`` is asserted for 200 ns while it is
+   stopped, so the monitor starts as alive. ``m_axis_tready`` rises, and
+   ``smp_a`` runs again 0 to 50 ns after the release.
+4. The first change of the AXI4-Stream beat, which is the first ``core_clk``
+   edge, must come on the fourth rising edge of ``smp_a`` after its return.
+   The rest of the readout is compared with the model, and IRQ_STATUS must
+   not show SOURCE_DEAD.
+
+The bench pauses its AXI4-Stream sink during step 4, because the first
+rising edges of ``smp_a`` move no beat, and takes it back after the edge that
+moved beat 0.
+
+The mutant was put into a copy of the RTL outside the repository, where
+``pna_reset_sync_mutant`` is ``pna_reset_sync`` without ``stage1 <= 1'b0`` in
+its reset branch and only ``u_dead_reset_a`` of the copied ``pna_clock_mux``
+uses it. The bench was built as signoff builds it, from the cell models that
+signoff writes beside its bench build and the files of ``design.json`` in
+their order (``pna_reset_sync_mutant.sv`` added for the copy), and run from
+the repository root::
+
+    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $OBJ \
+      --cc --main --exe --prefix Vbench --top-module cowlitz_pna_tb -o bench \
+      --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+      -Itb -I$RTL -I. $MODELS $RTL_FILES tb/cowlitz_pna_tb.sv
+    make -s -C $OBJ -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
+    $OBJ/bench +verilator+seed+1 +test=dead_clock +seed=1 +period_ns=8.695
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seeds
+     - Result
+   * - design
+     - 1 to 9
+     - ``BENCH PASS``, ``core_clk`` restarted on rising edge 4 in all 18 returns
+   * - mutant copy
+     - 1 to 9
+     - ``BENCH FAIL: 2 errors in test dead_clock``, rising edge 3 in all 18 returns
+
+With seed 1 the mutant copy printed::
+
+    BENCH FAIL at 2590632.624 ns: smp_a returns stopped high: core_clk restarted on rising edge 3 of smp_a after presetn, expected 4
+    BENCH FAIL at 2850082.729 ns: smp_a returns stopped low: core_clk restarted on rising edge 3 of smp_a after presetn, expected 4
+    BENCH FAIL: 2 errors in test dead_clock
+
+and the design::
+
+    smp_a returns stopped high: core_clk restarted on rising edge 4 of smp_a, 38.1 ns after presetn
+    smp_a returns stopped low: core_clk restarted on rising edge 4 of smp_a, 22.6 ns after presetn
+    BENCH PASS
+
+The time in these lines is the delay from the ``presetn`` release to the
+return of ``smp_a``. ``make bench SIGNOFF_CORES=2`` then gave::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        18 of 18 items passed, 78 s
+
+The ``dead_clock`` run went from 2.1 s to 2.8 s of simulation on the same
+machine, and the sum of the 12 runs (``rtl_simulation_s``) was 23.2 s, against
+22.7 s in the last bench check before, both with other flows running.
+
+The edge is checked only after ``presetn``, where the monitor starts as
+alive and the bench knows when the source counts as alive. On a return
+without ``presetn`` the bench cannot see when the monitor declares the
+source alive, so there it checks only that ``core_clk`` restarts and that the
+readout keeps its beat. A return of ``smp_b`` while selected is not checked.

@@ -343,6 +343,9 @@ On a return ``ACK_A`` rose 3 ``pclk`` cycles after the monitor's flag, in the mu
 With source B selected both copies behaved the same. The dead-source
 detection, the return to alive and the switch-over are unchanged, since the
 monitors run on ``pclk`` and source A's enable stays clear while B is selected.
-The ``dead_clock`` run switches to B before ``smp_a`` returns, so it cannot see
-the difference, and the documents do not state the restart latency. The
-survivor stays, as a weakness of the bench.
+The ``dead_clock`` run switched to B before ``smp_a`` returned, so it could
+not see the difference, and the documents did not state the restart latency.
+Cowlitz-PNA interface, Collisions, now states it, and the ``dead_clock`` run
+checks it after a return while A stays selected (Runs, bench, return of
+``smp_a`` while selected). The mutation check of the release run judges the
+draw with that check in the bench.

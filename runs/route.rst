@@ -579,3 +579,69 @@ inserts the twiddle tap's delay buffer in the same step, and the new clock
 net carries no parasitics until it is routed (EST-0027), so the later SRAM
 clock was not yet seen. A hold round on the routed extraction would close
 that gap; it is not in the flow yet. No check fails on it.
+
+dev-4 and dev-5: skew on the corner extractions
+-----------------------------------------------
+
+The hand-off's latency report of dev-3, timed on the extraction of each
+corner with its capacitance scaled as sign-off scales its own (1.12 at slow,
+0.88 at fast), failed skew where the own check had passed::
+
+    FAIL skew_func_a: 0.604 ns over 6406 core_clk sinks, u_fft_bank0.u_macro/A_CLK earliest (at most 0.6)
+    PASS sram_lead_func_a: SRAM clock pins 0.071 to 0.246 ns ahead of the flops' mean 2.244 ns, ...
+
+The own check had read the flow's nominal extraction at both corners, which
+put the flops' mean 51 ps early at the slow corner (2.193 against 2.244 ns;
+sign-off's own mean arrival of ``core_clk`` was 2.242 ns). Its skew of
+0.588 ns, and the skew, lead and insertion figures of dev-1 to dev-3 above,
+were therefore optimistic. The own check, and the SDF of the gate-level
+views, now take the hand-off's extraction of each corner.
+
+The earliest sink was the clock pin of ``u_fft_bank0``, whose tap the routed
+repair had measured at 0.264 ns of lead, under its threshold of 0.27 ns. The
+latest flop, in the butterfly, is 0.36 ns after the flops' mean, so an SRAM
+pin more than 0.24 ns ahead of that mean breaks the skew limit. dev-4
+lowered the threshold to 0.25 ns, which delayed ``u_fft_bank0``, and met
+skew by 3 ps with ``u_record_b`` (0.244 ns at the repair) now earliest.
+dev-5 lowered it to 0.23 ns, so that every SRAM tap gets its delay buffer.
+The read paths of the record SRAMs had 0.36 ns (``u_record_b``) and 0.51 ns
+(``u_record_a``) in dev-3, and ``u_fft_bank0``'s 0.50 ns, so the later clock
+costs no setup at the worst path. Both runs started from dev-1's routed
+database with the repair and every later stage run again, and with the
+signoff checks of dev-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (corner extractions)
+     - dev-3
+     - dev-4
+     - dev-5
+   * - tap threshold (ns)
+     - 0.27
+     - 0.25
+     - 0.23
+   * - skew within core_clk, slow (ns)
+     - 0.604 (miss)
+     - 0.597
+     - 0.571
+   * - earliest sink
+     - ``u_fft_bank0.u_macro/A_CLK``
+     - ``u_record_b.u_macro/B_CLK``
+     - ``u_fft_bank1.rdata[53]`` (a flop)
+   * - SRAM lead (ns)
+     - 0.071 to 0.246
+     - 0.071 to 0.238
+     - 0.071 to 0.194
+   * - insertion func_a, slow (ns)
+     - 2.603
+     - 2.603
+     - 2.599
+   * - setup func_a slow (ns)
+     - +0.173
+     - +0.173
+     - +0.174
+   * - worst hold (ns)
+     - +0.059
+     - +0.059
+     - +0.059

@@ -887,10 +887,11 @@ module cowlitz_pna_tb;
   bit          stall_pending = 1'b0;
   logic [63:0] stall_data = 64'd0;
   logic        stall_last = 1'b0;
+  bit          sink_paused = 1'b0;  // a directed check drives m_axis_tready and judges the beats itself
 
   // Decided at the falling edge: a beat moves at the next rising edge when tvalid and tready are both high.
   function automatic void axi_step();
-    if (!checks_on) begin
+    if (!checks_on || sink_paused) begin
       return;
     end
     if (!rst_n) begin
@@ -1911,6 +1912,8 @@ module cowlitz_pna_tb;
     dead_step(1'b0);
     dead_step_a(1'b1, 1'b0);
     dead_step_a(1'b0, 1'b1);
+    restart_step_a(1'b1);
+    restart_step_a(1'b0);
   endtask
 
   // APB COLLISIONS
@@ -2900,6 +2903,137 @@ module cowlitz_pna_tb;
       first_record({what, ": record on A after the restart"});
       stop_collection();
     end
+  endtask
+
+  // SMP_A RETURNS WHILE SELECTED
+  // A readout of one record waits with m_axis_tready low while smp_a stops and returns twice with A
+  // selected. The first return shows that core_clk restarts by itself and that the readout kept its
+  // beat. The second comes after presetn while smp_a is stopped, so the monitor starts as alive and
+  // the first core_clk edge must be the fourth rising edge of smp_a after its return (Cowlitz-PNA
+  // interface, Collisions). With tready high that edge takes beat 0, so it shows at the ports.
+  localparam int RESTART_EDGE = 4;
+  localparam int RESTART_LIMIT = 16;
+
+  task automatic restart_step_a(input bit level);
+    logic [31:0] value;
+    logic [63:0] word;
+    logic [63:0] first_beat;
+    logic [63:0] second_beat;
+    logic [63:0] held_data;
+    logic        held_last;
+    int          restart_edge;
+    int          waited;
+    real         delay;
+    string       what;
+    what = $sformatf("smp_a returns stopped %s", choose(level, "high", "low"));
+
+    // ONE RECORD ON A
+    load_case("workload_a");
+    if (use_b) begin
+      switch_source(1'b0, 1'b0, {what, ": to A"});
+    end
+    load_tables(1'b0);
+    apply_regs();
+    record_queue.delete();
+    start_collection(close_index[0] + 400, 0);
+    wait_counter(ADDR_RECORDS, 1, 30000, {what, ": record accumulated"});
+    stop_collection();
+
+    // The first two beats of the readout must differ, or the restart edge could not be seen.
+    word = records[record_queue[0] * 1024];
+    first_beat = {gain_signed(longint'($signed(word[63:32])), gain_written[0]),
+                  gain_signed(longint'($signed(word[31:0])), gain_written[0])};
+    word = records[record_queue[0] * 1024 + 1];
+    second_beat = {gain_unsigned(longint'(word[63:32]), gain_written[0]),
+                   gain_unsigned(longint'(word[31:0]), gain_written[0])};
+    if (first_beat === second_beat) begin
+      fail($sformatf("%s: beats 0 and 1 of %s are both %h, so the restart edge cannot be seen", what, case_name, first_beat));
+      finish_run();
+    end
+
+    // READOUT HELD
+    request_readout(READY_HOLD);
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 200) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(16);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== first_beat) begin
+      fail($sformatf("%s: held beat is %h (valid %b), the model gives %h", what, m_axis_tdata, m_axis_tvalid, first_beat));
+    end
+
+    // RETURN WITHOUT PRESETN
+    smp_a_stop_level = level;
+    smp_a_run = 1'b0;
+    wait_status(ALIVE_A, 1'b0, DEAD_STATUS_PCLK + 10, {what, ": ALIVE_A falls"});
+    wait_status(ACK_A, 1'b0, 20, {what, ": ACK_A falls"});
+    smp_a_run = 1'b1;
+    wait_status(ALIVE_A, 1'b1, 100, {what, ": ALIVE_A rises"});
+    wait_status(ACK_A, 1'b1, 40, {what, ": ACK_A rises"});
+    wait_core(8);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== first_beat) begin
+      fail($sformatf("%s: beat after the return is %h (valid %b), held %h", what, m_axis_tdata, m_axis_tvalid, first_beat));
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h4);
+
+    // STOP AND PRESETN
+    smp_a_run = 1'b0;
+    wait_status(ALIVE_A, 1'b0, DEAD_STATUS_PCLK + 10, {what, ": ALIVE_A falls again"});
+    presetn = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+    shadow_reset();
+
+    // RETURN AFTER PRESETN
+    // The sink is paused because the first rising edges of smp_a move no beat.
+    sink_paused = 1'b1;
+    stall_pending = 1'b0;
+    m_axis_tready = 1'b1;
+    held_data = m_axis_tdata;
+    held_last = m_axis_tlast;
+    if (m_axis_tvalid !== 1'b1 || held_data !== first_beat) begin
+      fail($sformatf("%s: beat after presetn is %h (valid %b), held %h", what, held_data, m_axis_tvalid, first_beat));
+    end
+    delay = real'(random_range(0, 50000)) / 1000.0;
+    #(delay);
+    smp_a_run = 1'b1;
+    restart_edge = 0;
+    for (int rising = 1; rising <= RESTART_LIMIT && restart_edge == 0; rising++) begin
+      @(posedge smp_a);
+      #1.0;
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last) begin
+        restart_edge = rising;
+      end
+    end
+    if (restart_edge == 0) begin
+      fail($sformatf("%s: core_clk did not restart within %0d rising edges of smp_a after presetn", what, RESTART_LIMIT));
+      finish_run();
+    end
+    if (restart_edge != RESTART_EDGE) begin
+      fail($sformatf("%s: core_clk restarted on rising edge %0d of smp_a after presetn, expected %0d", what, restart_edge, RESTART_EDGE));
+    end
+    $display("%s: core_clk restarted on rising edge %0d of smp_a, %0.1f ns after presetn", what, restart_edge, delay);
+
+    // REST OF THE READOUT
+    beats[0] = held_data;
+    beat_count = 1;
+    ready_mode = READY_RANDOM;
+    sink_paused = 1'b0;
+    wait_readout(40000, what);
+    if (beats[1] !== second_beat) begin
+      fail($sformatf("%s: beat 1 is %h, the model gives %h", what, beats[1], second_beat));
+    end
+    check_readout(what);
+    read_status(value);
+    if (value[ALIVE_A] !== 1'b1 || value[ACK_A] !== 1'b1) begin
+      fail($sformatf("%s: STATUS %h after the readout", what, value));
+    end
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b0) begin
+      fail($sformatf("%s: IRQ_STATUS %h, smp_a declared dead after presetn", what, value));
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
   endtask
 
   // SYNTHETIC TRANSFORM RECORD
