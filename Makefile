@@ -279,6 +279,18 @@ handoff-check:
 	python3 scripts/handoff/check_liberty.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/liberty || status=1; \
 	exit $$status
 
+# INTEGRATION FIGURES
+# The run's figures for each table of the integration notes, from a finished make signoff. It fails when a
+# figure has no source, or when the database or hand-off is not the one that was signed off.
+FIGURES_SIGNOFF    ?= build/signoff_full
+FIGURES_HANDOFF    ?= $(HANDOFF)
+FIGURES_OWN_CHECKS ?= build/own_checks
+.PHONY: integration-figures
+integration-figures:
+	OPENROAD=$(OPENROAD) python3 scripts/integration_figures.py --root . --flow $(WORK_DIR) --signoff $(FIGURES_SIGNOFF) \
+	  --handoff $(FIGURES_HANDOFF) --own-checks $(FIGURES_OWN_CHECKS) --work build/integration_figures \
+	  --out build/integration_figures.txt
+
 # VERIFICATION AND SIGN-OFF
 SIGNOFF        = signoff run signoff/cowlitz_pna.toml
 SIGNOFF_CORES ?= 6

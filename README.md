@@ -154,6 +154,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make scan-sim`, `make four-state`, `make switch-sim` | gate-level scan flush, four-state run after reset, switch-over on RTL and netlist with SDF |
 | `make handoff`, `make handoff-check` | every hand-off view of the final database in build/handoff, and their read-back |
 | `make shift-table-paths` | paths from the table SRAM outputs in scan_shift |
+| `make integration-figures` | the run's figures for each table of the Cowlitz-PNA integration notes, from a finished `make signoff` (FIGURES_SIGNOFF, FIGURES_HANDOFF, FIGURES_OWN_CHECKS), into build/integration_figures.txt |
 | `make proofs`, `make proof-variants` | the equivalence proofs of the surviving control mutants (SymbiYosys), and the variants each must reject |
 | `make timing STAGE=... MODE=...` | setup slack of a stage's database |
 
