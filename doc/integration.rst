@@ -14,12 +14,13 @@ the block. The ports, registers and collisions are in the Cowlitz-PNA
 interface, and the units and their arithmetic in the Cowlitz-PNA
 specification. Both are cited here by section.
 
-Every figure that was measured names the run it comes from. Today that is
-signoff-2, ``make signoff`` at commit ``87bea04`` (Runs, routing and the first
-sign-off). The release run will replace these figures, so they are kept in
-tables with a column for the run, and the text refers to the tables rather
-than repeating them. Values without a run are design values, fixed by the
-constraints, the floorplan scripts or the documents.
+Every figure that was measured names the run it comes from. That is
+release-2, ``make signoff`` with signoff's release bars in a clean checkout
+of commit ``457862c`` (Runs, release). ``make integration-figures`` prints
+each table's figures from such a run, so they are kept in tables with a
+column for the run, and the text refers to the tables rather than repeating
+them. Values without a run are design values, fixed by the constraints, the
+floorplan scripts or the documents.
 
 Outline and pins
 ----------------
@@ -45,11 +46,11 @@ a 3:2 rectangle sized so that standard cells and macros fill 52% of the core.
    :header-rows: 1
 
    * - Figure
-     - signoff-2
+     - release-2
    * - Utilization of the core (fill left out)
-     - 52.1%
+     - 52.3%
    * - Standard-cell area
-     - 1.107 mm2
+     - 1.115 mm2
    * - Macro area
      - 0.997 mm2
 
@@ -103,7 +104,7 @@ holds every pin's shape.
      - Ports
      - Pins
      - Edge and layer
-     - Centres in signoff-2 (um)
+     - Centres in release-2 (um)
    * - Sample clocks
      - ``smp_a``, ``smp_b``
      - 2
@@ -113,31 +114,31 @@ holds every pin's shape.
      - ``sample_data[63:0]``, ``sample_valid``
      - 65
      - west, Metal3, 0.72 x 0.2 um
-     - y = 681.66 to 735.42, ``sample_valid`` at 686.70
+     - y = 681.66 to 735.42, ``sample_valid`` at 734.58
    * - Trigger
      - ``pulse_present``
      - 1
      - west, Metal3
-     - y = 833.70
+     - y = 835.38
    * - Core reset
      - ``rst_n``
      - 1
      - west, Metal3
-     - y = 866.46
+     - y = 848.82
    * - AXI4-Stream
      - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tready``,
        ``m_axis_tvalid``
      - 67
      - east, Metal3, 0.72 x 0.2 um
-     - data at y = 681.66 to 765.66; ``m_axis_tlast`` 785.82,
-       ``m_axis_tready`` 794.22, ``m_axis_tvalid`` 795.06
+     - data at y = 681.66 to 764.82; ``m_axis_tlast`` 769.86,
+       ``m_axis_tready`` 778.26, ``m_axis_tvalid`` 779.10
    * - APB
      - ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``,
        ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
        ``apb_slverr``, ``apb_irq``
      - 82
      - north, Metal2, 0.2 x 0.72 um
-     - x = 1,191.84 to 1,266.72
+     - x = 1,191.84 to 1,666.08
    * - APB clock and reset
      - ``pclk``, ``presetn``
      - 2
@@ -160,7 +161,7 @@ The SRAMs sit in a north row, a south row and an island at mid-height
 (Cowlitz-PNA specification, Floorplan). Their places follow from the core
 outline by ``flow/floorplan/plan.py``, so they change only with the outline.
 
-.. list-table:: SRAM places in signoff-2 (um, lower left to upper right)
+.. list-table:: SRAM places in release-2 (um, lower left to upper right)
    :header-rows: 1
 
    * - Instance
@@ -200,8 +201,10 @@ outline by ``flow/floorplan/plan.py``, so they change only with the outline.
      - MX
      - (1,686.08, 11.34) to (2,470.56, 202.68)
 
-The clock mux and its 67 cells were held in a field from (9.60, 790.82) to
-(80.62, 861.84) in signoff-2, beside the two sample clock pins.
+The clock mux and its 67 cells are placed in a field from (9.60, 790.82) to
+(80.62, 861.84) beside the two sample clock pins. Legalization and the
+repairs moved some of them, so in release-2 they lie within (9.60, 790.02) to
+(90.72, 869.40).
 
 The SRAMs use Metal1 to Metal4 inside, with their signal pins on Metal2 and
 their supply pins on Metal4. The block routes signals on Metal2 to
@@ -217,22 +220,22 @@ the supply pins on TopMetal2.
 
    * - Layer
      - Use inside the block
-     - Signal wire in signoff-2
+     - Signal wire in release-2
    * - Metal1
      - standard-cell rails, SRAM insides
      - none
    * - Metal2
      - signals, pins on the north and south edges, SRAM insides and pins
-     - 874,616 um
+     - 879,003 um
    * - Metal3
      - signals, pins on the west and east edges, SRAM insides
-     - 1,261,262 um
+     - 1,264,994 um
    * - Metal4
      - signals and clock nets, sample clock pins, SRAM insides and supply pins
-     - 559,230 um
+     - 551,225 um
    * - Metal5
      - signals and clock nets, supply straps over each SRAM (20 um pitch)
-     - 480,431 um
+     - 471,606 um
    * - TopMetal1
      - supply straps, upright, 2.2 um wide
      - none
@@ -263,7 +266,7 @@ west and east die edges or on the straps themselves.
      - Straps
      - Width
      - Pitch of one net
-     - Lowest strap, lower edge in signoff-2
+     - Lowest strap, lower edge in release-2
    * - VDD
      - TopMetal2
      - 22
@@ -287,13 +290,13 @@ the chip must keep the sum within its own budget.
    :header-rows: 1
 
    * - Figure
-     - signoff-2
+     - release-2
    * - Power, typical corner, ``func_a``, bench workload run
-     - 59.47 mW (clock 26.01 mW, SRAMs 7.45 mW, leakage 0.018 mW)
+     - 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW, leakage 0.018 mW)
    * - Static drop on VDD, worst point
-     - 1.30 mV (0.109%) at (12.94, 794.29), beside the clock mux
+     - 1.38 mV (0.115%) at (86.64, 1,246.89), at a clock buffer
    * - Static drop on VSS, worst point
-     - 1.26 mV (0.105%) at (460.56, 887.91)
+     - 1.50 mV (0.125%) at (131.76, 1,273.47), at a clock buffer
    * - Supply pin shapes used as ideal sources
      - 66 on each net
 
@@ -367,13 +370,13 @@ the ``smp_a`` and ``smp_b`` pins comes straight off that phase.
    :header-rows: 1
 
    * - Simulation
-     - signoff-2 (high / low)
+     - release-2 (high / low)
    * - RTL
      - 4.347 / 4.348 ns
    * - Netlist with SDF and wire delays, slow corner
-     - 4.326 / 4.369 ns
+     - 4.333 / 4.362 ns
    * - Netlist with SDF and wire delays, fast corner
-     - 4.339 / 4.356 ns
+     - 4.342 / 4.353 ns
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,37 +398,40 @@ ports all lie close to the mean, within the port skew in the table.
    :header-rows: 1
 
    * - Clock and mode
-     - slow, signoff-2
-     - typical, signoff-2
-     - fast, signoff-2
-     - Port registers from the mean, slow, signoff-2
+     - slow, release-2
+     - typical, release-2
+     - fast, release-2
+     - Port registers from the mean, slow, release-2
    * - ``core_clk`` in ``func_a``, from ``smp_a``
-     - 2.236
-     - 1.447
-     - 0.998
-     - 0.206 (limit 0.5)
+     - 2.242
+     - 1.452
+     - 1.003
+     - 0.207 (limit 0.5)
    * - ``core_clk`` in ``func_b``, from ``smp_b``
-     - 2.230
-     - 1.444
-     - 0.997
-     - 0.206 (limit 0.5)
+     - 2.240
+     - 1.452
+     - 1.003
+     - 0.207 (limit 0.5)
    * - ``pclk`` in ``func_a`` and ``func_b``
-     - 1.994
-     - 1.280
-     - 0.874
-     - 0.138 (limit 0.6)
+     - 1.968
+     - 1.253
+     - 0.849
+     - 0.167 (limit 0.6)
    * - ``scan_clk`` in ``scan_shift``
-     - 2.211
-     - 1.425
-     - 0.977
-     - 0.313 (limit 1.2)
+     - 2.187
+     - 1.412
+     - 0.971
+     - 0.406 (limit 1.2)
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The latency report (``make latency-report``) gives the rising arrival at
-every flop and SRAM clock pin from the clock pin, late, with the derates taken
-off and the ``sg13g2_buf_4`` at the pin included. The limits are 2.7 ns of
+The latency report (``make latency-report``, and ``clock_latency.txt`` of the
+hand-off) gives the rising arrival at every flop and SRAM clock pin from the
+clock pin, late, with the derates taken off and the ``sg13g2_buf_4`` at the
+pin included. It is timed on the hand-off's extraction of each corner, whose
+capacitance is scaled as sign-off scales its own. A copy of release-2's
+report is kept as ``doc/clock_latency.txt``. The limits are 2.7 ns of
 insertion delay at the slow corner, 0.6 ns of skew within ``core_clk``, 150 ps
 between modes A and B, and SRAM clock pins at most 0.3 ns ahead of the flops'
 mean (Cowlitz-PNA specification, Clock tree and insertion delay).
@@ -434,59 +440,59 @@ mean (Cowlitz-PNA specification, Clock tree and insertion delay).
    :header-rows: 1
 
    * - Mode and sinks
-     - slow min, signoff-2
-     - slow max, signoff-2
-     - fast min, signoff-2
-     - fast max, signoff-2
-   * - ``func_a``, ``core_clk``, 6,363 sinks
-     - 1.952
-     - 2.418
-     - 0.880
-     - 1.179
-   * - ``func_a``, ``core_clk`` flops only
-     - 1.985
-     - 2.418
-     - 0.935
-     - 1.179
+     - slow min, release-2
+     - slow max, release-2
+     - fast min, release-2
+     - fast max, release-2
+   * - ``func_a``, ``core_clk``, 6,406 sinks
+     - 2.029
+     - 2.599
+     - 0.899
+     - 1.187
+   * - ``func_a``, ``core_clk`` flops only (6,396)
+     - 2.029
+     - 2.599
+     - 0.911
+     - 1.187
    * - ``func_a``, ``core_clk`` SRAM clock pins (10, two on each record SRAM)
-     - 1.952
-     - 2.089
-     - 0.880
+     - 2.050
+     - 2.173
+     - 0.899
      - 0.953
-   * - ``func_b``, ``core_clk``, 6,363 sinks
-     - 1.946
-     - 2.413
-     - 0.878
-     - 1.177
+   * - ``func_b``, ``core_clk``, 6,406 sinks
+     - 2.027
+     - 2.598
+     - 0.900
+     - 1.188
    * - ``scan_shift``, ``core_clk`` tree from ``scan_clk``
-     - 1.907
-     - 2.374
-     - 0.879
-     - 1.179
+     - 1.986
+     - 2.556
+     - 0.874
+     - 1.162
    * - ``func_a`` and ``func_b``, ``pclk``, 334 flops
-     - 1.813
-     - 2.052
-     - 0.837
-     - 1.019
+     - 1.802
+     - 2.096
+     - 0.769
+     - 0.929
    * - ``scan_shift``, ``pclk`` tree from ``scan_clk``
-     - 1.821
-     - 2.059
-     - 0.829
-     - 1.011
+     - 1.783
+     - 2.077
+     - 0.743
+     - 0.902
 
 .. list-table:: Clock tree figures from the latency report
    :header-rows: 1
 
    * - Figure
-     - signoff-2
+     - release-2
    * - Skew within ``core_clk``, slow
-     - 0.467 ns
+     - 0.571 ns
    * - SRAM clock pins ahead of the flops' mean
-     - 0.100 to 0.237 ns (mean 2.189 ns in ``func_a``, 2.183 ns in ``func_b``)
+     - 0.071 to 0.194 ns (mean 2.244 ns in ``func_a``, 2.243 ns in ``func_b``)
    * - Modes A and B at one sink, slow / fast
-     - 6 ps / 2 ps
+     - 1 ps / 1 ps
    * - Clock-pin slew, typical corner, worst
-     - 62.9 ps (limit 150 ps)
+     - 87.2 ps (limit 150 ps)
 
 Port budgets
 ------------
@@ -546,77 +552,79 @@ period. ``scan_mode`` and ``scan_en`` are held by case analysis in every mode
 (0 in ``func_a`` and ``func_b``, 1 in ``scan_shift``).
 
 The table below gives the worst slack through the ports of each interface,
-timed on the signoff-2 database with sign-off's parasitics and the committed
-SDC of each mode. The sample bus and ``m_axis_tready`` have the least slack,
-in mode A.
+timed on the release-2 database with sign-off's parasitics and the committed
+SDC of each mode. ``m_axis_tready`` and the sample bus have the least setup
+slack, in mode A. Two APB address pins whose nets reach only antenna diodes
+(``apb_addr[0]`` and ``apb_addr[1]``, unused by the decoder) have no path and
+are left out.
 
 .. list-table:: Worst slack through the ports (ns)
    :header-rows: 1
 
    * - Ports
-     - ``func_a`` setup, slow, signoff-2
-     - ``func_a`` hold, fast, signoff-2
-     - ``func_b`` setup, slow, signoff-2
-     - ``func_b`` hold, fast, signoff-2
+     - ``func_a`` setup, slow, release-2
+     - ``func_a`` hold, fast, release-2
+     - ``func_b`` setup, slow, release-2
+     - ``func_b`` hold, fast, release-2
    * - sample bus
-     - 1.293 (``sample_valid``)
-     - 0.127
-     - 2.558
-     - 0.127
+     - 1.915 (``sample_valid``)
+     - 0.151
+     - 3.180
+     - 0.151
    * - ``pulse_present``
-     - 3.680
-     - 0.231
-     - 4.945
-     - 0.231
+     - 3.850
+     - 0.175
+     - 5.115
+     - 0.175
    * - ``m_axis_tready``
-     - 0.728
-     - 0.234
-     - 1.993
-     - 0.234
+     - 0.558
+     - 0.266
+     - 1.823
+     - 0.266
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 3.210
-     - 0.102
-     - 4.475
-     - 0.102
+     - 3.107
+     - 0.122
+     - 4.372
+     - 0.122
    * - APB inputs
-     - 3.955
-     - 0.083
-     - 3.955
-     - 0.083
+     - 4.043
+     - 0.101
+     - 4.043
+     - 0.101
    * - APB outputs
-     - 7.753
-     - 0.260
-     - 7.753
-     - 0.260
+     - 7.800
+     - 0.221
+     - 7.800
+     - 0.221
    * - ``rst_n`` (recovery to the synchronizer)
-     - 7.434
+     - 7.524
      -
-     - 8.739
+     - 8.829
      -
    * - ``presetn`` (recovery to the synchronizers)
-     - 7.840
+     - 7.753
      -
-     - 7.840
+     - 7.753
      -
 
 .. list-table:: Worst slack through the test ports in ``scan_shift`` (ns)
    :header-rows: 1
 
    * - Ports
-     - setup, slow, signoff-2
-     - hold, fast, signoff-2
+     - setup, slow, release-2
+     - hold, fast, release-2
    * - ``scan_in``
-     - 20.685
-     - 0.220
+     - 20.582
+     - 0.274
    * - ``scan_out``
-     - 21.261
-     - 0.120
+     - 21.210
+     - 0.202
    * - ``rst_n`` (straight to the flops)
-     - 15.612
-     - 0.284
+     - 17.318
+     - 0.259
    * - ``presetn`` (straight to the flops and the dividers)
-     - 4.940
-     - 0.305
+     - 4.847
+     - 0.311
 
 Resets
 ------
@@ -768,35 +776,35 @@ and stitched by placement. Chain i runs from ``scan_in[i]`` to
 hold them, and a chain passes from them to the ``core_clk`` registers through a
 lockup latch.
 
-.. list-table:: Chains in signoff-2
+.. list-table:: Chains in release-2
    :header-rows: 1
 
    * - Chain
      - Flops
      - Lockup latches
    * - 0
-     - 836
+     - 841
      - 1
    * - 1
-     - 836
+     - 842
      - 0
    * - 2
-     - 836
-     - 1
+     - 841
+     - 0
    * - 3
-     - 836
-     - 1
+     - 841
+     - 0
    * - 4
-     - 835
+     - 841
      - 1
    * - 5
-     - 836
+     - 842
      - 1
    * - 6
-     - 836
+     - 841
      - 0
    * - 7
-     - 836
+     - 841
      - 0
 
 The tester holds ``scan_mode`` at 1 for the whole test. It selects
@@ -804,8 +812,8 @@ The tester holds ``scan_mode`` at 1 for the whole test. It selects
 bypasses both reset synchronizers. ``scan_en`` at 1 makes every scan flop
 take its scan input and opens every unit clock gate. ``scan_clk`` shifts at
 40 ns (25 MHz), and each port is budgeted at 16 ns against it. Loading a chain
-takes 836 shift cycles. In signoff-2 the gate-level flush passed on every
-chain with no mismatch, and 6,687 of 6,687 scan flops were in the chains.
+takes 842 shift cycles. In release-2 the gate-level flush passed on every
+chain with no mismatch, and 6,730 of 6,730 scan flops were in the chains.
 
 Not scanned:
 
@@ -848,7 +856,7 @@ function, and the twiddle and gain SRAMs also through the APB windows.
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - twiddle unit, APB window 0x400 to 0x7FF
 
-.. list-table:: Tied pins, as found in the signoff-2 database
+.. list-table:: Tied pins, as found in the release-2 database
    :header-rows: 1
 
    * - Pins
@@ -935,12 +943,14 @@ The timing models cover ``func_a`` only. Mode B, scan shift and every path
 that the models simplify are timed with the netlist, the SPEF and the SDC of
 the mode. The models' setup and hold checks carry no on-chip variation, since
 ``write_timing_model`` sets the derates aside. With the block's 5% derates
-applied, they are optimistic by up to 316 ps (APB setup, slow) and 158 ps
-(hold) on signoff-2's database, so a chip that times against the models must
-add that margin or use the netlist and SPEF. The port budgets of the
-standalone SDC differ from the committed SDC's by 35 to 113 ps, uniformly per
-clock, because the committed SDC takes the reference register's derated
-arrival with its pessimism credit and the standalone one the mean arrival.
+applied, they are optimistic by up to 342 ps (APB setup, slow) and 159 ps
+(sample bus hold, slow) on release-2's database, so a chip that times
+against the models must add that margin or use the netlist and SPEF. Without
+derates they agree with the block's own STA within 2.5 ps of setup and 6.1 ps
+of hold. The port budgets of the standalone SDC differ from the committed
+SDC's by 35 to 113 ps, uniformly per clock, because the committed SDC takes
+the reference register's derated arrival with its pessimism credit and the
+standalone one the mean arrival (Runs, hand-off views).
 
 Not checked, estimates and open items
 -------------------------------------
@@ -972,22 +982,25 @@ What was not checked at block level:
 
 Estimates and open items:
 
-- No ``make signoff`` has ended in SIGNOFF PASS. signoff-2 failed only on
-  pending rows left by signoff-1, which it showed stale, and on the missing
-  run record. Both were mended after the run and the affected checks passed
-  again on the same database, but no full run has followed.
-- The RTL change after freeze, by which a table access that the core has
-  taken is not cut by ``presetn``, is not in signoff-2's database, whose
-  figures these tables still give.
+- release-2 gave SIGNOFF PASS with signoff's release bars, and every own
+  check passed (Runs, release). Its DRC ran the kit's main deck (590 rules,
+  0 markers); signoff leaves the kit's extra rule decks out of a release of
+  over 10,000 cells, and checks no layer density.
 - The flow gives identical netlists and placed databases at any checkout
   path since synthesis drops its source attributes (Runs, reproducibility).
 - The pin places inside their fields, the mean clock arrivals and the
-  insertion delays belong to the run and must be taken from the release run's
-  views before the chip's neighbours are balanced.
-- The power of 59.47 mW (signoff-2) is one workload at the typical corner and
+  insertion delays belong to the run. Those of release-2 are the ones to
+  balance the chip's neighbours to.
+- The power of 60.99 mW (release-2) is one workload at the typical corner and
   comes from a zero-delay activity.
 - The duty-cycle budget of the clock mux (40 ps) assumes a 50% duty cycle at
   the sample clock pins. The chip's own distortion is not budgeted here.
-- The port slack table was timed with the committed SDC on the signoff-2
+- The port slack table was timed with the committed SDC on the release-2
   database. The chip's real drivers and loads replace the ``sg13g2_buf_4`` and
   20 fF of the budgets.
+- The block's hold margin is small at two places: +0.059 ns at the twiddle
+  SRAM's data input in ``func_a`` at the fast corner, and +0.072 ns at
+  ``u_record_b``'s data input (``A_DIN[21]``) in ``scan_shift`` at the fast
+  corner. The routed repair inserts the SRAM taps' delay buffers and
+  repairs hold in one step, before the new clock nets have parasitics, so it
+  misjudges the later SRAM clock (Runs, routing).

@@ -592,8 +592,17 @@ The groups are then balanced by delay buffers ahead of their roots. Each
 SRAM clock pin is scheduled 0.2 to 0.3 ns ahead of the flops' mean arrival,
 which eases both the read path and the hold at the macro inputs, and no flop
 group is left more than 0.3 ns below the latest one. The latest groups are
-never delayed, so the insertion delay stays inside its cap. The latency
-report of every run gives the schedule as built.
+never delayed, so the insertion delay stays inside its cap.
+
+After routing, the latest flop (in the butterfly) arrives about 0.36 ns after
+the flops' mean, so an SRAM clock pin more than 0.24 ns ahead of the mean
+breaks the skew limit before it reaches the lead limit of 0.3 ns. The routed
+repair therefore puts one delay buffer (about 0.1 ns) between each SRAM tap
+and its macro when the tap leads the mean by more than 0.23 ns on its own
+extraction. The read path of the worst SRAM keeps about 0.17 ns of slack with
+the later clock. The latency report of every run gives the schedule as built,
+timed on the extraction of each corner with the capacitance scaled as in
+sign-off.
 
 Floorplan
 ---------
@@ -628,6 +637,56 @@ fills 52.1% of that core (1.106 mm2 of cells and 0.997 mm2 of macros, fill
 left out). The first outline, 2,500.8 x 1,667.0 um from the synthesized area
 with 25% of growth, came out at 50.2% after routing.
 
+As built
+~~~~~~~~
+
+.. figure:: figures/routed.png
+
+   The routed design of run release-2: macros in the north and south rows
+   and the FFT-bank island at mid-height, the clock trunk in black from the
+   mux at the west clock pins east through the butterfly channel, and the
+   rest of the clock tree in grey.
+
+The figures of run release-2 (Runs, release) against the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - release-2
+   * - Utilization of the core, fill left out
+     - 52%
+     - 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros)
+   * - Placed cells, fill left out
+     - about 59,000 logic cells and the tree and repairs on top
+     - 74,244
+   * - Hold cells
+     - about 550, one a bit at the SRAM inputs
+     - 1,196 delay cells, every hold repair included
+   * - Clock buffers and inverters
+     - trunk of three levels, a tap for each SRAM, leaves of eight sinks
+     - 1,835 driving clock nets, and 707 dummy loads that balance the leaves
+   * - Insertion delay, slow corner, ``func_a``
+     - 2.7 ns at most, 0.2 ns of it margin
+     - 2.029 to 2.599 ns (2.027 to 2.598 ns in ``func_b``)
+   * - Skew within ``core_clk``, slow corner
+     - 0.6 ns at most
+     - 0.571 ns
+   * - SRAM clock pins ahead of the flops' mean
+     - 0.2 to 0.3 ns at the tree, 0.3 ns at most
+     - 0.071 to 0.194 ns
+   * - Setup slack, ``func_a``, slow corner
+     - 1.4 ns on an SRAM read path before clock skew and wires
+     - +0.174 ns, ``u_fft_bank1`` read path
+   * - Hold slack, worst mode and corner
+     - met
+     - +0.059 ns, twiddle SRAM data input, ``func_a`` at the fast corner
+
+The insertion delay used about half of the planned margin, and the read
+path of ``u_fft_bank1`` kept less slack than planned because its tap had to
+be delayed to hold the skew limit.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -650,7 +709,7 @@ block's own, and the chip-level grid drop adds to it.
 Scan
 ----
 
-Full scan in 8 balanced chains of 841 or 842 flops (run dev-3), inserted after synthesis
+Full scan in 8 balanced chains of 841 or 842 flops (run release-2), inserted after synthesis
 and stitched by placement. No chain ends on a synchronizer's first
 stage. The clock mux's enable synchronizers and dividers run on the raw sample
 clocks and are left out of the chains: they must keep the mux glitch-free while

@@ -151,6 +151,66 @@ Area is the standard-cell area, fill left out.
      - 0 router markers; drc not finished
      - 1.115
      - route.rst, handoff.rst
+   * - dev-4
+     - tap threshold 0.25 ns, latency on the corner extractions
+     - routed repair on dev-1's input, views, hand-off, the signoff checks of dev-3, own checks
+     - +0.173
+     - 0
+     - +0.059 (func_a, fast)
+     - 0
+     - 0 router markers; skew 0.597 ns
+     - 1.115
+     - route.rst
+   * - dev-5
+     - ``9f2f443`` (tap threshold 0.23 ns)
+     - as dev-4; ``runs/signoff.csv`` recorded from it
+     - +0.174
+     - 0
+     - +0.059 (func_a, fast)
+     - 0
+     - 0 router markers; skew 0.571 ns
+     - 1.115
+     - route.rst
+   * - release-1
+     - ``c0b091f``
+     - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout, empty build
+     - not read
+     - not read
+     - not read
+     - not read
+     - cut off: the machine was shut down during signoff's run
+     - 1.115
+     - reproducibility.rst
+   * - clean-1
+     - ``c0b091f``
+     - ``make signoff``, clean checkout, empty build
+     - not read
+     - not read
+     - not read
+     - not read
+     - cut off: the machine was shut down during signoff's run
+     - 1.115
+     - reproducibility.rst
+   * - release-2
+     - ``457862c``
+     - ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``, clean checkout, empty build, another machine
+     - +0.174
+     - 0
+     - +0.059 (func_a, fast)
+     - 0
+     - 0 markers of 590 rules, the kit's extra rules not run at a release; SIGNOFF PASS with the release bars
+     - 1.115
+     - release.rst
+   * - clean-2
+     - ``457862c``
+     - ``make signoff``, clean checkout, empty build, beside release-2
+     - +0.174
+     - 0
+     - +0.059 (func_a, fast)
+     - 0
+     - extra DRC decks running at this record; every other check passed by then
+     - 1.115
+     - release.rst
 
 Verification runs on RTL:
 
@@ -205,3 +265,11 @@ Verification runs on RTL:
      - ``6c3d469`` with the bench of ``560eece``
      - 26 of 30 and 17 of 20 caught, lines 97.2%, branches 93.2%
      - mutants.rst
+   * - mutants-7
+     - ``fd7f07d``
+     - kept proofs of survivors 1 and 14 (``make proofs``, five proofs pass; six variants rejected)
+     - mutants.rst
+   * - bench-5
+     - ``c0b091f``
+     - ``dead_clock`` checks the restart edge of ``core_clk``; fails on a copy with survivor 19, passes on the design
+     - bench.rst

@@ -63,3 +63,11 @@ a pin moved by 1 um, obstructions over the pins, an SRAM moved by 1 um, 50 ps
 more setup on the sample bus, and unmoved port budgets, as well as the
 committed SDC, which sources the sign-off helper. Not read back: the typical
 corner's views.
+
+release-2
+---------
+
+The release run built the hand-off from its signed-off database, read it
+back with every check above passing (35 items), then built it again with
+``make handoff`` and read the second build back. The lines and the
+comparison with dev-3 are in runs/release.rst, Hand-off.

@@ -1,0 +1,271 @@
+Release runs
+============
+
+release-2: the release run of 1.0
+---------------------------------
+
+Release 1.0 is commit ``457862c``. Its run, release-2, was made as a new user
+would make it: a clean clone of the repository, checked out at that commit,
+with an empty build folder and an empty home folder, and only ``PATH`` and the
+installation's variables (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``) in the
+environment::
+
+    git clone REPOSITORY /var/cache/cowlitz_release/main
+    cd /var/cache/cowlitz_release/main && git checkout 457862c
+    env -i PATH=... HOME=EMPTY PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... \
+        make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release
+    make handoff
+
+clean-2 was the same ``make signoff`` without ``--release``, in a second
+clone at ``/var/cache/cowlitz_clean/main``, started at the same time. Both
+flows ran with the pinned 8 threads, side by side on the 15 cores. They began
+at 21:40 and wrote the final database at 23:51 (UTC); signoff and the own
+checks then ran in each clone.
+
+An earlier pair of runs of ``c0b091f`` (release-1 and clean-1) was cut off
+when its machine was shut down during signoff's run, so neither gave a
+verdict; the hashes of their databases are in runs/reproducibility.rst
+(repro-2). ``457862c`` adds to ``c0b091f`` only ``make integration-figures``
+and its scripts, which no flow stage or check reads.
+
+The flow
+~~~~~~~~
+
+The two runs gave the hashes of repro-2 for ``1_2_yosys.v``, every database
+through ``4_cts.odb``, ``5_3_fillcell.odb``, ``6_final.odb`` (``b21b824a``)
+and ``6_final.v`` (``1635111e``), on a different machine from repro-2's
+(runs/reproducibility.rst, repro-3).
+
+signoff
+~~~~~~~
+
+``make signoff`` exited 0. signoff 1.6d, all checks at once on 6 cores
+(``build/signoff_full.log``), began when the views were written and ended
+after 51 minutes::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         (no specification lock beside the clone, so nothing was compared)
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 75 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  antenna      1 of 1 items passed, 282 s
+    PASS  placement    3 of 3 items passed, 288 s
+    PASS  crossings    30 of 30 items passed, 316 s
+    PASS  bench        18 of 18 items passed, 338 s
+    PASS  grid         7 of 7 items passed, 378 s
+    PASS  coverage     3 of 3 items passed, 391 s
+    PASS  parasitics   3 of 3 items passed, 1266 s
+    PASS  electrical   28 of 28 items passed, 1270 s
+    PASS  slack        63 of 63 items passed, 1286 s
+    PASS  power        6 of 6 items passed, 1290 s
+    PASS  corners      15 of 15 items passed, 1298 s
+    PASS  routing      6 of 6 items passed, 1609 s
+    PASS  lvs          13 of 13 items passed, 2584 s
+    PASS  drc          3 of 3 items passed, 2614 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  macros       19 of 19 items passed, 2637 s
+    PASS  gatesim      24 of 24 items passed, 2641 s
+    PASS  clocks       21 of 21 items passed, 2763 s
+    PASS  constrained  26 of 26 items passed, 2763 s
+    PASS  exceptions   3 of 3 items passed, 2764 s
+            note: not proved here, and so in need of the project's proof or assertion:
+            the multicycle paths, or false paths inside one clock, at constraints/scan_shift.sdc:41
+    PASS  sdc          32 of 32 items passed, 2766 s
+    PASS  rtl          6 of 6 items passed, 2824 s
+    PASS  ir           2 of 2 items passed, 2919 s
+    PASS  mutants      2 of 2 items passed, 3037 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone that stands alone; in the
+working checkout ``signoff lock`` gave ``LOCK PASS`` (0 of 1 locked files
+missing or changed) on the same limits file.
+
+The release bars named in the report (``build/signoff_full/report.json``,
+``release: true``): mutants 93.3% of the whole draw (28 of 30, at least 85;
+survivors 1 and 14) and 85% of the control draw (17 of 20, at least 70;
+survivors 90, 97 and 99), coverage 97.3% of lines and 93.5% of branches (at
+least 90 each), IR drop 0.125% (VSS) and 0.115% (VDD) against 3%, the die
+area goal (4,125,002 um2 within 4,123,000 to 4,127,000), the record cycles
+goal (11,897, at most 14,000), and 0 DRC markers from 590 rules. The five
+survivors have kept proofs (``make proofs``, runs/mutants.rst); the note on
+the shift-mode exception is answered by ``make shift-table-paths`` below.
+
+Own checks
+~~~~~~~~~~
+
+The own checks ran beside signoff (``build/own_checks/summary.txt``)::
+
+    latency          make latency-report      401 s  PASS
+    final_database   make check-final          49 s  PASS
+    scan_shift       make scan-sim            380 s  PASS
+    four_state       make four-state           25 s  PASS
+    switch_over      make switch-sim         1973 s  PASS
+    shift_table_paths make shift-table-paths     38 s  PASS
+    handoff          make handoff-check       691 s  PASS
+    OWN CHECKS PASS: 7 run, 0 failing
+
+Their main lines::
+
+    PASS insertion_func_a: 2.599 ns from smp_a to u_fft_engine.u_butterfly.out_im1\[9\]$_DFF_PN0_/CLK (at most 2.7)
+    PASS skew_func_a: 0.571 ns over 6406 core_clk sinks, u_fft_bank1.rdata\[53\]$_DFFE_PN0P_/CLK earliest (at most 0.6)
+    PASS sram_lead_func_a: SRAM clock pins 0.071 to 0.194 ns ahead of the flops' mean 2.244 ns, most at u_cross_spectrum.u_macro/A_CLK (at most 0.3)
+    PASS a_to_b: 1 ps at dropped_count\[0\]$_DFFE_PN0P_/CLK (2.281 in A, 2.280 in B) (at most 150)
+    PASS utilization_final: 52.3% of the core: 1.115 mm2 of cells and 0.997 mm2 of macros over 4.037 mm2, 1.731 mm2 of fill and decap left out (target 52 +- 2)
+    PASS scan_chains: 8 chains of [841, 842, 841, 841, 841, 842, 841, 841] flops
+    PASS scan_shift: 8 chains, 2824 shift cycles, netlist .../build/flow/views/cowlitz_pna.v
+    PASS four_state outputs: 14464 samples of every output after reset release, 0 with X or Z
+    PASS switch-over rtl: ... shortest high 4.347 ns, low 4.348 ns ...
+    PASS switch-over gate-slow: ... shortest high 4.333 ns, low 4.362 ns ...
+    PASS switch-over gate-fast: ... shortest high 4.342 ns, low 4.353 ns ...
+    PASS shift_table_paths: no twiddle or gain SRAM output reaches a pin that a register samples in scan_shift (96 paths end at D pins of scan flops with SCE held at 1)
+
+The lines of the hand-off read-back are under Hand-off.
+
+Hand-off
+~~~~~~~~
+
+``make signoff`` builds the hand-off before the gate-level views, and its own
+check ``handoff`` read that build back (``make handoff-check``)::
+
+    PASS lef_size: CLASS BLOCK, 2480.160 x 1663.200 um (die 2480.160 x 1663.200 um)
+    PASS lef_pins: 239 signal pins, every one on the database's layer and shapes
+    PASS lef_supply: VDD POWER 66 shapes on TopMetal2; VSS GROUND 66 shapes on TopMetal2
+    PASS lef_obstructions: 7 layers used, obstructed: Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+    PASS lef_pin_access: no obstruction overlaps a pin shape of its layer
+    PASS lef_cover: each obstructed layer is closed everywhere but within two pitches of a pin
+    PASS gds_top: top cells cowlitz_pna (expected cowlitz_pna)
+    PASS gds_bbox: top cell (0.000, 0.000, 2480.160, 1663.200) um, die (0.000, 0.000, 2480.160, 1663.200) um
+    PASS gds_macros: 8 SRAMs of 4 masters, each at its database place with its layout
+    PASS sdc_timing_func_a_slow: between registers, setup 0.1740 / 0.1740, hold 0.1715 / 0.1715 ns; ...
+    PASS sdc_timing_func_a_fast: between registers, setup 3.6273 / 3.6273, hold 0.0592 / 0.0592 ns; ...
+    PASS sdc_timing_scan_shift_fast: between registers, setup 3.8199 / 3.8199, hold 0.0723 / 0.0723 ns;
+         all paths, ... hold WNS 0.0723 / 0.0319 ... (committed / hand-off)
+    PASS liberty_slow_sample_bus: 65 ports, model minus flat at most +0.1 ps setup, +0.0 ps hold
+    PASS liberty_slow_pulse_present: 1 ports, model minus flat at most +0.0 ps setup, +6.1 ps hold
+    PASS liberty_slow_AXI4-Stream: 67 ports, model minus flat at most +1.0 ps setup, +6.1 ps hold
+    PASS liberty_slow_APB: 82 ports, model minus flat at most +2.4 ps setup, +2.3 ps hold
+    PASS liberty_fast_sample_bus: 65 ports, model minus flat at most +0.0 ps setup, -0.1 ps hold
+    PASS liberty_fast_pulse_present: 1 ports, model minus flat at most +0.4 ps setup, +1.7 ps hold
+    PASS liberty_fast_AXI4-Stream: 67 ports, model minus flat at most +0.9 ps setup, +1.9 ps hold
+    PASS liberty_fast_APB: 82 ports, model minus flat at most +2.5 ps setup, +1.1 ps hold
+
+All 35 items passed; the six standalone SDC files each read alone, and the
+port slacks moved by the same amounts per clock as in runs/handoff.rst
+(``core_clk`` 76 ps slow and 35 ps fast, ``pclk`` 88 to 112 ps and 42 to
+44 ps, ``scan_clk`` 111 ps and 49 ps). The figures differ from dev-3's in
+runs/handoff.rst by at most 0.1 ps in the Liberty comparison, and by the
+database: func_a slow setup +0.1740 ns (+0.1730 in dev-3) and hold
++0.1715 ns (+0.2012). The worst hold with the hand-off SDC is again a
+``scan_shift`` port path at the fast corner, +0.032 ns.
+
+``make handoff`` then ran as the release asks. The target always builds,
+so it wrote the views again from the same final database into the same
+folder (601 s with 4 sessions at once, its latency lines as above, ``PASS
+handoff``). ``make handoff-check`` on that second build passed all 35 items
+again with the same figures (its log, like every log, is not committed).
+``make integration-figures`` then read the run (312 s); its output is the
+source of every table marked release-2 in the Cowlitz-PNA integration notes,
+and no figure there differed from it. A first try of it, made while the
+second read-back was still running, stopped with one figure missing (the
+read-back's Liberty logs were older than the rebuilt models), as it should.
+
+The copy of the latency report in ``doc/clock_latency.txt`` is this run's
+``build/handoff/clock_latency.txt`` with one line on top naming the run.
+
+Figures against the README and the record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the README's table of targets was read from this run:
+signoff's report (``build/signoff_full/report.json``: slacks, utilization,
+areas, cells, IR drop, power, mutants, coverage), the own checks' summary
+(insertion, skew, lead, A-to-B, chains, four-state, switch-over) and the
+latency report of the hand-off. They are the figures that stood in the
+README before the run, which came from dev-5's database (the same final
+database, by its hash). None had to change.
+
+signoff's ``record`` check compared the run with ``runs/signoff.csv``, which
+was written from dev-5 with ``--record``: 16 of 16 items passed, each within
+2%; setup slack 0.174047 ns, hold slack 0.059244 ns, power 60.986 mW, cell
+area 1.115e6 um2, 62,617 timed endpoints and 11,897 record cycles equal
+the recorded values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-2
+   * - setup slack, worst (``func_a``, slow)
+     - +0.174 ns (``u_fft_bank1`` read path)
+   * - setup slack, ``func_b`` / ``scan_shift``, slow
+     - +1.439 / +3.059 ns
+   * - hold slack, worst (``func_a`` and ``func_b``, fast)
+     - +0.059 ns (``u_twiddle.u_macro/A_DIN``)
+   * - hold slack, ``scan_shift``, fast
+     - +0.072 ns (``u_record_b.u_macro/A_DIN[21]``)
+   * - clock-pin slew, worst
+     - 87.2 ps (typical corner), limit 150 ps
+   * - utilization, cell area, placed cells
+     - 52.3%, 1.115 mm2, 74,244
+   * - logic cells (``logic_cells``), registers
+     - 61,864, 6,752
+   * - power, ``func_a`` workload, typical
+     - 60.99 mW (clock 27.31, SRAMs 7.45, leakage 0.018)
+   * - static IR drop VDD / VSS
+     - 1.38 mV (0.115%) / 1.50 mV (0.125%)
+   * - wire length, vias, router markers
+     - 3.167 m, 481,156, 0
+
+Against signoff-2
+~~~~~~~~~~~~~~~~~
+
+signoff-2 (runs/route.rst) was the last run of the frozen RTL. The release
+run keeps less margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2
+     - release-2
+     - Cause
+   * - setup, ``func_a``, slow (ns)
+     - +0.231
+     - +0.174
+     - the table fields' copy and its 46 scan flops (the RTL change after
+       freeze) moved placement, and the SRAM taps led by more than 0.23 ns
+       now get a delay buffer so that skew stays within 0.6 ns; the
+       ``u_fft_bank1`` read path bears the later clock (runs/route.rst, dev-1
+       to dev-5)
+   * - worst hold (ns)
+     - +0.081 (``scan_shift``, fast)
+     - +0.059 (``func_a``, fast)
+     - the new path from the core's copy of the table data to the twiddle
+       SRAM's data input; the routed repair inserts the tap's delay buffer
+       and repairs hold in one step, before the new clock net has parasitics
+       (runs/route.rst, dev-3)
+   * - skew within ``core_clk``, slow (ns)
+     - 0.467 (nominal extraction)
+     - 0.571 (corner extraction)
+     - the SRAM taps' schedule and a different reading: signoff-2's figure
+       came from the flow's nominal extraction, which read the flops' mean
+       51 ps early (runs/route.rst, dev-4 and dev-5)
+   * - power (mW)
+     - 59.47
+     - 60.99
+     - the added flops and delay buffers
+
+clean-2
+~~~~~~~
+
+clean-2 built the same final database as release-2 (runs/reproducibility.rst,
+repro-3). Without the release bars, signoff also runs the kit's extra rule
+decks in its DRC check, which took 1.5 and 2.4 hours for two of them in
+dev-1. When this record was written, 26 checks had passed, 3 were not
+applicable, none had failed, and the DRC check was still running.

@@ -15,20 +15,48 @@ The routed design (die 2,480.2 x 1,663.2 um): macros in the north and south
 rows and the FFT-bank island at mid-height, the clock trunk in black from the
 mux at the west clock pins east through the butterfly channel, the rest of the
 clock tree in grey. Drawn by `scripts/draw_layout.py` from the final database
-of run dev-3.
+of run release-2.
 
 ## Status
 
-The design is not signed off: no `make signoff` from an empty build has given
-SIGNOFF PASS yet. Only SIGNOFF PASS of the installed `signoff` command counts
-as signed off. The last development runs (dev-1 to dev-3, runs/route.rst)
-passed every signoff check that they ran and every own check, on the RTL with
-its one change after freeze, with the flow inputs of commit `a9bc966`. dev-1,
-a full `make signoff` in a clean clone, failed only `record`, as
-`runs/signoff.csv` then held the frozen RTL's figures; its DRC passed. DRC of
-the final database (dev-3), whose repair differs from dev-1's only in its hold
-margin, has not finished, and the clean run that would give the verdict has
-not been made.
+Cowlitz-PNA 1.0 is signed off. Run release-2, `make signoff` with
+signoff's release bars from an empty build folder in a clean checkout of
+commit `457862c`, ended with
+
+    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    OWN CHECKS PASS: 7 run, 0 failing
+
+and its `record` check found every figure within 2% of `runs/signoff.csv`
+(16 of 16 items). Nothing is on the pending list (`signoff/pending` is
+empty). The open items below are weaknesses and limits of what was checked,
+not failing checks.
+
+Only SIGNOFF PASS of the installed `signoff` command counts as signed off;
+`signoff` is a tool that the project needs (see Use). Every figure below
+comes from release-2 at commit `457862c` unless it names another run.
+
+## Release 1.0
+
+Release 1.0 is commit `457862c`, tagged `v1.0`. Its release run is
+release-2 (runs/release.rst): a clean clone checked out at that commit, an
+empty build folder and an empty home folder, `make signoff
+SIGNOFF_FLAGS=--release` (signoff's release bars, under which nothing may be
+open) and then `make handoff`. The README's figures are those of that run.
+
+The hand-off (`make handoff`, also built by `make signoff`) is written to
+`build/handoff/` from the final database. Nothing of it is committed. It is
+described in doc/integration.rst, Hand-off views, and read back by
+`make handoff-check` (runs/handoff.rst).
+
+| View | Files |
+|---|---|
+| GDS, filled, SRAMs merged, top cell `cowlitz_pna` | `cowlitz_pna.gds` |
+| LEF abstract | `cowlitz_pna.lef` |
+| Liberty timing models, `func_a`, one corner a session | `cowlitz_pna_slow.lib`, `cowlitz_pna_typ.lib`, `cowlitz_pna_fast.lib` |
+| Netlist for simulation and STA, and with supply connections for LVS | `cowlitz_pna.v`, `cowlitz_pna.pg.v` |
+| SPEF | `cowlitz_pna_slow.spef`, `cowlitz_pna_typ.spef`, `cowlitz_pna_fast.spef` |
+| Standalone SDC for each mode and corner | `sdc/cowlitz_pna.MODE.CORNER.sdc` |
+| Latency report (a copy of release-2's is doc/clock_latency.txt) | `clock_latency.txt` |
 
 ## RTL
 
@@ -43,80 +71,90 @@ The outline is fixed from the routed cell area of run route-1 (1.094 mm2) at
 
 ## Targets and results
 
-Runs are described in [runs/](runs/README.rst). dev-3 is the final flow: the
-stages of `make signoff` up to the views run in a clean clone (dev-1, with the
-flow inputs of `4b724d8`), then the routed repair, finishing, views and
-hand-off run again with the repair of `a9bc966`. Its figures come from
-`signoff run --only` (every check but drc, coverage, mutants, equiv and rtl)
-and the own checks on that database; equiv and rtl come from dev-1 on the
-same RTL and synthesis, and mutants and coverage from mutants-6 at
-`b747cad`. signoff-2 is the last full run on the frozen RTL
-(`87bea04`).
+Runs are described in [runs/](runs/README.rst). release-2 is `make signoff
+SIGNOFF_FLAGS=--release` and then `make handoff` in a clean checkout of
+`457862c` with an empty build folder and an empty home folder (runs/release.rst).
+clean-2, the same `make signoff` without the release bars in a second clone
+at another path, built the same final database; its signoff run also runs
+the kit's extra DRC decks, which take hours, and its state is in
+runs/release.rst.
 
-| Target | Specification | dev-3 (fixed RTL) | signoff-2 (frozen RTL) |
-|---|---|---|---|
-| Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 |
-| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | 12 of 12 |
-| Mutants, whole draw / control logic | 85% / 70% | 90.0% / 85.0% (mutants-6) | 86.7% / 85.0% |
-| Coverage, lines / branches | 90% / 90% | 97.3% / 93.5% (mutants-6) | 97.2% / 93.2% |
-| Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 61,816 |
-| Setup slack, slow corner | met | +0.173 ns func_a (`u_fft_bank1` read path) | +0.231 ns |
-| Hold slack | met at every corner | +0.059 ns (func_a fast, twiddle SRAM data input); +0.081 ns in scan_shift | +0.081 ns |
-| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 52.1% |
-| Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 | same |
-| Insertion delay, slow corner, min / max | 2.7 ns at most | see the latency report: max 2.537 ns in func_a and func_b | 2.418 / 2.413 ns max |
-| Skew within `core_clk` | 0.6 ns at most | 0.588 ns | 0.467 ns |
-| Modes A and B | within 150 ps | 0 ps | 6 ps |
-| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.085 to 0.244 ns | 0.100 to 0.237 ns |
-| Static IR drop, each rail | 3% at most | 1.50 mV, 0.125% (worst rail) | 0.109% |
-| Power on the workload | reported | 60.97 mW | 59.47 mW |
-| Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches | 835 or 836 |
-| No control output unknown after reset | none | 0 X or Z in 14,464 samples | same |
-| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.331 / 4.364 ns slow, 4.343 / 4.352 ns fast | 4.326 / 4.369, 4.339 / 4.356 |
-| Crossings, equivalence, RTL match, structure, gatesim | pass | pass (equivalence and RTL match in dev-1) | pass |
-| Routing, electrical, clocks, antenna, grid, power, IR, macros, sdc, LVS | pass | pass | pass |
-| DRC | clean | dev-1 pass (signoff notes that density was not checked); dev-3 not finished | pass |
-| Reproducible at any checkout path | identical results | identical netlists and placed databases at two paths (repro-1) | not so |
+| Target | Specification | release-2 |
+|---|---|---|
+| Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) |
+| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) |
+| Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) |
+| Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) |
+| Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 |
+| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) |
+| Hold slack | met at every corner | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) |
+| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) |
+| Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 |
+| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns |
+| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns |
+| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns |
+| Modes A and B at one sink | within 150 ps | 1 ps |
+| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns |
+| Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% |
+| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% |
+| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) |
+| Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches |
+| No control output unknown after reset | none | 0 X or Z in 14,464 samples |
+| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast |
+| signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars |
+| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked |
+| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) |
+| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures |
+| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes |
+
+The latency figures are timed on the hand-off's extraction of each corner,
+with its capacitance scaled as sign-off scales its own. Before commit
+`4a183c2` the latency check read the flow's nominal extraction, which put the
+flops' mean arrival 51 ps early at the slow corner and passed a skew of
+0.604 ns as 0.588 ns (runs/route.rst, dev-4 and dev-5).
 
 ## What is closed and what is open
 
 Closed: the specification, interface document and review table; the
 bit-accurate model and its cases; the RTL with its one change after freeze;
 the top-level bench with mutants and coverage, including resets during table
-accesses; the constraints of the three modes; the flow from synthesis through
-scan, clock tree, routing, routed repair, fill and GDS as make stages, with
-the same netlist and placed database at any checkout path (repro-1); the
-hand-off views (`make handoff`) and their read-back (`make handoff-check`);
-the project's own checks (latency report, final-database checks, scan flush,
+accesses and the restart of `core_clk` after a source returns; the
+constraints of the three modes; the flow from synthesis through scan, clock
+tree, routing, routed repair, fill and GDS as make stages, with the same
+netlist, placed database and final database at four paths on two machines
+(repro-1 to repro-3); the hand-off views (`make handoff`) and their read-back
+(`make handoff-check`); the integration notes (doc/integration.rst); the
+project's own checks (latency report, final-database checks, scan flush,
 four-state run, switch-over simulation, shift-mode table paths, hand-off
-read-back), each seen to fail on the bad inputs in tests/cases.
+read-back), each seen to fail on the bad inputs in tests/cases; kept proofs
+of the five surviving mutants that are equivalent (`make proofs`).
 
 Open:
 
-- The design is not signed off. The next step is `make signoff` from an empty
-  build at the current commit; `runs/signoff.csv` holds dev-3's figures,
-  which that run must repeat within 2%.
-- signoff gave no DRC verdict for dev-3: its run was stopped with two extra
-  rule decks unfinished (runs/route.rst).
-- Setup and hold margins are below signoff-2's: +0.173 ns of setup (+0.231
-  before) and +0.059 ns of hold (+0.081 before). The worst hold is the new
-  path from the core's copy of the table data to the twiddle SRAM, which the
-  repair misjudges because the tap's new delay buffer has no parasitics when
-  hold is repaired (runs/route.rst, dev-3). A hold round on the routed
-  extraction is the planned fix. Raising the SRAM tap threshold to recover
-  setup broke skew (dev-2).
+- Hold margins are small: +0.059 ns at the twiddle SRAM's data input in
+  `func_a` at the fast corner and +0.072 ns at `u_record_b`'s data input in
+  `scan_shift` (signoff-2 had +0.081 ns). The routed repair inserts the SRAM
+  taps' delay buffers and repairs hold in one step, before the new clock nets
+  have parasitics, so it misjudges the later SRAM clock (runs/route.rst,
+  dev-3). A hold round on the routed extraction would close that gap; it is
+  not in the flow.
+- Setup margin is +0.174 ns, against +0.231 ns in signoff-2: the SRAM taps
+  that are delayed to hold skew within 0.6 ns cost the `u_fft_bank1` read
+  path (runs/release.rst).
 - The timing models of the hand-off carry no on-chip variation in their
-  checks and cover func_a only (doc/integration.rst, Hand-off views).
+  checks and cover `func_a` only; with the block's derates they are
+  optimistic by up to 342 ps of setup and 159 ps of hold (doc/integration.rst,
+  Hand-off views).
 - The routed repair takes the wires off all nets with the trunk's rule and
   routes them whole in every routing pass, since the router's partial reroute
   of such nets left opens. It rests on that behaviour of the router.
 - The planned size of 32,000 cells could not be reached; 61,864 cells with 12
   CORDIC iterations, inside the ceiling of 64,000.
-- Three survivors of the whole draw (1, 14, 19) are argued equivalent in
-  runs/mutants.rst, not proved. The three control survivors (90, 97, 99) are
-  proved equivalent by kept proofs (`make proofs`, outside CI), two of them
-  under assumptions on queue levels that the bench checks at the specified
-  rates by simulation only.
+- Two of the kept proofs hold under assumptions on queue levels that the
+  bench checks at the specified rates by simulation only, the CORDIC proof
+  assumes its clock gate open in both copies, and the last step of the
+  argument for survivor 14 (the APB read data after a table write) is read
+  from the RTL and not proved (runs/mutants.rst).
 - The full-queue test (`queue_fill`) is a stress test at 28.75 MHz, outside
   the specified pulse rates.
 - The throughput figure is an upper bound measured at the ports.
@@ -125,17 +163,26 @@ Open:
   core's copy of the table fields), and its `qualified` entries passed even
   with a wrong qualifier in a trial, so they rest on the RTL as read, not on
   the tool.
-- In scan_shift the table SRAMs' input hold is not timed. STA shows every path
-  from their outputs ends at a scan flop's D pin with SCE held at 1, not at a
-  sampled pin; STA does not show "no path" (runs/exceptions.rst).
+- In `scan_shift` the table SRAMs' input hold is not timed. STA shows every
+  path from their outputs ends at a scan flop's D pin with SCE held at 1, not
+  at a sampled pin; STA does not show "no path" (runs/exceptions.rst).
 - A metastable split between the core's table busy flag and a `presetn`
   asserted within a flop's setup window of the take edge is left: the access
   then runs or not, with complete fields either way.
+- The restart edge of `core_clk` is checked only when `smp_a` returns after
+  `presetn`; a return of `smp_b` while selected is not checked
+  (runs/bench.rst).
 - The gate-level switch-over simulation runs the SRAMs at zero delay (Icarus
   cannot read their bus arcs) and does no timing checks; wire delays on pins
-  without cell arcs are dropped.
-- The scan flush and four-state runs are zero-delay with 0.1 ns on flop
-  outputs; Icarus could not annotate SDF on the flat names.
+  without cell arcs are dropped. The scan flush and four-state runs are
+  zero-delay with 0.1 ns on flop outputs.
+- Not checked at block level: layer density (the GDS has no metal or active
+  fill), dynamic IR drop and electromigration, scan capture and fault
+  coverage, and a memory test (doc/integration.rst, Not checked, estimates
+  and open items).
+- The global-route database of one of the two release runs differed from the
+  other's in 1,023 bytes, though every later result was equal
+  (runs/reproducibility.rst, repro-3).
 
 ## Use
 
@@ -155,7 +202,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make handoff`, `make handoff-check` | every hand-off view of the final database in build/handoff, and their read-back |
 | `make shift-table-paths` | paths from the table SRAM outputs in scan_shift |
 | `make integration-figures` | the run's figures for each table of the Cowlitz-PNA integration notes, from a finished `make signoff` (FIGURES_SIGNOFF, FIGURES_HANDOFF, FIGURES_OWN_CHECKS), into build/integration_figures.txt |
-| `make proofs`, `make proof-variants` | the equivalence proofs of the surviving control mutants (SymbiYosys), and the variants each must reject |
+| `make proofs`, `make proof-variants` | the equivalence proofs of the surviving mutants (SymbiYosys), and the variants each must reject |
 | `make timing STAGE=... MODE=...` | setup slack of a stage's database |
 
 `build/` holds every result and may be a link to a folder elsewhere. A flow
