@@ -980,6 +980,15 @@ What was not checked at block level:
 - Mode B and scan shift in the timing models, which are made in ``func_a``
   only.
 
+- Antennas across the block's edge. The LEF abstract carries no antenna
+  values (no gate or diffusion area on any pin), so the chip's router and
+  its antenna check see no gate behind the block's input pins. In release-2,
+  20 of the 129 input pins have an antenna diode on their net inside the
+  block (``scripts/input_diodes.py`` on its final database), and the rest rely on the block's own
+  wire alone. The chip should put a diode at its end of each net into an
+  input pin, and beside each gate that an output pin drives, or check
+  antennas on the merged GDS with the kit's deck.
+
 Estimates and open items:
 
 - release-2 gave SIGNOFF PASS with signoff's release bars, and every own

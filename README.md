@@ -180,6 +180,10 @@ Open:
   fill), dynamic IR drop and electromigration, scan capture and fault
   coverage, and a memory test (doc/integration.rst, Not checked, estimates
   and open items).
+- The LEF abstract carries no antenna values, and 109 of the block's 129
+  input pins have no antenna diode on their net inside the block, so the
+  chip's antenna repair cannot see the gates behind them (doc/integration.rst,
+  Not checked, estimates and open items).
 - The global-route database of one of the two release runs differed from the
   other's in 1,023 bytes, though every later result was equal
   (runs/reproducibility.rst, repro-3).
