@@ -208,7 +208,7 @@ Area is the standard-cell area, fill left out.
      - 0
      - +0.059 (func_a, fast)
      - 0
-     - extra DRC decks running at this record; every other check passed by then
+     - no verdict: the kit's extra DRC decks were still running when recorded; 26 checks and 7 own checks had passed, none failed
      - 1.115
      - release.rst
 

@@ -267,5 +267,11 @@ clean-2
 clean-2 built the same final database as release-2 (runs/reproducibility.rst,
 repro-3). Without the release bars, signoff also runs the kit's extra rule
 decks in its DRC check, which took 1.5 and 2.4 hours for two of them in
-dev-1. When this record was written, 26 checks had passed, 3 were not
-applicable, none had failed, and the DRC check was still running.
+dev-1. Its own checks all passed (``OWN CHECKS PASS: 7 run, 0 failing``). At
+02:45 UTC, about 2 h 55 min into its signoff run, 26 checks had passed, 3
+were not applicable, none had failed, and the DRC check was still running
+the kit's extra decks 0 and 4 (started at 00:35 and 00:44). signoff had not
+reached ``drc``, ``goals`` or ``record`` and gave no verdict by the time this
+record was written, so clean-2 has no verdict here. release-2 is the run
+that signs off; clean-2 shows the same database and adds only the extra
+decks, which remain unread.

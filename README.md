@@ -75,9 +75,10 @@ Runs are described in [runs/](runs/README.rst). release-2 is `make signoff
 SIGNOFF_FLAGS=--release` and then `make handoff` in a clean checkout of
 `457862c` with an empty build folder and an empty home folder (runs/release.rst).
 clean-2, the same `make signoff` without the release bars in a second clone
-at another path, built the same final database; its signoff run also runs
-the kit's extra DRC decks, which take hours, and its state is in
-runs/release.rst.
+at another path, built the same final database; its own checks passed, and
+its signoff run, which also runs the kit's extra DRC decks, had passed 26
+checks and failed none but had not ended when this README was written
+(runs/release.rst).
 
 | Target | Specification | release-2 |
 |---|---|---|
@@ -184,6 +185,9 @@ Open:
   input pins have no antenna diode on their net inside the block, so the
   chip's antenna repair cannot see the gates behind them (doc/integration.rst,
   Not checked, estimates and open items).
+- The kit's extra DRC rule decks were not read: signoff leaves them out of a
+  release of over 10,000 cells, and in clean-2 they had not ended after
+  about two hours (runs/release.rst).
 - The global-route database of one of the two release runs differed from the
   other's in 1,023 bytes, though every later result was equal
   (runs/reproducibility.rst, repro-3).
