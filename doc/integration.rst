@@ -300,6 +300,50 @@ the chip must keep the sum within its own budget.
    * - Supply pin shapes used as ideal sources
      - 66 on each net
 
+Release 1.1 adds 1,650 pF of decap between VDD and VSS in the kit's
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells, placed ahead of detailed
+routing where the static analysis of the grid finds the most drop, with three
+sites left free beside every cell for the router's antenna diodes
+(Cowlitz-PNA specification, Decoupling; ``flow/hooks/decap.tcl``). Where it
+stands is uneven, since the SRAM rows and the channels hold little of it.
+``make check-final`` reports it by band of rows, from the south, each band one
+row of grid cells of the spare grid (Cowlitz-PNA specification, Spare cells;
+dev-7 had the 12 x 8 grid, so eight bands):
+
+.. list-table:: Decap by row band, run dev-7
+   :header-rows: 1
+
+   * - Band
+     - r00
+     - r01
+     - r02
+     - r03
+     - r04
+     - r05
+     - r06
+     - r07
+   * - Decap (pF)
+     - 7.0
+     - 404.2
+     - 295.4
+     - 165.5
+     - 182.9
+     - 259.4
+     - 259.8
+     - 75.8
+   * - Per mm2 of the band's rows (pF/mm2)
+     - 50
+     - 857
+     - 712
+     - 413
+     - 456
+     - 625
+     - 549
+     - 578
+
+No dynamic IR analysis has been run on the block: the decap is sized, not
+checked, and the chip's own dynamic analysis should read the block with it.
+
 Clocks
 ------
 

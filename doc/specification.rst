@@ -65,7 +65,7 @@ test mux are built from NAND2 stages only::
     combined  = NAND2(side_a_n, side_b_n)
     core_clk  = NAND2(NAND2(combined, scan_mode_n), NAND2(scan_clk, scan_mode))
 
-We use inverting stages because an OR gate and a mux2 delay the falling edge
+Inverting stages are used because an OR gate and a mux2 delay the falling edge
 about 0.1 ns more than the rising one at the slow corner, which alone would
 cut the low phase of an 8.695 ns clock to 4.25 ns. With two NAND2 levels in
 each path the rise and fall delays alternate and cancel. The duty-cycle
@@ -88,8 +88,8 @@ counter's top bit is synchronized to ``pclk`` by two flops, and a change of the
 synchronized bit is an edge. A level of the divided clock lasts four source
 periods (34.8 ns from ``smp_a``, 40 ns from ``smp_b``), longer than one
 ``pclk`` period, so every level is sampled and a running source shows an edge
-at least every third ``pclk`` cycle whatever the phase relation. We divide
-before synchronizing because a plain toggle flop at 100 MHz gives a 50 MHz
+at least every third ``pclk`` cycle whatever the phase relation. The divider comes
+before the synchronizer because a plain toggle flop at 100 MHz gives a 50 MHz
 square wave which a 50 MHz ``pclk`` samples at almost the same phase every
 cycle, so it would look stopped for thousands of cycles.
 
@@ -157,7 +157,7 @@ Resets
 The minimum length covers the slowest clock that each reset must see: a
 release through two ``pclk`` flops and one more ``pclk`` cycle for the status
 synchronizer is 60 ns, and the core side of each clock-domain handshake
-(two ``core_clk`` flops) is 20 ns. We state 200 ns to leave room for a source
+(two ``core_clk`` flops) is 20 ns. 200 ns leaves room for a source
 that is being switched. Releasing ``rst_n`` needs a running source, because its
 synchronizer runs on ``core_clk``.
 
@@ -711,7 +711,7 @@ Decoupling
 
 Every clock edge draws the tree's charge within the insertion window, faster
 than the chip's grid and package can resupply it, so that charge must come
-from capacitance inside the block. We size the decap from the workload's
+from capacitance inside the block. The decap is sized from the workload's
 power at the typical corner in ``func_a`` (run release-2: 60.99 mW, of which
 27.31 mW in the clock tree) at 1.2 V and 115 MHz.
 

@@ -211,6 +211,56 @@ Area is the standard-cell area, fill left out.
      - no verdict: the kit's extra DRC decks were still running when recorded; 26 checks and 7 own checks had passed, none failed
      - 1.115
      - release.rst
+   * - eco-3
+     - ``457862c`` with the hold round of ``730b7e7``
+     - the routed repair's hold round alone, on release-2's routed database
+     - +0.242 (flow, nominal extraction)
+     - 0
+     - +0.109 (flow, nominal extraction)
+     - not run
+     - not run
+     - 1.115
+     - layout_1_1.rst
+   * - dev-6
+     - ``05bddd0`` (working checkout)
+     - the whole flow with spares, diodes, decap and the hold round; ``signoff run`` with the release bars
+     - +0.171
+     - 0
+     - +0.122
+     - 0
+     - 0 markers, the kit's extra rules not run; SIGNOFF FAIL on parasitics (one net split by the extraction) and record (1.0's figures)
+     - 1.141
+     - layout_1_1.rst
+   * - release-3
+     - ``e9e2311``
+     - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout, empty build; stopped after global route
+     - not reached
+     - not reached
+     - not reached
+     - 0 (same global-route database as dev-6)
+     - not run
+     - not reached
+     - layout_1_1.rst
+   * - dev-7
+     - ``8aea9eb`` on dev-6's routed database
+     - routed repair and finishing again, decap kept; ``runs/signoff.csv`` recorded from it
+     - +0.218 (flow, nominal extraction)
+     - 0
+     - +0.123 (flow, nominal extraction)
+     - 0
+     - not run
+     - see layout_1_1.rst
+     - layout_1_1.rst
+   * - drc-10
+     - ``457862c``
+     - ``signoff run --only drc`` without the release bars on release-2's GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers in the main deck and all six extra decks, 862 rules, 5 h 45 min
+     - 1.115
+     - layout_1_1.rst
 
 Verification runs on RTL:
 

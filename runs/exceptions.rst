@@ -4,7 +4,7 @@ The shift-mode exception on the table SRAMs
 ``constraints/scan_shift.sdc`` leaves the hold of the twiddle and gain SRAM
 inputs untimed in shift, on the reason that no SRAM output reaches a register
 there. signoff's exceptions check marks this false path as resting on the
-project's proof, so we backed the reason with STA on the routed database.
+project's proof, so its reason is backed by STA on the routed database.
 
 ``make shift-table-paths`` runs ``scripts/shift_table_paths.tcl`` in
 ``scan_shift`` with the mode's SDC and case analysis at the slow corner. It

@@ -12,7 +12,7 @@ eco-3: the hold round on release 1.0's routed database
 Release 1.0 closed hold at +0.059 ns (``func_a``, fast corner, twiddle SRAM
 data input) because the routed repair adds the delay buffers of the SRAM
 taps and repairs hold in the same session, before the new clock nets have
-wires. We added a round after routing: the routed database is extracted
+wires. 1.1 adds a round after routing: the routed database is extracted
 with the kit's rules, its capacitance scaled by 1.12 and 0.88 as sign-off
 scales its own, each corner reads its own SPEF, and hold is repaired in
 ``func_a`` and then in ``scan_shift`` before the changed nets are routed
@@ -66,7 +66,7 @@ here, with its antenna repair).
 Decap insertion
 ---------------
 
-We tried ``insert_decap`` on release-2's global-route database with a target
+``insert_decap`` was tried on release-2's global-route database with a target
 of 1,650 pF (Cowlitz-PNA specification, Decoupling), after
 ``analyze_power_grid`` on VDD.
 
@@ -188,9 +188,9 @@ The router's antenna check found no violation after the second pass.
 Spare grid
 ~~~~~~~~~~
 
-To see what legalization does to the clusters without a whole run, we
-created the spares on release-2's global-placement database and ran
-``detailed_placement`` on it, which legalizes every cell as the flow does.
+To see what legalization does to the clusters without a whole run, the
+spares were created on release-2's global-placement database and
+``detailed_placement`` run on it, which legalizes every cell as the flow does.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,152 @@ tree, repair and ECO cells move the spares again. A point chosen to minimise
 the farthest row point of its own grid cell (in place of the centroid) read
 157.2 um already at global placement, worse than the centroid's 154.2 um,
 and was dropped. The grid is now 12 x 9.
+
+drc-10: the kit's full DRC on release 1.0's GDS
+-----------------------------------------------
+
+signoff's release run leaves the kit's extra rule decks out of a block of
+over 10,000 cells. drc-10 ran ``signoff run signoff/cowlitz_pna.toml --only
+drc -j 6 --out build/signoff_drc_full`` without ``--release`` in release-2's
+clean clone (``457862c``, final GDS ``c0456d934f5914ab...``, database
+``b21b824a...``), from 05:31. signoff runs each deck single-threaded in flat
+mode. The report databases, with the time each was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+     - Written
+   * - main deck, front end, back end and wells (tiled)
+     - 0, 0, 0
+     - 06:35 and 06:48
+   * - extra deck 1
+     - 0
+     - 06:17
+   * - extra deck 2
+     - 0
+     - 06:19
+   * - extra deck 5
+     - 0
+     - 06:52
+   * - extra deck 3
+     - 0
+     - 07:21
+   * - extra deck 0 (181 rules, NWell and the rest of the maximal set)
+     - 0
+     - 09:10
+   * - extra deck 4 (latch-up, LU.c and LU.c1)
+     - 0
+     - 11:16, after 5 h 45 min
+
+drc-10 ended at 11:16 with ``PASS drc 3 of 3 items passed, 20712 s`` (862
+KLayout rules, ``drc_violations`` 0; the GDS held every shape of the database
+and the same cells) and ``SIGNOFF PARTIAL``, as ``--only`` leaves the other
+checks out. Every deck of the kit, the extra ones included, found no marker
+on release 1.0's GDS. signoff notes that it did not check inside the SRAMs
+(the kit's black boxes) and did not check density. The latch-up deck is the
+long pole: a full DRC of a 1.1 GDS takes about six hours from the GDS, longer
+than the rest of a release run, so it is started as soon as the GDS exists.
+
+dev-6 at sign-off, and split-1
+------------------------------
+
+After dev-6's flow, ``signoff run signoff/cowlitz_pna.toml --release -j 8``
+in the working checkout (``make signoff`` cannot pass ``--record`` with the
+release bars) ended with ``SIGNOFF FAIL``: 28 checks passed, ``parasitics``
+and ``record`` failed, and frozen, rebuilt, levels and faults were not
+applicable. Its figures: setup +0.171 ns, hold +0.122 ns (worst over every
+mode and corner), cell area 1.1408 mm2, power 62.44 mW, wire 3.194 m,
+62,623 timed endpoints.
+
+- ``record``: cell area, power and excepted endpoints against
+  ``runs/signoff.csv``, which still held dev-5's figures of 1.0 (1.115 mm2,
+  60.99 mW, 3,185).
+- ``parasitics``: ``1 of 74360 loaded nets have no or partial parasitics
+  (unrouted or open?): spare_c06_r05_tielo_0_net``, at all three corners.
+
+The net is the tie of a spare cluster: one ``sg13g2_tielo`` and eight inputs
+(two NAND2 with both inputs tied, an inverter pair, a NOR2 and a BUF4).
+signoff's ``lvs`` and ``routing`` passed, so its wires connect every pin.
+``scripts/spef_split_nets.py`` finds the same split in the flow's own
+extraction of the routed repair's first input and of its result, and
+nowhere else: the SPEF's resistors form two groups, the tie with one NAND2
+and an inverter, and the other five inputs.
+
+The extraction first orders each net's wires into trees from the driver
+(``odb::orderWires``), and the order is what it extracts. Run on the final
+database alone, ``odb::orderWires`` gave this net two trees: the first from
+the tie's pin up Metal2 to the point (1343.52, 1184.82) um, the second from
+the NOR2's pin, along Metal3 and down Metal2 to the same point, where it
+ends without a junction. Five shapes meet there: the Metal2 wire from the
+tie, the Metal2 wire on to the BUF4, two one-track Metal2 jogs to the NAND2's
+other input and the inverter, and the via to the NAND2's input. The router
+wrote each of them as a path of its own, and the ordering did not join the
+second tree to the first at that point.
+
+split-1 took the net's wires off on dev-6's final database, with its global
+route redone incrementally, and routed it again with the flow's router
+settings (``detailed_route -or_seed 1117``). The router drew the same wires
+at the same points, and the extraction split the net again. Routing again is
+therefore no cure, and no flow step was added for it. The same run also
+showed why the routed repair routes the trunk's rule nets whole: left in
+place, five of them came out of the partial routing split as well.
+
+The split is the extraction's reading of a connected net, not an open; it
+is a fault of the tool that signoff runs for its ``parasitics`` check. If a
+release layout shows it, the item is listed as pending with a reason that
+starts with ``tool:``, and ``scripts/spef_split_nets.py`` (cases in
+tests/cases/spef_split) lists the split nets from the flow's own extraction
+of the final database.
+
+dev-7: the routed repair again, with decap kept
+-----------------------------------------------
+
+dev-7 took a clone of commit ``8aea9eb`` at another path, with a copy of
+dev-6's build folder, and ran the routed repair and finishing again on
+dev-6's routed database (09:37 to 11:30, 8 threads). The repair now removes
+only the plain fill cells. Its hold round and check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - ``hold_func`` before
+     - +0.147
+     - +0.041
+   * - ``hold_func`` after
+     - +0.147
+     - +0.130
+   * - ``hold_scan`` before
+     - +3.061
+     - +0.092
+   * - ``hold_scan`` after
+     - +3.061
+     - +0.130
+   * - ``check`` after routing, nominal extraction, ``func_a``
+     - +0.218
+     - +0.123
+   * - ``check_scan`` after routing, nominal extraction
+     - +3.079
+     - +0.123
+
+``make check-final`` on its final database passed every item but
+``spare_reach``, which dev-7 keeps from dev-6's placement (12 x 8 grid,
+164.1 um):
+
+.. code-block:: text
+
+   PASS utilization_final: 52.9% of the core: 1.141 mm2 of cells and 0.997 mm2 of macros over 4.037 mm2, 1.705 mm2 of fill and decap left out (target 52 +- 2)
+   PASS spare_scan: 162 of 162 spare flops left out of the chains, their SCE and SCD tied low
+   PASS spare_clusters: 81 of 81 planned grid cells of 12 x 8 hold a cluster, 15 with less than 0.2 of their area in rows get none
+   FAIL spare_reach: spare reach 164.1 um outside the soft blockages, ... (at most 160)
+   PASS input_diodes: 129 of 129 input ports with their diode, farthest 43.1 um from its pin (sample_data[42], at most 50)
+   PASS decap: 1650.0 pF in 44530 sg13g2_decap_8, 3935 sg13g2_decap_4 (target 1650 pF, at least 1649.96)
+   FIGURE decap_spread: by row band from the south, r00 7.0 pF 50 pF/mm2, r01 404.2 pF 857 pF/mm2, r02 295.4 pF 712 pF/mm2, r03 165.5 pF 413 pF/mm2, r04 182.9 pF 456 pF/mm2, r05 259.4 pF 625 pF/mm2, r06 259.8 pF 549 pF/mm2, r07 75.8 pF 578 pF/mm2
+
+The decap now stays where detailed routing placed it, and every input diode
+sits on its port's net. Its routed-repair extraction splits the same tie net
+as dev-6's (the repair did not touch it).

@@ -2,7 +2,7 @@ Reproducibility at any checkout path
 ====================================
 
 Earlier records said that two clean checkouts at different paths gave
-different databases. We looked for the cause before changing anything.
+different databases. The cause was looked for before anything was changed.
 
 Synthesis netlists of four clean clones of the frozen RTL at
 ``/var/cache/cowlitz_final``, ``/var/cache/cowlitz_ci/main``,

@@ -19,29 +19,77 @@ of run release-2.
 
 ## Status
 
-Cowlitz-PNA 1.0 is signed off. Run release-2, `make signoff` with
-signoff's release bars from an empty build folder in a clean checkout of
-commit `457862c`, ended with
+Cowlitz-PNA 1.0 is signed off. Release 1.1, which changes the layout only,
+is being made and is not signed off yet.
+
+| Release | Commit | Release run | Verdict |
+|---|---|---|---|
+| 1.0 | `457862c` | release-2 (runs/release.rst) | SIGNOFF PASS with the release bars, 7 of 7 own checks |
+| 1.1 | not yet made | none yet | the flow holds the 1.1 layout from commit `cd3931c`; see Release 1.1 |
+
+Run release-2, `make signoff` with signoff's release bars from an empty build
+folder in a clean checkout of commit `457862c`, ended with
 
     SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     OWN CHECKS PASS: 7 run, 0 failing
 
-and its `record` check found every figure within 2% of `runs/signoff.csv`
-(16 of 16 items). Nothing is on the pending list (`signoff/pending` is
-empty). The open items below are weaknesses and limits of what was checked,
-not failing checks.
-
-Only SIGNOFF PASS of the installed `signoff` command counts as signed off;
-`signoff` is a tool that the project needs (see Use). Every figure below
-comes from release-2 at commit `457862c` unless it names another run.
+and its `record` check found every figure within 2% of the record of the
+time (16 of 16 items). Only SIGNOFF PASS of the installed `signoff` command
+counts as signed off; `signoff` is a tool that the project needs (see Use).
+The table of targets below gives release-2's figures at commit `457862c`,
+with the 1.1 development runs beside them where they exist.
 
 ## Release 1.0
 
-Release 1.0 is commit `457862c`, tagged `v1.0`. Its release run is
-release-2 (runs/release.rst): a clean clone checked out at that commit, an
-empty build folder and an empty home folder, `make signoff
-SIGNOFF_FLAGS=--release` (signoff's release bars, under which nothing may be
-open) and then `make handoff`. The README's figures are those of that run.
+Release 1.0 is commit `457862c`. Its release run is release-2
+(runs/release.rst): a clean clone checked out at that commit, an empty build
+folder and an empty home folder, `make signoff SIGNOFF_FLAGS=--release`
+(signoff's release bars, under which nothing may be open) and then `make
+handoff`. `git checkout 457862c && make signoff` still builds release 1.0.
+
+## Release 1.1
+
+Release 1.1 keeps 1.0's RTL, constraints and outline and adds to the layout
+what the base layers need before a metal-only ECO (runs/layout_1_1.rst):
+
+- 85 clusters of spare cells (18 cells each, `spare_*`) on a 12 x 9 grid,
+  created after global placement with tied inputs and open outputs, the
+  spare flops clocked by the tree and left out of scan (specification, Spare
+  cells);
+- an antenna diode `input_diode_PORT` beside every input pin, ahead of global
+  routing, and the gate and diffusion area behind every signal pin in the
+  LEF abstract (specification, Antennas at the block's edge);
+- 1.65 nF of decap, placed ahead of detailed routing where the IR analysis
+  finds the most drop, with three sites kept clear beside every cell
+  (specification, Decoupling);
+- a hold round in the routed repair, on the routed wires extracted at
+  sign-off's two corners, with a margin of 0.13 ns;
+- timing models for every mode at every corner, and `make handoff` reusing
+  the views that `make signoff` built.
+
+`make check-final` counts the spares per grid cell, the input diodes and the
+decap against the plan, and is seen to fail on a database with a cluster,
+a tie, a diode or a third of the decaps removed (tests/cases/check_final).
+
+dev-6, the whole flow at commit `05bddd0` and then `signoff run` with the
+release bars in the working checkout, gave SIGNOFF FAIL with 28 checks
+passed and two failed (runs/layout_1_1.rst, dev-6): `record`, since
+`runs/signoff.csv` still held 1.0's figures (cell area +2.3%, power +2.4%),
+and `parasitics`, where the extraction left one of 74,360 nets,
+`spare_c06_r05_tielo_0_net`, in two groups of resistors. That net is
+connected in the layout (signoff's `lvs` and `routing` passed): the
+extraction first orders each net's wires into a tree from its pins, and on
+this net, whose wires meet five at one point over a NAND2's tied inputs, the
+order came out as two trees. Routing the net again gave the same wires and
+the same split (runs/layout_1_1.rst, split-1). Setup was +0.171 ns and hold
++0.122 ns, the worst over every mode and corner.
+
+Still to do for 1.1: the release run (`make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` in a clean clone of the release commit), the kit's full
+DRC (`signoff run --only drc` without `--release`) on that run's GDS, and a
+record (`runs/signoff.csv`) renewed from a run of the whole 1.1 layout.
+
+## Hand-off
 
 The hand-off (`make handoff`, also built by `make signoff`) is written to
 `build/handoff/` from the final database. Nothing of it is committed. It is
@@ -51,8 +99,8 @@ described in doc/integration.rst, Hand-off views, and read back by
 | View | Files |
 |---|---|
 | GDS, filled, SRAMs merged, top cell `cowlitz_pna` | `cowlitz_pna.gds` |
-| LEF abstract | `cowlitz_pna.lef` |
-| Liberty timing models, `func_a`, one corner a session | `cowlitz_pna_slow.lib`, `cowlitz_pna_typ.lib`, `cowlitz_pna_fast.lib` |
+| LEF abstract, with antenna data on every signal pin | `cowlitz_pna.lef` |
+| Liberty timing models, each mode at each corner, one a session | `cowlitz_pna.MODE.CORNER.lib` (MODE `func_a`, `func_b`, `scan_shift`; CORNER `slow`, `typ`, `fast`) |
 | Netlist for simulation and STA, and with supply connections for LVS | `cowlitz_pna.v`, `cowlitz_pna.pg.v` |
 | SPEF | `cowlitz_pna_slow.spef`, `cowlitz_pna_typ.spef`, `cowlitz_pna_fast.spef` |
 | Standalone SDC for each mode and corner | `sdc/cowlitz_pna.MODE.CORNER.sdc` |
@@ -128,24 +176,53 @@ netlist, placed database and final database at four paths on two machines
 project's own checks (latency report, final-database checks, scan flush,
 four-state run, switch-over simulation, shift-mode table paths, hand-off
 read-back), each seen to fail on the bad inputs in tests/cases; kept proofs
-of the five surviving mutants that are equivalent (`make proofs`).
+of the five surviving mutants that are equivalent (`make proofs`). For 1.1:
+the specification's plan of spare cells, decap and input diodes; their flow
+steps; their count in `make check-final`, seen to fail on a database with a
+cluster, a tie, a diode or a third of the decaps removed; the LEF's antenna
+data and its recount in `make handoff-check`, seen to fail on a wrong value;
+the nine timing models, each held to the block's STA; the views' reuse by
+`make handoff`; the routed repair's hold round.
 
 Open:
 
-- Hold margins are small: +0.059 ns at the twiddle SRAM's data input in
-  `func_a` at the fast corner and +0.072 ns at `u_record_b`'s data input in
-  `scan_shift` (signoff-2 had +0.081 ns). The routed repair inserts the SRAM
-  taps' delay buffers and repairs hold in one step, before the new clock nets
-  have parasitics, so it misjudges the later SRAM clock (runs/route.rst,
-  dev-3). A hold round on the routed extraction would close that gap; it is
-  not in the flow.
-- Setup margin is +0.174 ns, against +0.231 ns in signoff-2: the SRAM taps
-  that are delayed to hold skew within 0.6 ns cost the `u_fft_bank1` read
-  path (runs/release.rst).
-- The timing models of the hand-off carry no on-chip variation in their
-  checks and cover `func_a` only; with the block's derates they are
-  optimistic by up to 342 ps of setup and 159 ps of hold (doc/integration.rst,
-  Hand-off views).
+- Release 1.1 is not made. Its layout changes are in the flow, and dev-6
+  (the whole flow and `make signoff` with the release bars in the working
+  checkout) and dev-7 (its routed repair and finishing again, with the two
+  fixes that dev-6 called for) are its development runs (runs/layout_1_1.rst).
+  No run has yet built the whole 1.1 layout from one commit: the release run
+  from a clean clone, the kit's full DRC on its GDS, and a record
+  (`runs/signoff.csv`) renewed from it are still to come.
+- dev-6's final database had no decap, as the routed repair removed every
+  spacer cell; and eight `scan_in` diodes sat behind the port buffers that the
+  repair adds. Both are fixed in the routed repair (commit `8aea9eb`) and
+  dev-7 ran that repair (runs/layout_1_1.rst).
+- The spare grid is 12 x 9 from commit `cd3931c`, after dev-6 left the north
+  core edge 164.1 um from the nearest cluster of the 12 x 8 grid (the check
+  allows 160). The 12 x 9 grid was judged only by a trial legalization of
+  release 1.0's placement (150.5 um); no run has placed it through the whole
+  flow.
+- Hold margin of release 1.0 is small: +0.059 ns at the twiddle SRAM's data
+  input in `func_a` at the fast corner and +0.072 ns at `u_record_b`'s data
+  input in `scan_shift`. The routed repair now has a hold round on the routed
+  wires at sign-off's corner extractions. It read +0.130 ns in both modes in
+  dev-6 before routing its buffers and +0.122 ns on the nominal extraction
+  after; sign-off's own figure for the 1.1 layout is +0.122 ns (dev-6, worst over every mode and corner).
+- Setup margin of release 1.0 is +0.174 ns, against +0.231 ns in signoff-2:
+  the SRAM taps that are delayed to hold skew within 0.6 ns cost the
+  `u_fft_bank1` read path (runs/release.rst).
+- The timing models carry no on-chip variation in their checks; with the
+  block's derates they are optimistic by up to 349 ps of setup and 160 ps of
+  hold. Their scan ports are shown but not judged against the block's STA
+  (doc/integration.rst, Hand-off views).
+- The LEF's antenna data gives gate and diffusion area only, no metal or cut
+  area of the block's wires (doc/integration.rst, Antenna data).
+- The kit's extra DRC rule decks: on release 1.0's GDS, `signoff run --only
+  drc` without the release bars found 0 markers in the main deck and in the
+  extra decks 0 to 5, 862 rules in 5 h 45 min (runs/layout_1_1.rst,
+  drc-10). No full DRC has ended on a 1.1 GDS yet.
+- Decap is sized from the clock's charge per cycle and a droop allowance of
+  10% of VDD; no dynamic IR analysis checks it.
 - The routed repair takes the wires off all nets with the trunk's rule and
   routes them whole in every routing pass, since the router's partial reroute
   of such nets left opens. It rests on that behaviour of the router.
@@ -181,16 +258,10 @@ Open:
   fill), dynamic IR drop and electromigration, scan capture and fault
   coverage, and a memory test (doc/integration.rst, Not checked, estimates
   and open items).
-- The LEF abstract carries no antenna values, and 109 of the block's 129
-  input pins have no antenna diode on their net inside the block, so the
-  chip's antenna repair cannot see the gates behind them (doc/integration.rst,
-  Not checked, estimates and open items).
-- The kit's extra DRC rule decks were not read: signoff leaves them out of a
-  release of over 10,000 cells, and in clean-2 they had not ended after
-  about two hours (runs/release.rst).
-- The global-route database of one of the two release runs differed from the
-  other's in 1,023 bytes, though every later result was equal
-  (runs/reproducibility.rst, repro-3).
+- The global-route database of one of release 1.0's two release runs
+  differed from the other's in 1,023 bytes, though every later result was
+  equal (runs/reproducibility.rst, repro-3). dev-6 and release-3 built equal
+  global-route databases; the cause was not found.
 
 ## Use
 

@@ -1,7 +1,7 @@
 # Latency report cases
 
 Each folder holds the session logs of `scripts/latency_report.py` for a few sinks, written by hand, and each
-must make the report fail. We run a case with `python3 scripts/latency_report.py --work tests/cases/latency_report/<case>`.
+must make the report fail. A case is run with `python3 scripts/latency_report.py --work tests/cases/latency_report/<case>`.
 
 | Case | Defect | Expected verdict |
 |---|---|---|
