@@ -362,3 +362,16 @@ only the plain fill cells. Its hold round and check read:
 The decap now stays where detailed routing placed it, and every input diode
 sits on its port's net. Its routed-repair extraction splits the same tie net
 as dev-6's (the repair did not touch it).
+
+``signoff run signoff/cowlitz_pna.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 4``
+on dev-7's final database (15:05 to 15:45) passed those eight checks and
+wrote their 14 figures to ``runs/signoff.csv``: setup +0.147 ns at the slow
+corner in ``func_a`` (``u_fft_bank1.u_macro/A_DOUT[53]`` to
+``u_fft_bank1.rdata[53]``, the read path that bound 1.0), hold +0.120 ns in
+every mode at the fast corner (``u_auto_spectrum.rdata[58]`` to
+``u_averager.auto_total[27]``), cell area 1.1406 mm2 (fill and decap left
+out), power 62.48 mW, wire 3.194 m, 62,613 timed endpoints, 3,181 excepted.
+Setup is 27 ps below 1.0's +0.174 ns, 7 ps beyond the 20 ps that 1.1 allows;
+dev-6, on the same routed database but without decap, read +0.171 ns. The
+release run's own figure decides; its record says which path binds.

@@ -84,10 +84,13 @@ order came out as two trees. Routing the net again gave the same wires and
 the same split (runs/layout_1_1.rst, split-1). Setup was +0.171 ns and hold
 +0.122 ns, the worst over every mode and corner.
 
+The record (`runs/signoff.csv`) was renewed from dev-7's final database by
+`signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record` (runs/layout_1_1.rst, dev-7): setup +0.147 ns (`u_fft_bank1` read
+path, as in 1.0), hold +0.120 ns, cell area 1.1406 mm2, power 62.48 mW.
 Still to do for 1.1: the release run (`make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` in a clean clone of the release commit), the kit's full
-DRC (`signoff run --only drc` without `--release`) on that run's GDS, and a
-record (`runs/signoff.csv`) renewed from a run of the whole 1.1 layout.
+and `make handoff` in a clean clone of the release commit) and the kit's full
+DRC (`signoff run --only drc` without `--release`) on that run's GDS.
 
 ## Hand-off
 
