@@ -375,3 +375,45 @@ out), power 62.48 mW, wire 3.194 m, 62,613 timed endpoints, 3,181 excepted.
 Setup is 27 ps below 1.0's +0.174 ns, 7 ps beyond the 20 ps that 1.1 allows;
 dev-6, on the same routed database but without decap, read +0.171 ns. The
 release run's own figure decides; its record says which path binds.
+
+Why dev-7's setup is 24 ps below dev-6's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both final databases were timed in one STA session each on their nominal
+extraction (``6_final.spef``) at the slow corner in ``func_a``, with the
+path through ``u_fft_bank1.u_macro/A_DOUT[53]`` reported with its clock
+paths expanded (``report_checks -format full_clock_expanded``). The data
+path after the SRAM and the capture clock are the same to a picosecond; the
+launch clock differs at its last two stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the SRAM's clock
+     - dev-6
+     - dev-7
+   * - ``clk_sram_tap_u_fft_bank1_u_macro`` load
+     - 42 fF, 129 ps
+     - 52 fF, 132 ps
+   * - wire to the routed repair's delay buffer
+     - 8 ps
+     - 12 ps
+   * - ``clk_delay_eco_u_fft_bank1_u_macro21076``, at
+     - (1234.56, 763.56) um, 128 ps
+     - (1239.84, 763.56) um, 138 ps
+   * - ``A_CLK`` arrival
+     - 2.167 ns
+     - 2.184 ns
+   * - slack on this extraction
+     - +0.239 ns
+     - +0.218 ns
+
+The routed repair puts a delay buffer before each SRAM's clock pin to hold
+the skew within 0.6 ns. The one difference between the two repairs is that
+dev-7 kept the decap, whose cells hold sites that dev-6's repair had free;
+the buffer was legalized 5.3 um further east, and its input wire from the
+tap buffer 370 um away came out 10 fF heavier. That the decap displaced the
+buffer is read from the two placements, not shown by a run without it. The SRAM then launches its
+read data 17 ps later, and the read path to ``u_fft_bank1.rdata`` loses that
+much. The cause is the routed repair's placement of the delay buffer among
+decap; no change to the flow has been tried for it yet.
