@@ -41,7 +41,7 @@ CTS_INPUTS       := flow/config.mk $(wildcard constraints/*.sdc) \
                     $(addprefix flow/hooks/,clock_trunk.tcl clock_balance.tcl clock_ports.tcl post_cts.tcl)
 GRT_INPUTS       := flow/config.mk flow/hooks/pre_global_route.tcl flow/hooks/grt_layers.tcl flow/hooks/input_diodes.tcl
 ROUTE_INPUTS     := flow/config.mk flow/hooks/decap.tcl
-ECO_INPUTS       := flow/config.mk flow/eco.tcl flow/eco.sh flow/hooks/grt_layers.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS       := flow/config.mk flow/eco.tcl flow/eco.sh flow/hooks/grt_layers.tcl scripts/spef_split_nets.py scripts/reorder_wires.py $(wildcard constraints/*.sdc)
 FINISH_INPUTS    := flow/config.mk
 
 # A stage whose result is gone runs again.

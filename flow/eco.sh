@@ -11,6 +11,25 @@ export ECO_HOLD_MARGIN="${ECO_HOLD_MARGIN:-0.11}"
 # setup down to 0.15 ns, the release's +0.174 ns less 20 ps and some margin.
 export ECO_HOLD_MARGIN_ROUTED="${ECO_HOLD_MARGIN_ROUTED:-0.13}"
 export ECO_SETUP_MARGIN_ROUTED="${ECO_SETUP_MARGIN_ROUTED:-0.15}"
+scripts="$(dirname "$0")/../scripts"
 for step in ${ECO_STEPS:-extract func scan route extract_routed hold_func hold_scan route_hold check check_scan}; do
   ECO_STEP=$step openroad -no_init -exit -threads "${ECO_THREADS:-8}" "$(dirname "$0")/eco.tcl"
+  # Nets whose extraction the check step found split, though their wires connect, get the same wires written
+  # in another order and are extracted again: first with the via paths ahead, then in reverse
+  # (scripts/reorder_wires.py; runs/layout_1_1.rst, dev-6 and split-1). Nets still split after both are
+  # named in the log, and sign-off's parasitics check will find them.
+  if [ "$step" = check ]; then
+    for order in vias_first reverse; do
+      python3 "$scripts/spef_split_nets.py" "$ECO_WORK.routed.spef" --out "$ECO_WORK.split.txt"
+      [ -s "$ECO_WORK.split.txt" ] || break
+      openroad -python -exit "$scripts/reorder_wires.py" "$ECO_OUT" "$ECO_WORK.reordered.odb" \
+        "$ECO_WORK.split.txt" $order
+      mv "$ECO_WORK.reordered.odb" "$ECO_OUT"
+      ECO_STEP=check openroad -no_init -exit -threads "${ECO_THREADS:-8}" "$(dirname "$0")/eco.tcl"
+    done
+    python3 "$scripts/spef_split_nets.py" "$ECO_WORK.routed.spef" --out "$ECO_WORK.split.txt"
+    if [ -s "$ECO_WORK.split.txt" ]; then
+      echo "eco: nets still split by the extraction: $(tr '\n' ' ' < "$ECO_WORK.split.txt")"
+    fi
+  fi
 done

@@ -301,16 +301,54 @@ split-1 took the net's wires off on dev-6's final database, with its global
 route redone incrementally, and routed it again with the flow's router
 settings (``detailed_route -or_seed 1117``). The router drew the same wires
 at the same points, and the extraction split the net again. Routing again is
-therefore no cure, and no flow step was added for it. The same run also
+therefore no cure (split-2 below found one). The same run also
 showed why the routed repair routes the trunk's rule nets whole: left in
 place, five of them came out of the partial routing split as well.
 
-The split is the extraction's reading of a connected net, not an open; it
-is a fault of the tool that signoff runs for its ``parasitics`` check. If a
-release layout shows it, the item is listed as pending with a reason that
-starts with ``tool:``, and ``scripts/spef_split_nets.py`` (cases in
-tests/cases/spef_split) lists the split nets from the flow's own extraction
-of the final database.
+The split is the extraction's reading of a connected net, not an open.
+
+split-2: the same wires in another order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wire of a net is a list of paths in the order the router wrote them,
+and ``odb::orderWires`` builds its trees from that list. The net's paths were
+decoded and written again with ``odb::dbWireEncoder``, the same points, vias
+and patches in another order, and ``odb::orderWires`` was run on the result
+(one Python session each, on dev-6's final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order of the paths
+     - Trees after ordering
+   * - as the router wrote them
+     - 2
+   * - the same, patches left out
+     - 2
+   * - reversed
+     - 1
+   * - paths that hold a via first, then the plain wires
+     - 1
+
+The fault lies in the ordering's handling of the router's order, not in the
+geometry. A full extraction of the database with the net's paths written
+vias first (``extract_parasitics`` with the kit's rules, as the routed repair
+runs it) found 0 of 74,360 nets split, against 1 before.
+
+The routed repair now does this (``flow/eco.sh``): after its ``check`` step
+extracts the final routed database, ``scripts/spef_split_nets.py`` lists the
+nets whose extracted resistors fall into groups, ``scripts/reorder_wires.py``
+writes their wires again with the via paths first, and the check extracts
+again; a net still split is tried once more in reverse order, and one split
+after both is named in the log for sign-off's ``parasitics`` check to find.
+``reorder_wires.py`` fails when the shapes or patches it writes differ from
+those it read (layer, via and box, as a multiset), so the layout and the GDS
+stay as routed. Its cases are in tests/cases/reorder_wires, those of
+``spef_split_nets.py`` in tests/cases/spef_split.
+
+The release run (release-4) had started from commit ``466ace0`` before this
+step existed, so it does not have it.
+
 
 dev-7: the routed repair again, with decap kept
 -----------------------------------------------

@@ -3,8 +3,8 @@
 
 Usage: spef_split_nets.py SPEF [--out FILE]  Prints each such net with its groups of pins, writes their names one
 a line to FILE (empty when there is none), and reports the count. A net that the extraction split reads, in STA,
-as partly unconnected: its sinks beyond the first group get no wire delay. Routing such a net again drew the
-same wires in run split-1 (runs/layout_1_1.rst), so the list serves the record of a layout, not a repair.
+as partly unconnected: its sinks beyond the first group get no wire delay. The routed repair writes such nets'
+wires again in another order (flow/eco.sh, scripts/reorder_wires.py; runs/layout_1_1.rst, split-1 and split-2).
 
 Exit status 0 whatever the count; 2 when the SPEF cannot be read in full (no D_NET, a D_NET without its END, an
 unparsed line in a section that this reads).

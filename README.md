@@ -81,7 +81,10 @@ connected in the layout (signoff's `lvs` and `routing` passed): the
 extraction first orders each net's wires into a tree from its pins, and on
 this net, whose wires meet five at one point over a NAND2's tied inputs, the
 order came out as two trees. Routing the net again gave the same wires and
-the same split (runs/layout_1_1.rst, split-1). Setup was +0.171 ns and hold
+the same split (runs/layout_1_1.rst, split-1); the same wires written in
+another order extract whole (split-2), and the routed repair now writes the
+wires of any net that its own extraction finds split again in that order,
+shapes unchanged (`scripts/reorder_wires.py`). Setup was +0.171 ns and hold
 +0.122 ns, the worst over every mode and corner.
 
 The record (`runs/signoff.csv`) was renewed from dev-7's final database by

@@ -1,7 +1,8 @@
 # Cases of scripts/spef_split_nets.py
 
 `scripts/spef_split_nets.py` lists, from an extraction of a routed database, the nets whose extracted resistor
-network falls into groups that do not meet (runs/layout_1_1.rst, split-1). These two SPEF files, written by hand in the form of the flow's extraction, hold one net each:
+network falls into groups that do not meet, for the routed repair to write their wires again in another order
+(flow/eco.sh; runs/layout_1_1.rst, split-1 and split-2). These two SPEF files, written by hand in the form of the flow's extraction, hold one net each:
 
 | File | Net | Expected |
 |---|---|---|
