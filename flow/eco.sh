@@ -11,6 +11,9 @@ export ECO_HOLD_MARGIN="${ECO_HOLD_MARGIN:-0.11}"
 # setup down to 0.15 ns, the release's +0.174 ns less 20 ps and some margin.
 export ECO_HOLD_MARGIN_ROUTED="${ECO_HOLD_MARGIN_ROUTED:-0.13}"
 export ECO_SETUP_MARGIN_ROUTED="${ECO_SETUP_MARGIN_ROUTED:-0.15}"
+# Ahead of the hold round, setup in func_a is repaired on the same wires up to 0.22 ns, above release 1.0's
+# +0.174 ns (runs/layout_1_1.rst, setup-1).
+export ECO_SETUP_TARGET_ROUTED="${ECO_SETUP_TARGET_ROUTED:-0.22}"
 scripts="$(dirname "$0")/../scripts"
 for step in ${ECO_STEPS:-extract func scan route extract_routed hold_func hold_scan route_hold check check_scan}; do
   ECO_STEP=$step openroad -no_init -exit -threads "${ECO_THREADS:-8}" "$(dirname "$0")/eco.tcl"

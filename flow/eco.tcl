@@ -339,6 +339,13 @@ if {$step eq "func"} {
   read_spef -corner fast $work.routed_fast.spef
   report_state before
   remove_fill_cells
+  # Setup in func_a first, on the same routed wires: the routed repair's delay buffers ahead of the SRAM
+  # clock pins, placed among the decap, cost the u_fft_bank1 read path 24 ps in run dev-7 (+0.147 ns against
+  # dev-6's +0.171), and resizing on this extraction took it to +0.228 in run setup-1.
+  if {$step eq "hold_func"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET_ROUTED) -verbose
+    report_state "after setup"
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_ROUTED) -setup_margin $::env(ECO_SETUP_MARGIN_ROUTED) -verbose
   report_state after
 }

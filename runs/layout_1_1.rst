@@ -455,3 +455,34 @@ buffer is read from the two placements, not shown by a run without it. The SRAM 
 read data 17 ps later, and the read path to ``u_fft_bank1.rdata`` loses that
 much. The cause is the routed repair's placement of the delay buffer among
 decap; no change to the flow has been tried for it yet.
+
+setup-1: a setup round ahead of the hold round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+setup-1 ran the hold round again on dev-7's routed repair (its routed
+database and the two scaled extractions, 6 threads), with ``repair_timing
+-setup -setup_margin 0.22`` in ``func_a`` ahead of the hold repair in the
+``hold_func`` step. On the slow corner's scaled extraction, which read the
+same +0.147 ns as sign-off on dev-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - ``hold_func`` before
+     - +0.147
+     - +0.041
+   * - after the setup repair (6 cells sized up, no buffer)
+     - +0.228
+     - +0.041
+   * - ``hold_func`` after the hold repair
+     - +0.228
+     - +0.130
+   * - ``hold_scan`` after (42 hold buffers)
+     - +3.061
+     - +0.130
+
+The routed repair has this round from commit ``SETUP1_COMMIT``
+(``ECO_SETUP_TARGET_ROUTED`` = 0.22 ns in ``flow/eco.sh``).
