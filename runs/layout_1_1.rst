@@ -484,5 +484,5 @@ same +0.147 ns as sign-off on dev-7:
      - +3.061
      - +0.130
 
-The routed repair has this round from commit ``SETUP1_COMMIT``
+The routed repair has this round from commit ``a677219``
 (``ECO_SETUP_TARGET_ROUTED`` = 0.22 ns in ``flow/eco.sh``).
