@@ -261,6 +261,36 @@ Area is the standard-cell area, fill left out.
      - 0 markers in the main deck and all six extra decks, 862 rules, 5 h 45 min
      - 1.115
      - layout_1_1.rst
+   * - split-1, split-2
+     - ``c6d09bb`` to ``58670e0`` on dev-6's final database
+     - the net that the extraction split: routed again (split-1), its wires written in another order (split-2)
+     - not run
+     - not run
+     - not run
+     - not run
+     - split-1: same wires, same split; split-2: 0 of 74,360 nets split
+     - 1.141
+     - layout_1_1.rst
+   * - release-4, release-5
+     - ``466ace0``, ``58670e0``
+     - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout, empty build; each stopped in its first 20 minutes for the next commit's repair step
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - layout_1_1.rst
+   * - setup-1
+     - ``58670e0`` with the setup round, on dev-7's routed repair
+     - the hold round with a setup repair in ``func_a`` ahead of it
+     - +0.228 (scaled extraction, slow)
+     - 0
+     - +0.130 (scaled extraction)
+     - not run
+     - not run
+     - see layout_1_1.rst
+     - layout_1_1.rst
 
 Verification runs on RTL:
 

@@ -483,6 +483,16 @@ same +0.147 ns as sign-off on dev-7:
    * - ``hold_scan`` after (42 hold buffers)
      - +3.061
      - +0.130
+   * - ``check`` after routing, nominal extraction, ``func_a``
+     - +0.242 (dev-7: +0.218)
+     - +0.123
+   * - ``check_scan`` after routing, nominal extraction
+     - +3.079
+     - +0.123
 
-The routed repair has this round from commit ``a677219``
+The changed nets routed with no violation left, and the extraction split
+``spare_c06_r05_tielo_0_net`` as before until the new step wrote its wires
+with the via paths first; the check's second extraction then found 0 of
+74,353 nets split. This was the first run of both steps together. The
+routed repair has this round from commit ``a677219``
 (``ECO_SETUP_TARGET_ROUTED`` = 0.22 ns in ``flow/eco.sh``).
