@@ -275,3 +275,47 @@ reached ``drc``, ``goals`` or ``record`` and gave no verdict by the time this
 record was written, so clean-2 has no verdict here. release-2 is the run
 that signs off; clean-2 shows the same database and adds only the extra
 decks, which remain unread.
+
+release-6: the release run of 1.1
+---------------------------------
+
+Release 1.1 is commit ``f2ad0ae``. Its run, release-6, was made as
+release-2 was: a clean clone at ``/var/cache/cowlitz_rel6/main`` checked out
+at that commit, an empty build folder and an empty home folder, only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment,
+then ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``. It began
+at 16:00 (UTC).
+
+Two earlier release runs of 1.1 were stopped in their first 20 minutes,
+each because the routed repair gained a step in the next commit: release-4
+(``466ace0``), for the rewriting of wires that the extraction splits
+(``58670e0``), and release-5 (``58670e0``), for the setup round ahead of the
+hold round (``a677219``; runs/layout_1_1.rst, split-2 and setup-1).
+
+The flow
+~~~~~~~~
+
+Up to global routing, release-6 built exactly what dev-8 built in the
+working checkout at commit ``cd3931c`` (the same flow inputs up to that
+stage; dev-8 was stopped after global routing), SHA-256 by file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - dev-8 and release-6
+   * - ``1_2_yosys.v``
+     - ``71015acdac897784...``
+   * - ``2_floorplan.odb``
+     - ``fb00c0cc8f1f2d01...``
+   * - ``3_place.odb``
+     - ``0eaac5c66f92f3c6...``
+   * - ``4_cts.odb``
+     - ``4371d40044e0ba04...``
+   * - ``5_1_grt.odb``
+     - ``290274075359142a...``
+
+The global-route databases agree again, as those of dev-6 and release-3 did
+(runs/layout_1_1.rst); the 1,023-byte difference of repro-3 has not
+recurred in the three pairs of runs of 1.1 that reached global routing
+twice, and its cause was not found.

@@ -62,8 +62,11 @@ what the base layers need before a metal-only ECO (runs/layout_1_1.rst):
 - 1.65 nF of decap, placed ahead of detailed routing where the IR analysis
   finds the most drop, with three sites kept clear beside every cell
   (specification, Decoupling);
-- a hold round in the routed repair, on the routed wires extracted at
-  sign-off's two corners, with a margin of 0.13 ns;
+- a round in the routed repair on the routed wires extracted at sign-off's
+  two corners: setup in `func_a` repaired up to 0.22 ns, then hold with a
+  margin of 0.13 ns;
+- nets whose extraction the routed repair finds split, though their wires
+  connect, written again with the same shapes in another order;
 - timing models for every mode at every corner, and `make handoff` reusing
   the views that `make signoff` built.
 
