@@ -271,6 +271,16 @@ Area is the standard-cell area, fill left out.
      - split-1: same wires, same split; split-2: 0 of 74,360 nets split
      - 1.141
      - layout_1_1.rst
+   * - dev-8
+     - ``cd3931c`` (working checkout)
+     - the flow through global routing with the 12 x 9 spare grid, then stopped for release-4
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not reached
+     - release.rst
    * - release-4, release-5
      - ``466ace0``, ``58670e0``
      - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout, empty build; each stopped in its first 20 minutes for the next commit's repair step

@@ -317,5 +317,5 @@ stage; dev-8 was stopped after global routing), SHA-256 by file:
 
 The global-route databases agree again, as those of dev-6 and release-3 did
 (runs/layout_1_1.rst); the 1,023-byte difference of repro-3 has not
-recurred in the three pairs of runs of 1.1 that reached global routing
+recurred in the two pairs of runs of 1.1 that reached global routing
 twice, and its cause was not found.
