@@ -20,12 +20,13 @@ of run release-2.
 ## Status
 
 Cowlitz-PNA 1.0 is signed off. Release 1.1, which changes the layout only,
-is being made and is not signed off yet.
+is commit `f2ad0ae`; its release run had not ended when this README was
+written (at commit `1e98ba8` and later), so 1.1 is not signed off yet.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | `457862c` | release-2 (runs/release.rst) | SIGNOFF PASS with the release bars, 7 of 7 own checks |
-| 1.1 | not yet made | none yet | the flow holds the 1.1 layout from commit `cd3931c`; see Release 1.1 |
+| 1.1 | `f2ad0ae` | release-6 (runs/release.rst), started 16:00 UTC | no verdict yet; the kit's full DRC on its GDS to follow |
 
 Run release-2, `make signoff` with signoff's release bars from an empty build
 folder in a clean checkout of commit `457862c`, ended with
@@ -94,9 +95,10 @@ The record (`runs/signoff.csv`) was renewed from dev-7's final database by
 `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions
 --record` (runs/layout_1_1.rst, dev-7): setup +0.147 ns (`u_fft_bank1` read
 path, as in 1.0), hold +0.120 ns, cell area 1.1406 mm2, power 62.48 mW.
-Still to do for 1.1: the release run (`make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` in a clean clone of the release commit) and the kit's full
-DRC (`signoff run --only drc` without `--release`) on that run's GDS.
+Still to do for 1.1: the verdict of its release run, release-6
+(`make signoff SIGNOFF_FLAGS=--release` and `make handoff` in a clean clone
+of `f2ad0ae`), and the kit's full DRC (`signoff run --only drc` without
+`--release`) on that run's GDS.
 
 ## Hand-off
 
@@ -195,31 +197,31 @@ the nine timing models, each held to the block's STA; the views' reuse by
 
 Open:
 
-- Release 1.1 is not made. Its layout changes are in the flow, and dev-6
-  (the whole flow and `make signoff` with the release bars in the working
-  checkout) and dev-7 (its routed repair and finishing again, with the two
-  fixes that dev-6 called for) are its development runs (runs/layout_1_1.rst).
-  No run has yet built the whole 1.1 layout from one commit: the release run
-  from a clean clone, the kit's full DRC on its GDS, and a record
-  (`runs/signoff.csv`) renewed from it are still to come.
-- dev-6's final database had no decap, as the routed repair removed every
-  spacer cell; and eight `scan_in` diodes sat behind the port buffers that the
-  repair adds. Both are fixed in the routed repair (commit `8aea9eb`) and
-  dev-7 ran that repair (runs/layout_1_1.rst).
-- The spare grid is 12 x 9 from commit `cd3931c`, after dev-6 left the north
-  core edge 164.1 um from the nearest cluster of the 12 x 8 grid (the check
-  allows 160). The 12 x 9 grid was judged only by a trial legalization of
-  release 1.0's placement (150.5 um); no run has placed it through the whole
-  flow.
-- Hold margin of release 1.0 is small: +0.059 ns at the twiddle SRAM's data
-  input in `func_a` at the fast corner and +0.072 ns at `u_record_b`'s data
-  input in `scan_shift`. The routed repair now has a hold round on the routed
-  wires at sign-off's corner extractions. It read +0.130 ns in both modes in
-  dev-6 before routing its buffers and +0.122 ns on the nominal extraction
-  after; sign-off's own figure for the 1.1 layout is +0.122 ns (dev-6, worst over every mode and corner).
-- Setup margin of release 1.0 is +0.174 ns, against +0.231 ns in signoff-2:
-  the SRAM taps that are delayed to hold skew within 0.6 ns cost the
-  `u_fft_bank1` read path (runs/release.rst).
+- Release 1.1 is commit `f2ad0ae`; its release run, release-6
+  (runs/release.rst), had not ended when this README was written, and the
+  kit's full DRC is to run on its GDS. Until both have verdicts, 1.1 is not
+  signed off. The integration notes' tables still give release-2's figures,
+  except the decap by row band (dev-7).
+- No run has yet been through the whole 1.1 flow at one commit: dev-6 and
+  dev-7 ran the layout with the 12 x 8 spare grid, dev-7 without the setup
+  round and the rewriting of split wires, and setup-1 ran those two steps on
+  dev-7's routed database (runs/layout_1_1.rst). The 12 x 9 grid was judged
+  by a trial legalization of 1.0's placement (150.5 um, against 160 allowed)
+  and has been through the flow only to global routing (dev-8, release-6).
+- Hold of release 1.0 is +0.059 ns in `func_a` at the fast corner and
+  +0.072 ns in `scan_shift`. The 1.1 layout read +0.122 ns at sign-off in
+  dev-6 and +0.120 ns in dev-7, worst over every mode and corner.
+- Setup of release 1.0 is +0.174 ns, against +0.231 ns in signoff-2: the SRAM
+  taps that are delayed to hold skew within 0.6 ns cost the `u_fft_bank1`
+  read path (runs/release.rst). dev-7 read +0.147 ns at sign-off, as the
+  delay buffer ahead of that SRAM's clock pin came out among the decap with
+  a heavier wire; the routed repair's setup round took it to +0.228 ns on
+  the same extraction in setup-1 (runs/layout_1_1.rst).
+- The extraction that signoff and the flow run splits the network of a few
+  connected nets, depending on the order of their wires (one net in dev-6
+  and dev-7). The routed repair writes such wires again in another order;
+  a net that stays split after both orders it tries is only named in the
+  flow's log, and sign-off's `parasitics` check then fails.
 - The timing models carry no on-chip variation in their checks; with the
   block's derates they are optimistic by up to 349 ps of setup and 160 ps of
   hold. Their scan ports are shown but not judged against the block's STA
@@ -269,8 +271,8 @@ Open:
   and open items).
 - The global-route database of one of release 1.0's two release runs
   differed from the other's in 1,023 bytes, though every later result was
-  equal (runs/reproducibility.rst, repro-3). dev-6 and release-3 built equal
-  global-route databases; the cause was not found.
+  equal (runs/reproducibility.rst, repro-3). dev-6 and release-3, and dev-8
+  and release-6, built equal global-route databases; the cause was not found.
 
 ## Use
 
