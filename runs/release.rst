@@ -319,3 +319,42 @@ The global-route databases agree again, as those of dev-6 and release-3 did
 (runs/layout_1_1.rst); the 1,023-byte difference of repro-3 has not
 recurred in the two pairs of runs of 1.1 that reached global routing
 twice, and its cause was not found.
+
+The routed repair of release-6 (from ``make signoff``'s log of the stage,
+``5_4_eco.log``), with setup and hold as the repair's STA read them (the
+hold round on the corner extractions scaled as sign-off scales its own,
+the check on the nominal extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - ``hold_func`` before
+     - +0.161
+     - +0.025
+   * - after the setup round (2 cells sized up)
+     - +0.231
+     - +0.025
+   * - ``hold_func`` after the hold repair
+     - +0.231
+     - +0.130
+   * - ``hold_scan`` before
+     - +3.053
+     - +0.104
+   * - ``hold_scan`` after
+     - +3.053
+     - +0.130
+   * - ``check`` after routing, ``func_a``
+     - +0.277
+     - +0.117
+   * - ``check_scan`` after routing
+     - +3.071
+     - +0.118
+
+The check's first extraction split one net, again the tie of a spare
+cluster: ``spare_c09_r03_tielo_1_net`` (the tie and one NOR2 input against
+seven inputs of a NOR2, an A21OI and an O21AI). ``reorder_wires.py`` wrote
+its 22 paths again with the via paths first (21 shapes and 1 patch
+unchanged), and the second extraction found 0 of 74,342 nets split.
