@@ -11,11 +11,12 @@ is one flat level, `cowlitz_pna`, with eight SRAMs and three timing modes
 
 ![Routed design](doc/figures/routed.png)
 
-The routed design (die 2,480.2 x 1,663.2 um): macros in the north and south
-rows and the FFT-bank island at mid-height, the clock trunk in black from the
-mux at the west clock pins east through the butterfly channel, the rest of the
-clock tree in grey. Drawn by `scripts/draw_layout.py` from the final database
-of run release-2.
+The routed design of release 1.1 (die 2,480.2 x 1,663.2 um): macros in the
+north and south rows and the FFT-bank island at mid-height, the clock trunk in
+black from the mux at the west clock pins east through the butterfly channel,
+the rest of the clock tree in grey, the 85 spare clusters as red squares and
+the decap in pale green. Drawn by `scripts/draw_layout.py` from the final
+database of run release-6 (commit `f2ad0ae`, `6_final.odb` `e3cf0846...`).
 
 ## Status
 
