@@ -358,3 +358,17 @@ cluster: ``spare_c09_r03_tielo_1_net`` (the tie and one NOR2 input against
 seven inputs of a NOR2, an A21OI and an O21AI). ``reorder_wires.py`` wrote
 its 22 paths again with the via paths first (21 shapes and 1 patch
 unchanged), and the second extraction found 0 of 74,342 nets split.
+
+release-6 wrote its final database at 19:25: ``6_final.odb``
+``e3cf0846879e1c4a...``, ``6_final.gds`` ``2fef622a1441d2e6...`` (SHA-256).
+The picture at the top of the README is drawn from that database.
+
+drc-11: the kit's full DRC on release-6's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+drc-11 is ``signoff run signoff/cowlitz_pna.toml --only drc -j 6 --out
+build/signoff_drc_full`` without ``--release``, in release-6's clone on the
+same GDS, started at 19:25 as soon as the GDS was written, beside
+release-6's own signoff run. On 1.0's GDS the same run took 5 h 45 min
+(drc-10, runs/layout_1_1.rst). Its verdict for each deck is to be recorded
+here when it ends.
