@@ -308,9 +308,9 @@ sites left free beside every cell for the router's antenna diodes
 stands is uneven, since the SRAM rows and the channels hold little of it.
 ``make check-final`` reports it by band of rows, from the south, each band one
 row of grid cells of the spare grid (Cowlitz-PNA specification, Spare cells;
-dev-7 had the 12 x 8 grid, so eight bands):
+nine bands of 182.3 um):
 
-.. list-table:: Decap by row band, run dev-7
+.. list-table:: Decap by row band, run release-6
    :header-rows: 1
 
    * - Band
@@ -322,24 +322,31 @@ dev-7 had the 12 x 8 grid, so eight bands):
      - r05
      - r06
      - r07
+     - r08
    * - Decap (pF)
-     - 7.0
-     - 404.2
-     - 295.4
-     - 165.5
-     - 182.9
-     - 259.4
-     - 259.8
-     - 75.8
+     - 12.8
+     - 263.6
+     - 372.8
+     - 119.6
+     - 172.7
+     - 165.2
+     - 238.2
+     - 257.1
+     - 48.1
    * - Per mm2 of the band's rows (pF/mm2)
-     - 50
-     - 857
-     - 712
-     - 413
-     - 456
-     - 625
-     - 549
-     - 578
+     - 104
+     - 704
+     - 898
+     - 401
+     - 402
+     - 554
+     - 574
+     - 671
+     - 439
+
+In all, 44,452 ``sg13g2_decap_8`` and 4,089 ``sg13g2_decap_4`` hold
+1,650.0 pF. The south and north bands (r00 and r08) lie along the SRAM rows
+and have the least row area, about 0.12 and 0.11 mm2.
 
 No dynamic IR analysis has been run on the block: the decap is sized, not
 checked, and the chip's own dynamic analysis should read the block with it.
