@@ -196,14 +196,15 @@ proc cowlitz_clock::balance {} {
 # The tree builder hangs a few registers on a branch net beside its buffers, hundreds of microns from the
 # driver, where the clock slew at typical reached 234 ps against 150 (run route-1). Each such register gets a
 # buffer of its own beside it.
+# Its repair can also put a wire buffer on a branch and leave registers on that buffer's net alone, which
+# the tree's names do not mark: in run release-6 a buffer on clknet_4_8_0_apb_clk drove the three scan
+# lockup latches, 1,200 um apart, at 237 ps of slew at typical. A net driven by a repeater whose input is a
+# tree net counts as a branch too.
 proc cowlitz_clock::isolate_branch_sinks {reach} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
   set isolated 0
   foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
-      continue
-    }
     set driver ""
     set buffers 0
     set sinks {}
@@ -217,8 +218,27 @@ proc cowlitz_clock::isolate_branch_sinks {reach} {
         lappend sinks $iterm
       }
     }
-    if {$driver eq "" || $buffers == 0} {
+    if {$driver eq ""} {
       continue
+    }
+    if {[string match clknet_* [$net getName]]} {
+      if {$buffers == 0} {
+        continue
+      }
+    } else {
+      # Off the tree's names: only the net of a repeater fed from a tree net.
+      set fed_from_tree 0
+      if {[cowlitz_clock::is_repeater [$driver getMaster]]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"
+              && [string match clknet_* [[$input getNet] getName]]} {
+            set fed_from_tree 1
+          }
+        }
+      }
+      if {!$fed_from_tree} {
+        continue
+      }
     }
     set origin [$driver getLocation]
     foreach iterm $sinks {
