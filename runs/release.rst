@@ -372,3 +372,52 @@ same GDS, started at 19:25 as soon as the GDS was written, beside
 release-6's own signoff run. On 1.0's GDS the same run took 5 h 45 min
 (drc-10, runs/layout_1_1.rst). Its verdict for each deck is to be recorded
 here when it ends.
+
+signoff and the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff``'s signoff run (6 cores, beside drc-11) ended at about
+20:35 with::
+
+    SIGNOFF FAIL cowlitz_pna (not signed off): 27 passed; failed: clocks, record;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+- ``clocks``: ``slew/MODE/typ_1p20V_25C: 237.37 ps (at most 150),
+  scan_lockup_0/GATE_N; 3 of 6925 pins over`` in all three modes. The tree's
+  repair (``clock_tree_synthesis -repair_clock_nets``) put a wire buffer,
+  ``wire19866``, on ``clknet_4_8_0_apb_clk`` and left the three scan lockup
+  latches alone on its net, from x = 72 to 1,278 um. The flow gives a
+  register far from its driver a buffer of its own only on the tree's
+  ``clknet_*`` nets, so these stayed; in release-2 and dev-6 the same three
+  latches sat on tree nets and each had its buffer. From commit ``423e443``
+  the step also takes the net of a repeater fed from a tree net; on
+  release-6's tree database it then isolates exactly these three latches.
+- ``record``: ``excepted_endpoints: 3179, recorded as 3181 (within 0.02)``.
+  That figure must equal the record, and dev-7's layout (whose figures the
+  record holds) differs from the release's. The record has to be written
+  from a run of the release layout itself, as 1.0's was (dev-5 before
+  release-2).
+- Every other check passed, ``parasitics`` included (the routed repair had
+  written the one split net's wires again), and ``drc`` (0 markers, the
+  kit's extra rules left out at a release). Figures: setup +0.213 ns
+  (``func_a``, slow, ``u_fft_bank1`` read path), hold +0.0994 ns (``func_a``
+  and ``func_b`` at the fast corner, the port path ``apb_addr[11]`` to
+  ``u_apb_regs.access_gain``; +0.121 ns in ``scan_shift``), cell area
+  1.1396 mm2, power 61.75 mW, wire 3.200 m, 62,611 timed endpoints.
+
+Hold is 0.6 ps under the +0.10 ns that 1.1 aims at, on an input port's path,
+which the hold round repairs with the same margin as the rest; setup is
+39 ps above 1.0's. The own checks' main lines (``build/own_checks``):
+every item of ``make check-final`` passed, among them ``spare_clusters`` (85
+of 85 grid cells of 12 x 9), ``spare_mix`` (1,105 spare cells and 425 ties,
+23,134 um2, 2.03%), ``spare_reach`` (150.4 um, at most 160),
+``input_diodes`` (129 of 129, farthest 45.5 um) and ``decap`` (1,650.0 pF);
+the latency report passed (insertion 2.499 ns, skew 0.516 ns, SRAM lead
+0.084 to 0.154 ns, A to B 6 ps); the scan flush (8 chains, 0 mismatches)
+and the four-state run (0 X or Z in 14,464 samples) passed.
+
+release-6 is therefore not the release. release-7, the same run of commit
+``423e443`` in ``/var/cache/cowlitz_rel7``, started at 20:34, with drc-12 set
+to run the kit's full DRC on its GDS as soon as it is written. drc-11 goes on
+on release-6's GDS, whose layout differs from release-7's only by the clock
+tree's step.
