@@ -291,6 +291,26 @@ Area is the standard-cell area, fill left out.
      - not reached
      - not reached
      - layout_1_1.rst
+   * - release-6
+     - ``f2ad0ae``
+     - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout, empty build
+     - +0.213
+     - 0
+     - +0.0994 (func_a, fast, port ``apb_addr[11]``)
+     - 0
+     - 0 markers, the kit's extra rules not run; SIGNOFF FAIL on clocks (lockup latches' clock slew) and record (excepted endpoints)
+     - 1.140
+     - release.rst
+   * - release-7, drc-11, drc-12
+     - ``423e443``; ``f2ad0ae``
+     - release-7 as release-6; drc-11 the kit's full DRC on release-6's GDS, drc-12 on release-7's
+     - running
+     - running
+     - running
+     - running
+     - running when recorded
+     - running
+     - release.rst
    * - setup-1
      - ``58670e0`` with the setup round, on dev-7's routed repair
      - the hold round with a setup repair in ``func_a`` ahead of it

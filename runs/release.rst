@@ -414,7 +414,9 @@ of 85 grid cells of 12 x 9), ``spare_mix`` (1,105 spare cells and 425 ties,
 ``input_diodes`` (129 of 129, farthest 45.5 um) and ``decap`` (1,650.0 pF);
 the latency report passed (insertion 2.499 ns, skew 0.516 ns, SRAM lead
 0.084 to 0.154 ns, A to B 6 ps); the scan flush (8 chains, 0 mismatches)
-and the four-state run (0 X or Z in 14,464 samples) passed.
+and the four-state run (0 X or Z in 14,464 samples) passed. The switch-over
+simulation, the shift-mode table paths and the hand-off read-back had not
+ended when this was written, nor had ``make handoff``.
 
 release-6 is therefore not the release. release-7, the same run of commit
 ``423e443`` in ``/var/cache/cowlitz_rel7``, started at 20:34, with drc-12 set

@@ -21,13 +21,18 @@ database of run release-6 (commit `f2ad0ae`, `6_final.odb` `e3cf0846...`).
 ## Status
 
 Cowlitz-PNA 1.0 is signed off. Release 1.1, which changes the layout only,
-is commit `f2ad0ae`; its release run had not ended when this README was
-written (at commit `1e98ba8` and later), so 1.1 is not signed off yet.
+is not signed off yet. Its first complete release run, release-6 of commit
+`f2ad0ae`, ended with SIGNOFF FAIL: 27 checks passed, and `clocks` (three
+scan lockup latches left on one wire buffer of the APB tree, 237 ps of clock
+slew at typical against 150) and `record` (excepted endpoints 3,179 against
+the 3,181 recorded from dev-7) failed (runs/release.rst). The clock tree's
+step is fixed in commit `423e443`, and its release run, release-7, was
+running when this README was written (at commit `f0885ce` and later).
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | `457862c` | release-2 (runs/release.rst) | SIGNOFF PASS with the release bars, 7 of 7 own checks |
-| 1.1 | `f2ad0ae` | release-6 (runs/release.rst), started 16:00 UTC | no verdict yet; the kit's full DRC on its GDS to follow |
+| 1.1 (candidates) | `f2ad0ae`; `423e443` | release-6; release-7 (runs/release.rst) | release-6 SIGNOFF FAIL (clocks, record); release-7 running, the kit's full DRC (drc-12) to follow on its GDS |
 
 Run release-2, `make signoff` with signoff's release bars from an empty build
 folder in a clean checkout of commit `457862c`, ended with
@@ -96,10 +101,11 @@ The record (`runs/signoff.csv`) was renewed from dev-7's final database by
 `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions
 --record` (runs/layout_1_1.rst, dev-7): setup +0.147 ns (`u_fft_bank1` read
 path, as in 1.0), hold +0.120 ns, cell area 1.1406 mm2, power 62.48 mW.
-Still to do for 1.1: the verdict of its release run, release-6
-(`make signoff SIGNOFF_FLAGS=--release` and `make handoff` in a clean clone
-of `f2ad0ae`), and the kit's full DRC (`signoff run --only drc` without
-`--release`) on that run's GDS.
+Still to do for 1.1: the record written from a run of the release layout
+itself (the excepted-endpoint count must equal it), then a release run whose
+final database is that layout's (`make signoff SIGNOFF_FLAGS=--release` and
+`make handoff` in a clean clone), and the kit's full DRC (`signoff run --only
+drc` without `--release`) on that GDS.
 
 ## Hand-off
 
@@ -198,11 +204,14 @@ the nine timing models, each held to the block's STA; the views' reuse by
 
 Open:
 
-- Release 1.1 is commit `f2ad0ae`; its release run, release-6
-  (runs/release.rst), had not ended when this README was written, and the
-  kit's full DRC is to run on its GDS. Until both have verdicts, 1.1 is not
-  signed off. The integration notes' tables still give release-2's figures,
-  except the decap by row band (dev-7).
+- Release 1.1 is not signed off: release-6 failed `clocks` and `record`,
+  release-7 of `423e443` was still running, and no full DRC has ended on a
+  1.1 GDS (drc-11 on release-6's, drc-12 to follow on release-7's). The
+  integration notes' tables still give release-2's figures, except the
+  decap by row band (release-6).
+- Hold at sign-off in release-6 was +0.0994 ns, 0.6 ps under the +0.10 ns
+  aimed at, on the port path `apb_addr[11]` to `u_apb_regs.access_gain` in
+  `func_a` and `func_b` at the fast corner (runs/release.rst).
 - No run has yet been through the whole 1.1 flow at one commit: dev-6 and
   dev-7 ran the layout with the 12 x 8 spare grid, dev-7 without the setup
   round and the rewriting of split wires, and setup-1 ran those two steps on
