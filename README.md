@@ -212,12 +212,10 @@ Open:
 - Hold at sign-off in release-6 was +0.0994 ns, 0.6 ps under the +0.10 ns
   aimed at, on the port path `apb_addr[11]` to `u_apb_regs.access_gain` in
   `func_a` and `func_b` at the fast corner (runs/release.rst).
-- No run has yet been through the whole 1.1 flow at one commit: dev-6 and
-  dev-7 ran the layout with the 12 x 8 spare grid, dev-7 without the setup
-  round and the rewriting of split wires, and setup-1 ran those two steps on
-  dev-7's routed database (runs/layout_1_1.rst). The 12 x 9 grid was judged
-  by a trial legalization of 1.0's placement (150.5 um, against 160 allowed)
-  and has been through the flow only to global routing (dev-8, release-6).
+- release-6 is the one run through the whole 1.1 flow at one commit; the
+  12 x 9 spare grid passed its reach there (150.4 um against 160). The clock
+  tree's step of `423e443` has been run only on release-6's tree database
+  (three latches isolated) and in release-7, which had not ended.
 - Hold of release 1.0 is +0.059 ns in `func_a` at the fast corner and
   +0.072 ns in `scan_shift`. The 1.1 layout read +0.122 ns at sign-off in
   dev-6 and +0.120 ns in dev-7, worst over every mode and corner.
