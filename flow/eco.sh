@@ -7,9 +7,14 @@ set -e
 export ECO_HOLD_MARGIN="${ECO_HOLD_MARGIN:-0.11}"
 # The hold round on the routed wires is timed on sign-off's scaled extraction. On release 1.0's routed
 # database a margin of 0.12 ns read +0.120 ns before the new buffers were routed and +0.109 ns on the nominal
-# extraction after, about 10 ps above sign-off's reading, so 0.13 ns aims at 0.10 there. The round may take
-# setup down to 0.15 ns, the release's +0.174 ns less 20 ps and some margin.
-export ECO_HOLD_MARGIN_ROUTED="${ECO_HOLD_MARGIN_ROUTED:-0.13}"
+# extraction after, about 10 ps above sign-off's reading. With 0.13 ns, release-6 read +0.117 ns in the
+# repair's last check and +0.0994 ns at sign-off, on an input port (apb_addr[11] to u_apb_regs.access_gain,
+# func_a fast): an input's budget counts from the register that at_mean_arrival picks, the one nearest the
+# mean clock arrival over the corners loaded, and sign-off loads one corner a session where the repair loads
+# two, so the two can time such paths from different registers (runs/layout_1_1.rst, release-6). 0.15 ns
+# covers that difference. The round may take setup down to 0.15 ns, the release's +0.174 ns less 20 ps and
+# some margin.
+export ECO_HOLD_MARGIN_ROUTED="${ECO_HOLD_MARGIN_ROUTED:-0.15}"
 export ECO_SETUP_MARGIN_ROUTED="${ECO_SETUP_MARGIN_ROUTED:-0.15}"
 # Ahead of the hold round, setup in func_a is repaired on the same wires up to 0.22 ns, above release 1.0's
 # +0.174 ns (runs/layout_1_1.rst, setup-1).
