@@ -72,6 +72,11 @@ def sram_models(sources):
 # instance name becomes a plain one (u_clock_mux.u_test_out is u_clock_mux_u_test_out), in the netlist
 # here and in the SDF later. An instance and a net of one name are legal for the flow but not for the
 # simulator, so such a net gets a suffix. Both changes go to a scratch copy.
+# Each instance's connected pins are kept too: a spare cell has its inputs on one tie net and its output
+# open, and the simulator matches a delay path by the net of its input pin, so the second input on the tie
+# net gets "Unable to match ModPath". An arc into an open output (a spare's, a clock tree's dummy load's)
+# delays nothing, so the SDF conversion leaves such arcs out and counts them; every other SDF message still
+# fails the run (tests/cases/switch_over, bad_arc.sdf).
 NAME = r"(\\\S+ |[A-Za-z_][\w$]*)"
 KEYWORDS = ("module", "wire", "input", "output", "inout", "assign")
 
@@ -103,6 +108,13 @@ def prepare_netlist(source, target):
         name = match.group(4).strip()
         return match.group(1) + match.group(2) + match.group(3) + names.get(name, name) + " " + match.group(5).lstrip()
 
+    connected = {}
+    for match in header.finditer(text):
+        if match.group(2) in KEYWORDS:
+            continue
+        end = text.find(");", match.end())
+        body = text[match.end():end if end >= 0 else len(text)]
+        connected[match.group(4).strip()] = {pin for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body) if net}
     text = header.sub(rename, text)
     plain_instances = {names.get(name, name) for name in instances}
     clashes = sorted(wires & plain_instances)
@@ -119,7 +131,7 @@ def prepare_netlist(source, target):
         if declarations != 1 or len(re.findall(pattern, text)) != 1:
             raise CheckError(f"net {name} of {source} is used outside port connections")
     Path(target).write_text(text)
-    return len(instances), names, clashes
+    return len(instances), names, clashes, connected
 
 
 # SDF
@@ -185,7 +197,7 @@ def split_pin(path):
     return sdf_unescape(match.group(1)), match.group(2)
 
 
-def convert_sdf(source, target, choice, senses, names):
+def convert_sdf(source, target, choice, senses, names, connected):
     wires = {}
     cells = []
     header = []
@@ -256,6 +268,8 @@ def convert_sdf(source, target, choice, senses, names):
     out = [re.sub(r"([-\d.]*:[-\d.]*:[-\d.]*)", lambda m: f"{pick(m.group(1), choice):.4f}", line)
            if re.match(r"\s*\((VOLTAGE|TEMPERATURE)", line) and ":" in line else line for line in header]
     macros = 0
+    open_arcs = 0
+    open_cells = 0
     for instance, cell in unique.items():
         if not cell["arcs"]:
             continue
@@ -264,6 +278,14 @@ def convert_sdf(source, target, choice, senses, names):
         if any("[" in arc[0] + arc[1] for arc in cell["arcs"]):
             macros += 1
             continue
+        pins = connected.get("\\" + sdf_unescape(instance), connected.get(instance))
+        if pins is not None:
+            kept = [arc for arc in cell["arcs"] if arc[1] in pins]
+            open_arcs += len(cell["arcs"]) - len(kept)
+            if not kept:
+                open_cells += 1
+                continue
+            cell = dict(cell, arcs=kept)
         name = sdf_unescape(instance)
         escaped = "\\" + name
         out.append(" (CELL")
@@ -298,7 +320,8 @@ def convert_sdf(source, target, choice, senses, names):
     out.append(")")
     Path(target).write_text("\n".join(out) + "\n")
     on_arcs = sum(1 for key in wires if key in arc_pins)
-    return {"cells": sum(1 for cell in unique.values() if cell["arcs"]) - macros, "macros": macros, "wires": len(wires),
+    return {"cells": sum(1 for cell in unique.values() if cell["arcs"]) - macros - open_cells, "macros": macros,
+            "open_arcs": open_arcs, "open_cells": open_cells, "wires": len(wires),
             "wires_on_arcs": on_arcs, "arcs_folded": folded, "conditions": skipped_conditions}
 
 
@@ -388,21 +411,21 @@ def gate_compile(args, out):
     folder = out / "gate"
     folder.mkdir(parents=True, exist_ok=True)
     netlist = folder / "netlist.v"
-    instances, names, clashes = prepare_netlist(args.netlist, netlist)
+    instances, names, clashes, connected = prepare_netlist(args.netlist, netlist)
     models = sram_models([netlist])
     command = ["iverilog", "-g2012", "-gspecify", "-DGATE_LEVEL", "-s", "switch_over_tb", "-o", folder / "sim.vvp"]
     command += fine_cell_models(folder) + models + [netlist, BENCH]
     start = time.time()
     if run(command, folder / "compile.log", 1800, folder) != 0:
         raise CheckError(f"netlist compile failed, see {folder / 'compile.log'}")
-    return instances, names, clashes, time.time() - start
+    return instances, names, clashes, connected, time.time() - start
 
 
 def gate_run(args, out, corner, sdf, choice, senses, compiled):
     folder = out / "gate"
     converted = folder / f"{corner}.sdf"
-    instances, names, clashes, compile_seconds = compiled.result()
-    stats = convert_sdf(sdf, converted, choice, senses, names)
+    instances, names, clashes, connected, compile_seconds = compiled.result()
+    stats = convert_sdf(sdf, converted, choice, senses, names, connected)
     if stats["cells"] == 0:
         raise CheckError(f"{sdf} has no cell delays")
     start = time.time()
@@ -413,7 +436,8 @@ def gate_run(args, out, corner, sdf, choice, senses, compiled):
     if rc != 0:
         problems.append(f"simulator exit code {rc}")
     detail = (f"SDF {stats['cells']} of {instances} instances annotated ({choice} of each triple), "
-              f"{stats['macros']} SRAM macros left out, "
+              f"{stats['macros']} SRAM macros left out, {stats['open_arcs']} arcs into open outputs left out "
+              f"({stats['open_cells']} cells with no other arc), "
               f"{stats['arcs_folded']} wire delays added to arcs, {stats['wires'] - stats['wires_on_arcs']} wires "
               f"end on pins without delay arcs, {len(clashes)} nets renamed")
     return figures, problems, time.time() - start, detail
