@@ -303,13 +303,33 @@ Area is the standard-cell area, fill left out.
      - release.rst
    * - release-7, drc-11, drc-12
      - ``423e443``; ``f2ad0ae``
-     - release-7 as release-6; drc-11 the kit's full DRC on release-6's GDS, drc-12 on release-7's
+     - release-7 as release-6; drc-11 the kit's full DRC on release-6's GDS, drc-12 queued for release-7's; all three ended unfinished at 20:42, when the session that ran them ended (release-7 in global placement, drc-11 after 77 minutes)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - no verdict
+     - not reached
+     - release.rst
+   * - dev-9
+     - ``c8bfaf2`` (hold round at 0.15 ns)
+     - the flow from the clock tree on, placement from release-6 (same inputs)
      - running
      - running
      - running
      - running
      - running when recorded
      - running
+     - release.rst
+   * - drc-13
+     - ``f2ad0ae`` (release-6's GDS)
+     - the kit's full DRC, drc-11 started again
+     - not run
+     - not run
+     - not run
+     - not run
+     - running when recorded
+     - not run
      - release.rst
    * - setup-1
      - ``58670e0`` with the setup round, on dev-7's routed repair

@@ -423,3 +423,80 @@ release-6 is therefore not the release. release-7, the same run of commit
 to run the kit's full DRC on its GDS as soon as it is written. drc-11 goes on
 on release-6's GDS, whose layout differs from release-7's only by the clock
 tree's step.
+
+release-7, drc-11 and drc-12: ended unfinished
+----------------------------------------------
+
+The session that ran them ended at 20:42 and its processes ended with it:
+release-7 was in global placement (``3_3_place_gp``, iteration 910), drc-11
+had run 77 minutes and written no deck's report, and drc-12 was still
+waiting for release-7's GDS. None gave a verdict. Each later run is started
+so that it can end inside the session that starts it, and a full DRC, about
+six hours, is started as soon as its GDS exists.
+
+release-6's own checks, read after its end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own checks that had not ended when release-6 was recorded had written
+these lines before 20:42 (``build/own_checks`` of its clone):
+
+- shift-mode table paths: PASS (96 paths end at D pins of scan flops with
+  SCE held at 1; no twiddle or gain SRAM output reaches a pin that a
+  register samples in ``scan_shift``).
+- hand-off read-back: the LEF's antenna data (239 signal pins, 15 recounted)
+  and the GDS passed, and all 18 SDC items passed (``SDC read-back
+  passed``); the comparison of the nine timing models with the block's STA
+  had not ended.
+- switch-over: the RTL run passed; the netlist runs with SDF failed at both
+  corners with ``765 SDF messages (0 instances not found), first: SDF
+  ERROR: ... Unable to match ModPath B -> Y in
+  switch_over_tb.dut.spare_c08_r06_nor2_1_1``. Every message is on a spare
+  cell: the second tied input of each NAND2 (two a cluster), NOR2, XOR2,
+  A21OI (two), O21AI and MUX2 (two), 9 a cluster over 85 clusters. A spare
+  cell's inputs are on one tie net and its output is open; the simulator
+  matches a delay path by the net of its input pin, so the second input on
+  the same net matches no path. The switches themselves passed (shortest
+  phase 4.332 ns high, 4.363 ns low at the slow corner).
+
+From commit ``8d08bf7`` the switch-over check leaves out of the SDF that it
+converts each arc into an output that the netlist leaves open, and counts
+them; any other SDF message still fails it. An arc into an open output
+delays nothing that the bench can see. The same holds for the clock tree's
+dummy loads (inverters and buffers whose outputs drive nothing), which gave
+no message.
+
+sw-1, on release-6's netlist and SDF with 4 switches in place of 100, ran a
+first version of the change and passed at both corners::
+
+    PASS switch-over gate-slow: 4 A-to-B and 4 B-to-A switches, 4 from a stopped
+    source (+2 returns), shortest high 4.332 ns, low 4.363 ns, pin to mux
+    0.726..0.746 ns, phase bins 3/4 of 10, 1654 s, SDF 71944 of 75653 instances
+    annotated (max of each triple), 0 SRAM macros left out, 3317 arcs into open
+    outputs left out (1788 cells with no other arc), ...
+
+with the fast corner at 4.342 / 4.353 ns. That version matched the SRAMs'
+bus pins to no connection and so counted the 8 SRAMs among the cells with
+open outputs; the committed one leaves them out as SRAM macros first, as
+before, and writes the same SDF. Of the 1,780 other cells left out, 1,105
+are spares and 675 are the tree's dummy loads. sw-2, ``bad_arc.sdf`` on the
+same netlist (tests/cases/switch_over), left the spare NOR2 out and gave
+``SDF ERROR: ... Unable to match ModPath C -> Y in
+switch_over_tb.dut.u_clock_mux_u_test_out`` at both corners.
+
+Hold: the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first attempt at hold of at least +0.10 ns everywhere was the routed
+repair's hold round on sign-off's scaled extraction, with a margin of
+0.13 ns (release-6: +0.0994 ns at sign-off). Its one miss is an input port's
+path, ``apb_addr[11]`` to ``u_apb_regs.access_gain`` (``func_a`` and
+``func_b``, fast). The port's budget counts from the register that
+``at_mean_arrival`` (signoff's SDC helpers) picks: the register whose
+arrival lies nearest the mean over the corners loaded. sign-off loads one
+corner a session; the routed repair loads slow and fast together, so it can
+time such a path from another register than sign-off does. Its last check
+read +0.117 ns as the worst hold in ``func_a``, where sign-off read
++0.0994 ns on this path. The second attempt
+(commit ``c8bfaf2``) raises the hold round's margin to 0.15 ns, 20 ps over the
+difference found, with setup still held at 0.15 ns in the same round. It is
+judged in dev-9 below.
