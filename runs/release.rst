@@ -481,7 +481,9 @@ before, and writes the same SDF. Of the 1,780 other cells left out, 1,105
 are spares and 675 are the tree's dummy loads. sw-2, ``bad_arc.sdf`` on the
 same netlist (tests/cases/switch_over), left the spare NOR2 out and gave
 ``SDF ERROR: ... Unable to match ModPath C -> Y in
-switch_over_tb.dut.u_clock_mux_u_test_out`` at both corners.
+switch_over_tb.dut.u_clock_mux_u_test_out`` at both corners, and the check
+printed ``FAIL switch-over gate-slow: 1 SDF messages (0 instances not
+found)`` and the same for gate-fast.
 
 Hold: the second attempt
 ~~~~~~~~~~~~~~~~~~~~~~~~
