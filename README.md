@@ -71,7 +71,7 @@ what the base layers need before a metal-only ECO (runs/layout_1_1.rst):
   (specification, Decoupling);
 - a round in the routed repair on the routed wires extracted at sign-off's
   two corners: setup in `func_a` repaired up to 0.22 ns, then hold with a
-  margin of 0.13 ns;
+  margin of 0.15 ns (0.13 ns up to commit `f2ad0ae`);
 - nets whose extraction the routed repair finds split, though their wires
   connect, written again with the same shapes in another order;
 - timing models for every mode at every corner, and `make handoff` reusing
