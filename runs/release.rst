@@ -502,3 +502,120 @@ read +0.117 ns as the worst hold in ``func_a``, where sign-off read
 (commit ``c8bfaf2``) raises the hold round's margin to 0.15 ns, 20 ps over the
 difference found, with setup still held at 0.15 ns in the same round. It is
 judged in dev-9 below.
+
+drc-13: the kit's full DRC on release-6's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+drc-11 started again: ``signoff run signoff/cowlitz_pna.toml --only drc -j 6
+--out build/signoff_drc_full`` without ``--release``, in release-6's clone on
+its final GDS (``2fef622a1441d2e6...``, database ``e3cf0846879e1c4a...``),
+from 21:22 to 23:55, beside dev-9's flow. It ended with ``PASS drc 3 of 3
+items passed, 9208 s``: 862 KLayout rules, 0 markers, the GDS holding every
+shape and cell of the database. Markers per deck (``<item>`` entries in
+``drc/*.lyrdb``), with the time each report was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+     - Written
+   * - main deck: front end, wells, back end (tiled)
+     - 0, 0, 0
+     - 22:22, 22:14, 22:27
+   * - extra deck 1
+     - 0
+     - 22:01
+   * - extra deck 2
+     - 0
+     - 22:08
+   * - extra deck 5
+     - 0
+     - 22:37
+   * - extra deck 3
+     - 0
+     - 22:52
+   * - extra deck 0
+     - 0
+     - 23:55
+   * - extra deck 4 (latch-up)
+     - 0
+     - 23:55
+
+signoff notes that it did not check inside the SRAMs (the kit's black boxes)
+and did not check density. The run took 2 h 33 min where drc-10 on 1.0's GDS
+took 5 h 45 min, with the same decks and rules; the cause of the difference
+was not looked into. This is release-6's layout, not the release's;
+the full DRC of the release layout is drc-14 below.
+
+dev-9: the flow of ``c8bfaf2``
+------------------------------
+
+``make finish`` in a clone at commit ``c8bfaf2`` (the hold round's margin at
+0.15 ns, the clock tree's step of ``423e443``), with an empty home folder and
+the installation's variables only, 8 threads. Its build folder started with
+release-6's stages up to placement, whose inputs ``c8bfaf2`` leaves as they
+were (the stages' content stamps matched, so make began at the clock tree).
+The flow ran from 21:21 to 00:46; the routed repair took 85 minutes. The
+final database: ``6_final.odb`` ``b1640337fb5c1b67...``, ``6_final.gds``
+``5799d074d2622660...`` (SHA-256).
+
+The routed repair's log (worst slack of the step's own timing; the hold
+round and the checks on the routed wires at sign-off's two corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - ``func`` before, nominal extraction
+     - +0.288
+     - +0.056
+   * - ``hold_func`` before, routed wires
+     - +0.122
+     - +0.011
+   * - ``hold_func`` after the setup round (2 cells sized up)
+     - +0.234
+     - +0.011
+   * - ``hold_func`` after the hold round (341 endpoints, 71 buffers)
+     - +0.234
+     - +0.150
+   * - ``hold_scan`` before / after (40 endpoints, 25 buffers)
+     - +3.053
+     - +0.103 / +0.150
+   * - ``check`` after routing, ``func_a``
+     - +0.287
+     - +0.127
+   * - ``check_scan`` after routing
+     - +3.069
+     - +0.127
+
+The check's first extraction split one net, ``spare_c09_r03_tielo_1_net``, as
+in release-6; ``reorder_wires.py`` wrote its 22 paths again with the via paths
+first (21 shapes and 1 patch unchanged), and the second extraction found 0 of
+74,537 nets split.
+
+The record
+~~~~~~~~~~
+
+``signoff run signoff/cowlitz_pna.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 8
+--out build/signoff_record`` on dev-9's final database passed its 8 checks and
+wrote ``runs/signoff.csv`` (commit ``a02ef51``)::
+
+    bench_record_cycles=11897 synth_cells=1.2985e+05 die_area_um2=4.125e+06
+    core_area_um2=4.0373e+06 cell_area_um2=1.1426e+06 wire_length_um=3.2047e+06
+    power_mw=61.812 period_ns=8.695 setup_slack_ns=0.22392 hold_slack_ns=0.10209
+    timed_endpoints=62613 exceptions=34 excepted_endpoints=3181 max_delays_ns=138.74
+
+Hold is +0.102 ns, the worst over every mode and corner, and setup +0.224 ns:
+the second attempt reached the aim of +0.10 ns with setup 50 ps above 1.0's.
+Why release-6's excepted endpoints (3,179) differed from dev-7's (3,181):
+the lists of timed endpoints in signoff's timing audit (``audit.tsv`` at the
+slow corner, each mode, names taken once) differ only in the router's antenna
+diodes, whose pins are timed endpoints: ``ANTENNA_180/A`` and
+``ANTENNA_181/A`` in dev-7, ``ANTENNA_178/A`` in release-6. How the counts of
+timed (62,613 and 62,611) and excepted endpoints follow from these pins was
+not traced further. The diodes follow the routing, so the record has to come
+from the release layout itself.
