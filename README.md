@@ -16,23 +16,45 @@ north and south rows and the FFT-bank island at mid-height, the clock trunk in
 black from the mux at the west clock pins east through the butterfly channel,
 the rest of the clock tree in grey, the 85 spare clusters as red squares and
 the decap in pale green. Drawn by `scripts/draw_layout.py` from the final
-database of run release-6 (commit `f2ad0ae`, `6_final.odb` `e3cf0846...`).
+database of run dev-9 (flow of commit `c8bfaf2`, `6_final.odb`
+`b1640337...`), the layout that release 1.1's commit builds.
 
 ## Status
 
 Cowlitz-PNA 1.0 is signed off. Release 1.1, which changes the layout only,
-is not signed off yet. Its first complete release run, release-6 of commit
-`f2ad0ae`, ended with SIGNOFF FAIL: 27 checks passed, and `clocks` (three
-scan lockup latches left on one wire buffer of the APB tree, 237 ps of clock
-slew at typical against 150) and `record` (excepted endpoints 3,179 against
-the 3,181 recorded from dev-7) failed (runs/release.rst). The clock tree's
-step is fixed in commit `423e443`, and its release run, release-7, was
-running when this README was written (at commit `f0885ce` and later).
+is not signed off yet: its release run, a clean clone of the 1.1 commit with
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff`, has not been made.
+
+The 1.1 layout is dev-9, the flow of commit `c8bfaf2` (whose flow inputs the
+later commits keep). On it:
+
+- `runs/signoff.csv` was written by `signoff run --record` on dev-9's final
+  database (commit `a02ef51`): setup +0.224 ns, hold +0.102 ns (worst over
+  every mode and corner), cell area 1.1426 mm2, power 61.81 mW, 3,181
+  excepted endpoints.
+- `make signoff SIGNOFF_FLAGS=--release` in dev-9's clone at `a02ef51`, with
+  the flow's stages and views reused from dev-9 (so not a release run), gave
+  `SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults` and `OWN CHECKS PASS: 7 run, 0 failing`
+  (runs/release.rst, dev-9 sign-off).
+- The kit's full DRC, `signoff run --only drc` without `--release` on
+  dev-9's GDS (`5799d074...`), is run drc-14, started at 00:53 and still running when this README was
+  written. On release-6's
+  GDS, a layout of the same flow but for the clock tree's step and the hold
+  margin, the same run (drc-13) found 0 markers in every deck, the six extra
+  decks included (862 rules, 2 h 33 min).
+
+Earlier 1.1 candidates: release-6 (`f2ad0ae`) ended SIGNOFF FAIL on `clocks`
+(three scan lockup latches left on one wire buffer, fixed in `423e443`) and
+`record` (the excepted-endpoint count follows the router's antenna diodes, so
+the record must come from the release layout); its switch-over check also
+failed, on the spare cells' SDF (fixed in `8d08bf7`). release-7 ended
+unfinished with the session that ran it.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | `457862c` | release-2 (runs/release.rst) | SIGNOFF PASS with the release bars, 7 of 7 own checks |
-| 1.1 (candidates) | `f2ad0ae`; `423e443` | release-6; release-7 (runs/release.rst) | release-6 SIGNOFF FAIL (clocks, record); release-7 running, the kit's full DRC (drc-12) to follow on its GDS |
+| 1.1 | not yet released | none yet; candidates release-6 (`f2ad0ae`), release-7 (`423e443`) | release-6 SIGNOFF FAIL (clocks, record); release-7 ended unfinished |
 
 Run release-2, `make signoff` with signoff's release bars from an empty build
 folder in a clean checkout of commit `457862c`, ended with
@@ -43,8 +65,8 @@ folder in a clean checkout of commit `457862c`, ended with
 and its `record` check found every figure within 2% of the record of the
 time (16 of 16 items). Only SIGNOFF PASS of the installed `signoff` command
 counts as signed off; `signoff` is a tool that the project needs (see Use).
-The table of targets below gives release-2's figures at commit `457862c`,
-with the 1.1 development runs beside them where they exist.
+The table of targets below gives release-2's figures at commit `457862c`
+beside dev-9's for the 1.1 layout.
 
 ## Release 1.0
 
@@ -59,10 +81,10 @@ handoff`. `git checkout 457862c && make signoff` still builds release 1.0.
 Release 1.1 keeps 1.0's RTL, constraints and outline and adds to the layout
 what the base layers need before a metal-only ECO (runs/layout_1_1.rst):
 
-- 85 clusters of spare cells (18 cells each, `spare_*`) on a 12 x 9 grid,
-  created after global placement with tied inputs and open outputs, the
-  spare flops clocked by the tree and left out of scan (specification, Spare
-  cells);
+- 85 clusters of spare cells (13 cells and 5 ties each, `spare_*`) on a
+  12 x 9 grid, created after global placement with tied inputs and open
+  outputs, the spare flops clocked by the tree and left out of scan
+  (specification, Spare cells);
 - an antenna diode `input_diode_PORT` beside every input pin, ahead of global
   routing, and the gate and diffusion area behind every signal pin in the
   LEF abstract (specification, Antennas at the block's edge);
@@ -71,41 +93,26 @@ what the base layers need before a metal-only ECO (runs/layout_1_1.rst):
   (specification, Decoupling);
 - a round in the routed repair on the routed wires extracted at sign-off's
   two corners: setup in `func_a` repaired up to 0.22 ns, then hold with a
-  margin of 0.15 ns (0.13 ns up to commit `f2ad0ae`);
+  margin of 0.15 ns (0.13 ns up to commit `f2ad0ae`, which left an input
+  port's path at +0.0994 ns at sign-off);
 - nets whose extraction the routed repair finds split, though their wires
   connect, written again with the same shapes in another order;
+- a register far from its driver on a clock net gets a buffer of its own on
+  repeater nets of the tree as well as on the tree's own nets;
 - timing models for every mode at every corner, and `make handoff` reusing
   the views that `make signoff` built.
 
 `make check-final` counts the spares per grid cell, the input diodes and the
 decap against the plan, and is seen to fail on a database with a cluster,
 a tie, a diode or a third of the decaps removed (tests/cases/check_final).
+In dev-9 it found 85 of 85 clusters, 1,105 spare cells and 425 ties
+(23,134 um2, 2.02% of the cell area, reach 150.4 um), 129 of 129 input
+diodes (farthest 45.5 um from its pin) and 1,650.0 pF of decap.
 
-dev-6, the whole flow at commit `05bddd0` and then `signoff run` with the
-release bars in the working checkout, gave SIGNOFF FAIL with 28 checks
-passed and two failed (runs/layout_1_1.rst, dev-6): `record`, since
-`runs/signoff.csv` still held 1.0's figures (cell area +2.3%, power +2.4%),
-and `parasitics`, where the extraction left one of 74,360 nets,
-`spare_c06_r05_tielo_0_net`, in two groups of resistors. That net is
-connected in the layout (signoff's `lvs` and `routing` passed): the
-extraction first orders each net's wires into a tree from its pins, and on
-this net, whose wires meet five at one point over a NAND2's tied inputs, the
-order came out as two trees. Routing the net again gave the same wires and
-the same split (runs/layout_1_1.rst, split-1); the same wires written in
-another order extract whole (split-2), and the routed repair now writes the
-wires of any net that its own extraction finds split again in that order,
-shapes unchanged (`scripts/reorder_wires.py`). Setup was +0.171 ns and hold
-+0.122 ns, the worst over every mode and corner.
-
-The record (`runs/signoff.csv`) was renewed from dev-7's final database by
-`signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions
---record` (runs/layout_1_1.rst, dev-7): setup +0.147 ns (`u_fft_bank1` read
-path, as in 1.0), hold +0.120 ns, cell area 1.1406 mm2, power 62.48 mW.
-Still to do for 1.1: the record written from a run of the release layout
-itself (the excepted-endpoint count must equal it), then a release run whose
-final database is that layout's (`make signoff SIGNOFF_FLAGS=--release` and
-`make handoff` in a clean clone), and the kit's full DRC (`signoff run --only
-drc` without `--release`) on that GDS.
+The 1.0 and 1.1 figures side by side, with the cause of each change, are in
+runs/layout_1_1.rst (1.0 against 1.1). Left for 1.1: the release run from a
+clean clone of the 1.1 commit, whose final database must equal dev-9's
+(`b1640337...`) so that drc-14 counts for it, and then the release table.
 
 ## Hand-off
 
@@ -122,7 +129,7 @@ described in doc/integration.rst, Hand-off views, and read back by
 | Netlist for simulation and STA, and with supply connections for LVS | `cowlitz_pna.v`, `cowlitz_pna.pg.v` |
 | SPEF | `cowlitz_pna_slow.spef`, `cowlitz_pna_typ.spef`, `cowlitz_pna_fast.spef` |
 | Standalone SDC for each mode and corner | `sdc/cowlitz_pna.MODE.CORNER.sdc` |
-| Latency report (a copy of release-2's is doc/clock_latency.txt) | `clock_latency.txt` |
+| Latency report (a copy of dev-9's is doc/clock_latency.txt) | `clock_latency.txt` |
 
 ## RTL
 
@@ -140,39 +147,38 @@ The outline is fixed from the routed cell area of run route-1 (1.094 mm2) at
 Runs are described in [runs/](runs/README.rst). release-2 is `make signoff
 SIGNOFF_FLAGS=--release` and then `make handoff` in a clean checkout of
 `457862c` with an empty build folder and an empty home folder (runs/release.rst).
-clean-2, the same `make signoff` without the release bars in a second clone
-at another path, built the same final database; its own checks passed, and
-its signoff run, which also runs the kit's extra DRC decks, had passed 26
-checks and failed none but had not ended when this README was written
-(runs/release.rst).
+dev-9 is the 1.1 layout: the flow of commit `c8bfaf2`, then `make signoff
+SIGNOFF_FLAGS=--release` in its clone at `a02ef51` with the stages and views
+reused (runs/release.rst, dev-9). It is not a release run.
 
-| Target | Specification | release-2 |
-|---|---|---|
-| Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) |
-| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) |
-| Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) |
-| Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) |
-| Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 |
-| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) |
-| Hold slack | met at every corner | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) |
-| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) |
-| Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 |
-| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns |
-| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns |
-| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns |
-| Modes A and B at one sink | within 150 ps | 1 ps |
-| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns |
-| Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% |
-| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% |
-| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) |
-| Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches |
-| No control output unknown after reset | none | 0 X or Z in 14,464 samples |
-| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast |
-| signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars |
-| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked |
-| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) |
-| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures |
-| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes |
+| Target | Specification | release-2 (1.0) | dev-9 (1.1 layout) |
+|---|---|---|---|
+| Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 cycles |
+| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | signoff bench 18 of 18 items |
+| Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) | 93.3% (28 of 30) / 85% (17 of 20) |
+| Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) | the same |
+| Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 61,864 |
+| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.224 ns in `func_a` |
+| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.102 ns in `func_a` and `func_b` at the fast corner; +0.130 ns in `scan_shift` |
+| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 53.0% (1.143 mm2 of cells, 0.997 mm2 of macros) |
+| Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 | 4,125,002 um2 |
+| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.982 / 2.511 ns, `func_b` 1.986 / 2.515 ns, `scan_shift` 2.025 / 2.554 ns |
+| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.880 / 1.157 ns, `func_b` 0.881 / 1.159 ns, `scan_shift` 0.887 / 1.164 ns |
+| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.529 ns |
+| Modes A and B at one sink | within 150 ps | 1 ps | 5 ps |
+| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.088 to 0.170 ns |
+| Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% | 1.55 mV, 0.129% |
+| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.30 mV, 0.108% |
+| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 61.81 mW (clock 27.18 mW, SRAMs 7.45 mW) |
+| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.02%), reach 150.4 um; 129 of 129 diodes; 1,650.0 pF |
+| Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches | the same |
+| No control output unknown after reset | none | 0 X or Z in 14,464 samples | the same |
+| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.332 / 4.363 ns slow, 4.341 / 4.354 ns fast |
+| signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars |
+| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks: drc-14 running (on release-6's GDS, drc-13: 0 markers from 862 rules); density not checked |
+| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass, the timing models of all three modes among them |
+| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-9) |
+| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | dev-9 reused release-6's stages up to placement; not yet repeated from a clean clone |
 
 The latency figures are timed on the hand-off's extraction of each corner,
 with its capacitance scaled as sign-off scales its own. Before commit
@@ -200,31 +206,37 @@ steps; their count in `make check-final`, seen to fail on a database with a
 cluster, a tie, a diode or a third of the decaps removed; the LEF's antenna
 data and its recount in `make handoff-check`, seen to fail on a wrong value;
 the nine timing models, each held to the block's STA; the views' reuse by
-`make handoff`; the routed repair's hold round.
+`make handoff`; the routed repair's hold round (+0.102 ns at sign-off in
+dev-9, every mode and corner); the switch-over check on a netlist with spare
+cells (arcs into open outputs left out, seen to fail on `bad_arc.sdf`).
 
 Open:
 
-- Release 1.1 is not signed off: release-6 failed `clocks` and `record`,
-  release-7 of `423e443` was still running, and no full DRC has ended on a
-  1.1 GDS (drc-11 on release-6's, drc-12 to follow on release-7's). The
-  integration notes' tables still give release-2's figures, except the
-  decap by row band (release-6).
-- Hold at sign-off in release-6 was +0.0994 ns, 0.6 ps under the +0.10 ns
-  aimed at, on the port path `apb_addr[11]` to `u_apb_regs.access_gain` in
-  `func_a` and `func_b` at the fast corner (runs/release.rst).
-- release-6 is the one run through the whole 1.1 flow at one commit; the
-  12 x 9 spare grid passed its reach there (150.4 um against 160). The clock
-  tree's step of `423e443` has been run only on release-6's tree database
-  (three latches isolated) and in release-7, which had not ended.
-- Hold of release 1.0 is +0.059 ns in `func_a` at the fast corner and
-  +0.072 ns in `scan_shift`. The 1.1 layout read +0.122 ns at sign-off in
-  dev-6 and +0.120 ns in dev-7, worst over every mode and corner.
-- Setup of release 1.0 is +0.174 ns, against +0.231 ns in signoff-2: the SRAM
-  taps that are delayed to hold skew within 0.6 ns cost the `u_fft_bank1`
-  read path (runs/release.rst). dev-7 read +0.147 ns at sign-off, as the
-  delay buffer ahead of that SRAM's clock pin came out among the decap with
-  a heavier wire; the routed repair's setup round took it to +0.228 ns on
-  the same extraction in setup-1 (runs/layout_1_1.rst).
+- Release 1.1 is not signed off: no release run (a clean clone of the 1.1
+  commit, `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`) has
+  been made of the layout that dev-9 built. dev-9's own `make signoff` with
+  the release bars passed (SIGNOFF PASS, 7 of 7 own checks), but it reused
+  release-6's stages up to placement and its own flow stages and views. The
+  release run must build the same final database (`b1640337...`); the
+  release table's 1.1 row waits for it.
+- The kit's full DRC on the 1.1 layout (drc-14, dev-9's GDS) had not ended
+  when this was written. On release-6's GDS it found 0 markers in every deck
+  (drc-13, 862 rules), and on release 1.0's likewise (drc-10).
+- The integration notes' figures come from dev-9, not from a release run.
+- Hold: 1.1 aims at +0.10 ns everywhere. The hold round at a margin of
+  0.13 ns left +0.0994 ns in release-6, on the port path `apb_addr[11]` to
+  `u_apb_regs.access_gain`, since the repair's two-corner session can time an
+  input's budget from another register than sign-off's one-corner sessions;
+  at 0.15 ns dev-9 reads +0.102 ns (`func_a` and `func_b` fast) and +0.130 ns
+  in `scan_shift`. The margin covers the difference; the difference itself
+  stays (runs/release.rst, Hold: the second attempt). Release 1.0 is
+  +0.059 ns in `func_a` and +0.072 ns in `scan_shift`.
+- Setup of release 1.0 is +0.174 ns: the SRAM taps that are delayed to hold
+  skew within 0.6 ns cost the `u_fft_bank1` read path. In 1.1 the routed
+  repair's setup round repairs `func_a` up to 0.22 ns on the routed wires;
+  dev-9 reads +0.224 ns at sign-off.
+- The 12 x 9 spare grid passes its reach with little room: 150.4 um against
+  160 in release-6 and dev-9.
 - The extraction that signoff and the flow run splits the network of a few
   connected nets, depending on the order of their wires (one net in dev-6
   and dev-7). The routed repair writes such wires again in another order;
@@ -236,10 +248,6 @@ Open:
   (doc/integration.rst, Hand-off views).
 - The LEF's antenna data gives gate and diffusion area only, no metal or cut
   area of the block's wires (doc/integration.rst, Antenna data).
-- The kit's extra DRC rule decks: on release 1.0's GDS, `signoff run --only
-  drc` without the release bars found 0 markers in the main deck and in the
-  extra decks 0 to 5, 862 rules in 5 h 45 min (runs/layout_1_1.rst,
-  drc-10). No full DRC has ended on a 1.1 GDS yet.
 - Decap is sized from the clock's charge per cycle and a droop allowance of
   10% of VDD; no dynamic IR analysis checks it.
 - The routed repair takes the wires off all nets with the trunk's rule and
@@ -271,7 +279,9 @@ Open:
   (runs/bench.rst).
 - The gate-level switch-over simulation runs the SRAMs at zero delay (Icarus
   cannot read their bus arcs) and does no timing checks; wire delays on pins
-  without cell arcs are dropped. The scan flush and four-state runs are
+  without cell arcs are dropped, and so are the arcs into open outputs (the
+  1,105 spare cells and the tree's 675 dummy loads), which Icarus cannot
+  match where two inputs share a tie net. The scan flush and four-state runs are
   zero-delay with 0.1 ns on flop outputs.
 - Not checked at block level: layer density (the GDS has no metal or active
   fill), dynamic IR drop and electromigration, scan capture and fault
@@ -281,6 +291,7 @@ Open:
   differed from the other's in 1,023 bytes, though every later result was
   equal (runs/reproducibility.rst, repro-3). dev-6 and release-3, and dev-8
   and release-6, built equal global-route databases; the cause was not found.
+  dev-9 has not yet been repeated from a clean clone.
 
 ## Use
 
