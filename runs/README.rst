@@ -312,14 +312,14 @@ Area is the standard-cell area, fill left out.
      - not reached
      - release.rst
    * - dev-9
-     - ``c8bfaf2`` (hold round at 0.15 ns)
-     - the flow from the clock tree on, placement from release-6 (same inputs)
-     - running
-     - running
-     - running
-     - running
-     - running when recorded
-     - running
+     - ``c8bfaf2`` (hold round at 0.15 ns); sign-off at ``a02ef51``
+     - the flow from the clock tree on (placement from release-6, same inputs), the record, then ``make signoff SIGNOFF_FLAGS=--release`` in its clone
+     - +0.224
+     - 0
+     - +0.102 (func_a, fast)
+     - 0
+     - 0 markers from 590 rules at sign-off; SIGNOFF PASS, 7 of 7 own checks (not a release run)
+     - 1.143
      - release.rst
    * - drc-13
      - ``f2ad0ae`` (release-6's GDS)
@@ -328,7 +328,27 @@ Area is the standard-cell area, fill left out.
      - not run
      - not run
      - not run
+     - 0 markers from 862 rules, every deck (9,208 s)
+     - not run
+     - release.rst
+   * - drc-14
+     - ``c8bfaf2`` (dev-9's GDS)
+     - the kit's full DRC
+     - not run
+     - not run
+     - not run
+     - not run
      - running when recorded
+     - not run
+     - release.rst
+   * - sw-1, sw-2
+     - ``8d08bf7`` (switch-over check), release-6's netlist
+     - the switch-over check with arcs into open outputs left out; sw-2 on ``bad_arc.sdf``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
      - not run
      - release.rst
    * - setup-1

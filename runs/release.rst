@@ -619,3 +619,51 @@ diodes, whose pins are timed endpoints: ``ANTENNA_180/A`` and
 timed (62,613 and 62,611) and excepted endpoints follow from these pins was
 not traced further. The diodes follow the routing, so the record has to come
 from the release layout itself.
+
+dev-9 sign-off
+~~~~~~~~~~~~~~
+
+In dev-9's clone, checked out at ``a02ef51`` (the renewed record; no flow
+input changed, so make reran no stage), ``make handoff views`` beside the
+record run and then ``make signoff SIGNOFF_FLAGS=--release``, from 01:06 to
+02:08. make reused the views (``handoff: inputs unchanged since the views in
+build/handoff were built, views reused``). This is not a release run: the
+build folder was not empty. It ended with::
+
+    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    OWN CHECKS PASS: 7 run, 0 failing
+
+- ``clocks`` passed (21 of 21 items; the worst clock slew 130.5 ps at
+  typical against 150): the clock tree's step of ``423e443`` gave the three
+  lockup latches their buffers.
+- ``record``: 16 of 16 items.
+- ``drc``: 590 rules, 0 markers (the kit's extra decks left out at a
+  release; drc-14 runs them).
+- Figures: setup +0.224 ns (``func_a`` slow), hold +0.102 ns (``func_a`` and
+  ``func_b`` fast), +0.130 ns in ``scan_shift``; cell area 1.1426 mm2
+  (utilization 53.0%); power 61.81 mW (clock 27.18 mW, SRAMs 7.45 mW); IR
+  drop VDD 1.55 mV (0.129%), VSS 1.30 mV (0.108%); mutants 28 of 30 and 17
+  of 20; coverage 97.3% of lines, 93.5% of branches.
+
+The own checks: latency (insertion 2.511 ns in ``func_a``, skew 0.529 ns,
+SRAM lead 0.088 to 0.170 ns, A to B 5 ps), the final database (every item;
+85 of 85 clusters, 1,105 spares and 425 ties, 2.02%, reach 150.4 um, 129 of
+129 diodes, 1,650.0 pF of decap in 44,418 ``decap_8`` and 4,157 ``decap_4``),
+scan flush (8 chains, 0 mismatches), four-state (0 X or Z in 14,464
+samples), switch-over (RTL, and the netlist at both corners with 1,780 cells'
+arcs into open outputs left out: shortest phase 4.332 / 4.363 ns slow,
+4.341 / 4.354 ns fast), shift-mode table paths, and the hand-off read-back,
+whose comparison of the nine timing models with the block's STA passed in
+every mode and corner (36 items; model minus flat at most +2.5 ps of setup,
+and of hold at most +7.3 ps, within the check's 10 ps for output hold).
+
+``make integration-figures`` then read this run (``Sign-off verdict: PASS,
+release True``); the integration notes give its figures.
+
+drc-14: the kit's full DRC on dev-9's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cowlitz_pna.toml --only drc -j 6 --out
+build/signoff_drc_full`` without ``--release`` in dev-9's clone, on its GDS
+``5799d074d2622660...`` (database ``b1640337fb5c1b67...``), from 00:53.
+DRC14_RESULT
