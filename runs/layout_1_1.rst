@@ -496,3 +496,108 @@ with the via paths first; the check's second extraction then found 0 of
 74,353 nets split. This was the first run of both steps together. The
 routed repair has this round from commit ``a677219``
 (``ECO_SETUP_TARGET_ROUTED`` = 0.22 ns in ``flow/eco.sh``).
+
+1.0 against 1.1
+---------------
+
+Each figure of the README's table of targets for release 1.0 (release-2,
+runs/release.rst) and for the 1.1 layout (dev-9's sign-off, runs/release.rst),
+with the cause of each change of more than a few picoseconds or a tenth of a
+percent. "Not traced" marks a change whose cause was not followed to a
+single source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (release-2)
+     - 1.1 (dev-9)
+     - Cause of the change
+   * - Throughput (cycles)
+     - 11,897
+     - 11,897
+     - none (RTL unchanged)
+   * - Bench, mutants, coverage
+     - 18 of 18; 28 of 30, 17 of 20; 97.3% / 93.5%
+     - the same
+     - none (RTL and bench unchanged)
+   * - Logic cells
+     - 61,864
+     - 61,864
+     - none (synthesis unchanged; spares, diodes and repair cells are added after it)
+   * - Setup, ``func_a`` slow (ns)
+     - +0.174
+     - +0.224
+     - the routed repair's setup round in ``func_a`` up to 0.22 ns on the routed wires (setup-1; in dev-9 it took +0.122 to +0.234 ns by sizing up two cells)
+   * - Hold, worst (ns)
+     - +0.059 (``func_a`` fast, twiddle SRAM data input)
+     - +0.102 (``func_a`` and ``func_b`` fast)
+     - the hold round on the routed wires at sign-off's two corners, margin 0.15 ns (eco-3, release-6, dev-9)
+   * - Hold, ``scan_shift`` (ns)
+     - +0.072
+     - +0.130
+     - the same round in ``scan_shift`` (25 buffers in dev-9)
+   * - Standard-cell area (mm2), utilization
+     - 1.115, 52.3%
+     - 1.143, 53.0%
+     - +27,500 um2 (+2.5%): the spares and their ties (23,134 um2), the 129 input diodes, and the hold rounds' buffers; the split between the last two was not counted
+   * - Die area (um2)
+     - 4,125,002
+     - 4,125,002
+     - none (outline kept)
+   * - Insertion, slow, ``func_a`` min / max (ns)
+     - 2.029 / 2.599
+     - 1.982 / 2.511
+     - the tree is built on a different placement (spares, input diodes, decap sites kept clear); the latest arrival is 88 ps earlier. Not traced further
+   * - Insertion, slow, ``func_b`` / ``scan_shift`` max (ns)
+     - 2.598 / 2.556
+     - 2.515 / 2.554
+     - as for ``func_a``; ``scan_shift``'s path from ``scan_clk`` changed less. Not traced further
+   * - Insertion, fast, ``func_a`` min / max (ns)
+     - 0.899 / 1.187
+     - 0.880 / 1.157
+     - as at the slow corner
+   * - Skew within ``core_clk``, slow (ns)
+     - 0.571
+     - 0.529
+     - the later sinks came earlier (max -88 ps, min -47 ps). Not traced further
+   * - Modes A and B at one sink (ps)
+     - 1
+     - 5
+     - 4 ps; not traced
+   * - SRAM clock lead (ns)
+     - 0.071 to 0.194
+     - 0.088 to 0.170
+     - the routed repair sets the SRAM taps' delays on each run's own tree (its log's ``sram lead`` lines); not traced further
+   * - Static IR drop VDD / VSS (mV)
+     - 1.38 / 1.50
+     - 1.55 / 1.30
+     - the worst points moved (VDD at a hold buffer at the west edge, x = 13 um; VSS at a leaf clock buffer); the decap does not enter a static analysis. Not traced further
+   * - Power (mW)
+     - 60.99 (clock 27.31, SRAMs 7.45)
+     - 61.81 (clock 27.18, SRAMs 7.45)
+     - +0.82 mW (+1.3%), with the clock's share 0.13 mW lower. Not traced; the 170 spare flops on the clock tree and the added hold buffers are the likely sources, not counted
+   * - Scan, four-state
+     - 8 chains, 0 mismatches; 0 X or Z
+     - the same
+     - none (spare flops stay out of the chains)
+   * - Switch-over phases, netlist slow / fast (ns)
+     - 4.333 / 4.362; 4.342 / 4.353
+     - 4.332 / 4.363; 4.341 / 4.354
+     - 1 ps
+   * - signoff checks
+     - 29 passed, SIGNOFF PASS
+     - 29 passed, SIGNOFF PASS (dev-9's clone, not a release run)
+     - none
+   * - DRC
+     - 590 rules, 0 markers; full DRC 862 rules, 0 markers (drc-10)
+     - 590 rules, 0 markers; full DRC drc-14 running (release-6's GDS: 862 rules, 0 markers, drc-13)
+     - the extra decks now run on the 1.1 layout
+   * - Own checks
+     - 7 of 7
+     - 7 of 7
+     - the hand-off read-back now compares nine timing models, the final-database check counts spares, diodes and decap
+   * - Record
+     - 16 of 16 (dev-5's figures)
+     - 16 of 16 (dev-9's figures)
+     - the record was written again from the 1.1 layout

@@ -666,4 +666,5 @@ drc-14: the kit's full DRC on dev-9's GDS
 ``signoff run signoff/cowlitz_pna.toml --only drc -j 6 --out
 build/signoff_drc_full`` without ``--release`` in dev-9's clone, on its GDS
 ``5799d074d2622660...`` (database ``b1640337fb5c1b67...``), from 00:53.
-DRC14_RESULT
+It was still running when this record was written; its verdict for each
+deck is to be added here.
