@@ -14,13 +14,19 @@ the block. The ports, registers and collisions are in the Cowlitz-PNA
 interface, and the units and their arithmetic in the Cowlitz-PNA
 specification. Both are cited here by section.
 
-Every figure that was measured names the run it comes from. That is
-release-2, ``make signoff`` with signoff's release bars in a clean checkout
-of commit ``457862c`` (Runs, release). ``make integration-figures`` prints
-each table's figures from such a run, so they are kept in tables with a
-column for the run, and the text refers to the tables rather than repeating
-them. Values without a run are design values, fixed by the constraints, the
-floorplan scripts or the documents.
+Every figure that was measured names the run it comes from. That is dev-9, the
+layout of release 1.1: the flow of commit ``c8bfaf2``, then ``make signoff``
+with signoff's release bars in its clone at commit ``a02ef51``, with the
+flow's stages and views reused. It gave SIGNOFF PASS with the release bars and
+7 of 7 own checks (Runs, release, dev-9 sign-off). dev-9 is not a release run.
+The release run of 1.1, from a clean clone, is still to be made, and it must
+build the same final database (``6_final.odb`` ``b1640337...``). Where a
+figure of release 1.0 is given, it comes from release-2, ``make signoff`` with
+signoff's release bars in a clean checkout of commit ``457862c`` (Runs,
+release). ``make integration-figures`` prints each table's figures from such a
+run, so they are kept in tables with a column for the run, and the text refers
+to the tables rather than repeating them. Values without a run are design
+values, fixed by the constraints, the floorplan scripts or the documents.
 
 Outline and pins
 ----------------
@@ -46,11 +52,11 @@ a 3:2 rectangle sized so that standard cells and macros fill 52% of the core.
    :header-rows: 1
 
    * - Figure
-     - release-2
+     - dev-9
    * - Utilization of the core (fill left out)
-     - 52.3%
+     - 53.0%
    * - Standard-cell area
-     - 1.115 mm2
+     - 1.143 mm2
    * - Macro area
      - 0.997 mm2
 
@@ -104,7 +110,7 @@ holds every pin's shape.
      - Ports
      - Pins
      - Edge and layer
-     - Centres in release-2 (um)
+     - Centres in dev-9 (um)
    * - Sample clocks
      - ``smp_a``, ``smp_b``
      - 2
@@ -161,7 +167,7 @@ The SRAMs sit in a north row, a south row and an island at mid-height
 (Cowlitz-PNA specification, Floorplan). Their places follow from the core
 outline by ``flow/floorplan/plan.py``, so they change only with the outline.
 
-.. list-table:: SRAM places in release-2 (um, lower left to upper right)
+.. list-table:: SRAM places in dev-9 (um, lower left to upper right)
    :header-rows: 1
 
    * - Instance
@@ -203,8 +209,8 @@ outline by ``flow/floorplan/plan.py``, so they change only with the outline.
 
 The clock mux and its 67 cells are placed in a field from (9.60, 790.82) to
 (80.62, 861.84) beside the two sample clock pins. Legalization and the
-repairs moved some of them, so in release-2 they lie within (9.60, 790.02) to
-(90.72, 869.40).
+repairs moved some of them, so in dev-9 they lie within (9.60, 786.24) to
+(95.04, 865.62).
 
 The SRAMs use Metal1 to Metal4 inside, with their signal pins on Metal2 and
 their supply pins on Metal4. The block routes signals on Metal2 to
@@ -220,22 +226,22 @@ the supply pins on TopMetal2.
 
    * - Layer
      - Use inside the block
-     - Signal wire in release-2
+     - Signal wire in dev-9
    * - Metal1
      - standard-cell rails, SRAM insides
      - none
    * - Metal2
      - signals, pins on the north and south edges, SRAM insides and pins
-     - 879,003 um
+     - 890,621 um
    * - Metal3
      - signals, pins on the west and east edges, SRAM insides
-     - 1,264,994 um
+     - 1,279,157 um
    * - Metal4
      - signals and clock nets, sample clock pins, SRAM insides and supply pins
-     - 551,225 um
+     - 557,756 um
    * - Metal5
      - signals and clock nets, supply straps over each SRAM (20 um pitch)
-     - 471,606 um
+     - 477,135 um
    * - TopMetal1
      - supply straps, upright, 2.2 um wide
      - none
@@ -266,7 +272,7 @@ west and east die edges or on the straps themselves.
      - Straps
      - Width
      - Pitch of one net
-     - Lowest strap, lower edge in release-2
+     - Lowest strap, lower edge in dev-9
    * - VDD
      - TopMetal2
      - 22
@@ -290,13 +296,14 @@ the chip must keep the sum within its own budget.
    :header-rows: 1
 
    * - Figure
-     - release-2
+     - dev-9
    * - Power, typical corner, ``func_a``, bench workload run
-     - 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW, leakage 0.018 mW)
+     - 61.81 mW (clock 27.18 mW, SRAMs 7.45 mW, leakage 0.055 mW)
    * - Static drop on VDD, worst point
-     - 1.38 mV (0.115%) at (86.64, 1,246.89), at a clock buffer
+     - 1.55 mV (0.129%) at (13.156, 794.115), at a hold-repair delay cell
+       (``hold21442``)
    * - Static drop on VSS, worst point
-     - 1.50 mV (0.125%) at (131.76, 1,273.47), at a clock buffer
+     - 1.30 mV (0.108%) at (605.04, 1,220.55), at a clock buffer
    * - Supply pin shapes used as ideal sources
      - 66 on each net
 
@@ -344,9 +351,10 @@ nine bands of 182.3 um):
      - 671
      - 439
 
-In all, 44,452 ``sg13g2_decap_8`` and 4,089 ``sg13g2_decap_4`` hold
-1,650.0 pF. The south and north bands (r00 and r08) lie along the SRAM rows
-and have the least row area, about 0.12 and 0.11 mm2.
+In dev-9, 44,418 ``sg13g2_decap_8`` and 4,157 ``sg13g2_decap_4`` hold
+1,650.0 pF in all (44,452 and 4,089 in release-6). The south and north bands
+(r00 and r08) lie along the SRAM rows and have the least row area, about 0.12
+and 0.11 mm2.
 
 No dynamic IR analysis has been run on the block: the decap is sized, not
 checked, and the chip's own dynamic analysis should read the block with it.
@@ -421,13 +429,13 @@ the ``smp_a`` and ``smp_b`` pins comes straight off that phase.
    :header-rows: 1
 
    * - Simulation
-     - release-2 (high / low)
+     - dev-9 (high / low)
    * - RTL
      - 4.347 / 4.348 ns
    * - Netlist with SDF and wire delays, slow corner
-     - 4.333 / 4.362 ns
+     - 4.332 / 4.363 ns
    * - Netlist with SDF and wire delays, fast corner
-     - 4.342 / 4.353 ns
+     - 4.341 / 4.354 ns
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,30 +457,30 @@ ports all lie close to the mean, within the port skew in the table.
    :header-rows: 1
 
    * - Clock and mode
-     - slow, release-2
-     - typical, release-2
-     - fast, release-2
-     - Port registers from the mean, slow, release-2
+     - slow, dev-9
+     - typical, dev-9
+     - fast, dev-9
+     - Port registers from the mean, slow, dev-9
    * - ``core_clk`` in ``func_a``, from ``smp_a``
-     - 2.242
-     - 1.452
-     - 1.003
-     - 0.207 (limit 0.5)
+     - 2.236
+     - 1.448
+     - 1.000
+     - 0.196 (limit 0.5)
    * - ``core_clk`` in ``func_b``, from ``smp_b``
-     - 2.240
-     - 1.452
-     - 1.003
-     - 0.207 (limit 0.5)
+     - 2.241
+     - 1.451
+     - 1.001
+     - 0.196 (limit 0.5)
    * - ``pclk`` in ``func_a`` and ``func_b``
-     - 1.968
-     - 1.253
-     - 0.849
-     - 0.167 (limit 0.6)
+     - 2.112
+     - 1.347
+     - 0.915
+     - 0.137 (limit 0.6)
    * - ``scan_clk`` in ``scan_shift``
-     - 2.187
-     - 1.412
-     - 0.971
-     - 0.406 (limit 1.2)
+     - 2.269
+     - 1.461
+     - 1.001
+     - 0.307 (limit 1.2)
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -481,7 +489,7 @@ The latency report (``make latency-report``, and ``clock_latency.txt`` of the
 hand-off) gives the rising arrival at every flop and SRAM clock pin from the
 clock pin, late, with the derates taken off and the ``sg13g2_buf_4`` at the
 pin included. It is timed on the hand-off's extraction of each corner, whose
-capacitance is scaled as sign-off scales its own. A copy of release-2's
+capacitance is scaled as sign-off scales its own. A copy of dev-9's
 report is kept as ``doc/clock_latency.txt``. The limits are 2.7 ns of
 insertion delay at the slow corner, 0.6 ns of skew within ``core_clk``, 150 ps
 between modes A and B, and SRAM clock pins at most 0.3 ns ahead of the flops'
@@ -491,59 +499,59 @@ mean (Cowlitz-PNA specification, Clock tree and insertion delay).
    :header-rows: 1
 
    * - Mode and sinks
-     - slow min, release-2
-     - slow max, release-2
-     - fast min, release-2
-     - fast max, release-2
-   * - ``func_a``, ``core_clk``, 6,406 sinks
-     - 2.029
-     - 2.599
-     - 0.899
-     - 1.187
-   * - ``func_a``, ``core_clk`` flops only (6,396)
-     - 2.029
-     - 2.599
-     - 0.911
-     - 1.187
+     - slow min, dev-9
+     - slow max, dev-9
+     - fast min, dev-9
+     - fast max, dev-9
+   * - ``func_a``, ``core_clk``, 6,576 sinks
+     - 1.982
+     - 2.511
+     - 0.880
+     - 1.157
+   * - ``func_a``, ``core_clk`` flops only (6,566)
+     - 1.982
+     - 2.511
+     - 0.880
+     - 1.157
    * - ``func_a``, ``core_clk`` SRAM clock pins (10, two on each record SRAM)
-     - 2.050
-     - 2.173
-     - 0.899
-     - 0.953
-   * - ``func_b``, ``core_clk``, 6,406 sinks
-     - 2.027
-     - 2.598
-     - 0.900
-     - 1.188
-   * - ``scan_shift``, ``core_clk`` tree from ``scan_clk``
-     - 1.986
-     - 2.556
-     - 0.874
-     - 1.162
-   * - ``func_a`` and ``func_b``, ``pclk``, 334 flops
-     - 1.802
-     - 2.096
-     - 0.769
-     - 0.929
-   * - ``scan_shift``, ``pclk`` tree from ``scan_clk``
-     - 1.783
-     - 2.077
-     - 0.743
+     - 2.070
+     - 2.151
      - 0.902
+     - 0.949
+   * - ``func_b``, ``core_clk``, 6,576 sinks
+     - 1.986
+     - 2.515
+     - 0.881
+     - 1.159
+   * - ``scan_shift``, ``core_clk`` tree from ``scan_clk``
+     - 2.025
+     - 2.554
+     - 0.887
+     - 1.164
+   * - ``func_a`` and ``func_b``, ``pclk``, 334 flops
+     - 2.024
+     - 2.251
+     - 0.857
+     - 1.016
+   * - ``scan_shift``, ``pclk`` tree from ``scan_clk``
+     - 1.965
+     - 2.191
+     - 0.817
+     - 0.976
 
 .. list-table:: Clock tree figures from the latency report
    :header-rows: 1
 
    * - Figure
-     - release-2
+     - dev-9
    * - Skew within ``core_clk``, slow
-     - 0.571 ns
+     - 0.529 ns
    * - SRAM clock pins ahead of the flops' mean
-     - 0.071 to 0.194 ns (mean 2.244 ns in ``func_a``, 2.243 ns in ``func_b``)
+     - 0.088 to 0.170 ns (mean 2.239 ns in ``func_a``, 2.244 ns in ``func_b``)
    * - Modes A and B at one sink, slow / fast
-     - 1 ps / 1 ps
+     - 5 ps / 2 ps
    * - Clock-pin slew, typical corner, worst
-     - 87.2 ps (limit 150 ps)
+     - 130.5 ps (limit 150 ps)
 
 Port budgets
 ------------
@@ -603,7 +611,7 @@ period. ``scan_mode`` and ``scan_en`` are held by case analysis in every mode
 (0 in ``func_a`` and ``func_b``, 1 in ``scan_shift``).
 
 The table below gives the worst slack through the ports of each interface,
-timed on the release-2 database with sign-off's parasitics and the committed
+timed on the dev-9 database with sign-off's parasitics and the committed
 SDC of each mode. ``m_axis_tready`` and the sample bus have the least setup
 slack, in mode A. Two APB address pins whose nets reach only antenna diodes
 (``apb_addr[0]`` and ``apb_addr[1]``, unused by the decoder) have no path and
@@ -613,69 +621,69 @@ are left out.
    :header-rows: 1
 
    * - Ports
-     - ``func_a`` setup, slow, release-2
-     - ``func_a`` hold, fast, release-2
-     - ``func_b`` setup, slow, release-2
-     - ``func_b`` hold, fast, release-2
+     - ``func_a`` setup, slow, dev-9
+     - ``func_a`` hold, fast, dev-9
+     - ``func_b`` setup, slow, dev-9
+     - ``func_b`` hold, fast, dev-9
    * - sample bus
-     - 1.915 (``sample_valid``)
-     - 0.151
-     - 3.180
-     - 0.151
+     - 2.084 (``sample_valid``)
+     - 0.239
+     - 3.349
+     - 0.239
    * - ``pulse_present``
-     - 3.850
-     - 0.175
-     - 5.115
-     - 0.175
+     - 3.841
+     - 0.176
+     - 5.106
+     - 0.176
    * - ``m_axis_tready``
-     - 0.558
-     - 0.266
-     - 1.823
-     - 0.266
+     - 0.612
+     - 0.267
+     - 1.877
+     - 0.267
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 3.107
-     - 0.122
-     - 4.372
-     - 0.122
+     - 2.894
+     - 0.199
+     - 4.159
+     - 0.199
    * - APB inputs
-     - 4.043
-     - 0.101
-     - 4.043
-     - 0.101
+     - 4.226
+     - 0.102
+     - 4.226
+     - 0.102
    * - APB outputs
-     - 7.800
-     - 0.221
-     - 7.800
-     - 0.221
+     - 7.861
+     - 0.276
+     - 7.861
+     - 0.276
    * - ``rst_n`` (recovery to the synchronizer)
-     - 7.524
+     - 7.528
      -
-     - 8.829
+     - 8.833
      -
    * - ``presetn`` (recovery to the synchronizers)
-     - 7.753
+     - 7.810
      -
-     - 7.753
+     - 7.810
      -
 
 .. list-table:: Worst slack through the test ports in ``scan_shift`` (ns)
    :header-rows: 1
 
    * - Ports
-     - setup, slow, release-2
-     - hold, fast, release-2
+     - setup, slow, dev-9
+     - hold, fast, dev-9
    * - ``scan_in``
-     - 20.582
-     - 0.274
+     - 20.606
+     - 0.241
    * - ``scan_out``
-     - 21.210
-     - 0.202
+     - 21.311
+     - 0.200
    * - ``rst_n`` (straight to the flops)
-     - 17.318
-     - 0.259
+     - 17.193
+     - 0.268
    * - ``presetn`` (straight to the flops and the dividers)
-     - 4.847
-     - 0.311
+     - 4.751
+     - 0.285
 
 Resets
 ------
@@ -827,7 +835,7 @@ and stitched by placement. Chain i runs from ``scan_in[i]`` to
 hold them, and a chain passes from them to the ``core_clk`` registers through a
 lockup latch.
 
-.. list-table:: Chains in release-2
+.. list-table:: Chains in dev-9
    :header-rows: 1
 
    * - Chain
@@ -863,8 +871,8 @@ The tester holds ``scan_mode`` at 1 for the whole test. It selects
 bypasses both reset synchronizers. ``scan_en`` at 1 makes every scan flop
 take its scan input and opens every unit clock gate. ``scan_clk`` shifts at
 40 ns (25 MHz), and each port is budgeted at 16 ns against it. Loading a chain
-takes 842 shift cycles. In release-2 the gate-level flush passed on every
-chain with no mismatch, and 6,730 of 6,730 scan flops were in the chains.
+takes 842 shift cycles. In dev-9 the gate-level flush passed on every chain
+with no mismatch, and 6,730 of 6,730 scan flops were in the chains.
 
 Not scanned:
 
@@ -934,7 +942,7 @@ function, and the twiddle and gain SRAMs also through the APB windows.
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - twiddle unit, APB window 0x400 to 0x7FF
 
-.. list-table:: Tied pins, as found in the release-2 database
+.. list-table:: Tied pins, as found in the dev-9 database
    :header-rows: 1
 
    * - Pins
@@ -1017,24 +1025,25 @@ views).
      - the latency report of the final database, both corners, every mode
      - balancing the neighbours' clocks to the block's mean arrival
 
-Each model is checked against the block's own STA of its mode and corner
-at the sample bus, ``pulse_present``, AXI4-Stream and APB ports. The scan
-ports are not judged there: in ``func_a`` and ``func_b`` only a max delay
-that ignores clock latency bounds them, which a model cannot carry, and in
+Each model is checked against the block's own STA of its mode and corner at
+the sample bus, ``pulse_present``, AXI4-Stream and APB ports. The scan ports
+are not judged there: in ``func_a`` and ``func_b`` only a max delay that
+ignores clock latency bounds them, which a model cannot carry, and in
 ``scan_shift`` the models' ``scan_out`` was up to 6.3 ps off against the 5 ps
-held for the other ports. Time the scan ports, mode B's clock switch and
-every path that the models simplify with the netlist, the SPEF and the SDC of
-the mode. The models' setup and hold checks carry no on-chip variation, since
+held for the other ports. Time the scan ports, mode B's clock switch and every
+path that the models simplify with the netlist, the SPEF and the SDC of the
+mode. The models' setup and hold checks carry no on-chip variation, since
 ``write_timing_model`` sets the derates aside. With the block's 5% derates
-applied they are optimistic by up to 349 ps of setup (APB, ``scan_shift``,
-slow) and 160 ps of hold (sample bus, slow) on release 1.0's database, so a
-chip that times against the models must add that margin or use the netlist
-and SPEF. Without derates they agree with the block's own STA within 2.5 ps
-of setup and -1.0 to +6.3 ps of hold. The port budgets of the standalone SDC
-differ from the committed SDC's by 35 to 113 ps, uniformly per clock,
-because the committed SDC takes the reference register's derated arrival
-with its pessimism credit and the standalone one the mean arrival (Runs,
-hand-off views).
+applied they are optimistic by up to 353 ps of setup (APB, ``scan_shift``,
+slow) and 167 ps of hold (APB, ``func_a`` and ``func_b``, slow) on dev-9's
+database (349 ps and 160 ps on release 1.0's), so a chip that times against
+the models must add that margin or use the netlist and SPEF. Without derates
+they agree with the block's own STA within +2.5 ps of setup and +7.3 ps of
+hold in dev-9, inside the check's 10 ps for output hold (Runs, release, dev-9
+sign-off). The port budgets of the standalone SDC differ from the committed
+SDC's by 35 to 113 ps, uniformly per clock, because the committed SDC takes
+the reference register's derated arrival with its pessimism credit and the
+standalone one the mean arrival (Runs, hand-off views).
 
 ``make handoff`` keeps a content hash of what the views are made from (the
 final database and GDS, the hand-off scripts, the constraints and the kit's
@@ -1094,25 +1103,41 @@ What was not checked at block level:
 
 Estimates and open items:
 
-- release-2 gave SIGNOFF PASS with signoff's release bars, and every own
-  check passed (Runs, release). Its DRC ran the kit's main deck (590 rules,
-  0 markers); signoff leaves the kit's extra rule decks out of a release of
-  over 10,000 cells, and checks no layer density.
+- dev-9 gave SIGNOFF PASS with signoff's release bars and 7 of 7 own checks,
+  with its flow's stages and views reused, so it is not a release run. The
+  release run of 1.1, from a clean clone, is still to be made and must build
+  the same final database (``6_final.odb`` ``b1640337...``) (Runs, release).
+  Release 1.0's run, release-2, gave SIGNOFF PASS with the same bars from a
+  clean checkout.
+- dev-9's DRC at sign-off ran the kit's main deck (590 rules, 0 markers);
+  signoff leaves the kit's extra rule decks out of a release of over 10,000
+  cells, and checks no layer density. The kit's full DRC, every extra deck
+  included (862 rules), found 0 markers on release 1.0's GDS (Runs, release
+  1.1 layout) and on release-6's, a 1.1 layout of the same flow but for the
+  clock tree's step and the hold margin (Runs, release). Its result on
+  dev-9's GDS is still open.
 - The flow gives identical netlists and placed databases at any checkout
   path since synthesis drops its source attributes (Runs, reproducibility).
 - The pin places inside their fields, the mean clock arrivals and the
-  insertion delays belong to the run. Those of release-2 are the ones to
-  balance the chip's neighbours to.
-- The power of 60.99 mW (release-2) is one workload at the typical corner and
+  insertion delays belong to the run. Those of dev-9 are the ones to balance
+  the chip's neighbours to for release 1.1, whose release run must build the
+  same final database. For release 1.0 they are those of release-2.
+- The power of 61.81 mW (dev-9) is one workload at the typical corner and
   comes from a zero-delay activity.
 - The duty-cycle budget of the clock mux (40 ps) assumes a 50% duty cycle at
   the sample clock pins. The chip's own distortion is not budgeted here.
-- The port slack table was timed with the committed SDC on the release-2
+- The port slack table was timed with the committed SDC on the dev-9
   database. The chip's real drivers and loads replace the ``sg13g2_buf_4`` and
   20 fF of the budgets.
-- The block's hold margin is small at two places: +0.059 ns at the twiddle
-  SRAM's data input in ``func_a`` at the fast corner, and +0.072 ns at
-  ``u_record_b``'s data input (``A_DIN[21]``) in ``scan_shift`` at the fast
-  corner. The routed repair inserts the SRAM taps' delay buffers and
-  repairs hold in one step, before the new clock nets have parasitics, so it
-  misjudges the later SRAM clock (Runs, routing).
+- The block's timing margin. In the 1.1 layout (dev-9) the worst hold slack
+  is +0.102 ns in ``func_a`` and ``func_b`` at the fast corner, on the path
+  from the APB input ``apb_addr[11]`` to ``u_apb_regs.access_gain``, and
+  +0.130 ns in ``scan_shift`` at the fast corner. The worst setup slack is
+  +0.224 ns, in ``func_a`` at the slow corner. In release 1.0 (release-2)
+  hold was small at two places: +0.059 ns at the twiddle SRAM's data input in
+  ``func_a`` at the fast corner, and +0.072 ns at ``u_record_b``'s data input
+  (``A_DIN[21]``) in ``scan_shift`` at the fast corner. 1.0's routed repair
+  inserted the SRAM taps' delay buffers and repaired hold in one step, before
+  the new clock nets had parasitics, so it misjudged the later SRAM clock
+  (Runs, routing). The 1.1 flow adds a hold round on the routed wires, with a
+  margin of 0.15 ns (Runs, release).
