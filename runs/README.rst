@@ -338,7 +338,7 @@ Area is the standard-cell area, fill left out.
      - not run
      - not run
      - not run
-     - running when recorded
+     - no verdict: 7 of 9 deck reports written (0 markers) when recorded; ends with its session
      - not run
      - release.rst
    * - sw-1, sw-2

@@ -666,5 +666,10 @@ drc-14: the kit's full DRC on dev-9's GDS
 ``signoff run signoff/cowlitz_pna.toml --only drc -j 6 --out
 build/signoff_drc_full`` without ``--release`` in dev-9's clone, on its GDS
 ``5799d074d2622660...`` (database ``b1640337fb5c1b67...``), from 00:53.
-It was still running when this record was written; its verdict for each
-deck is to be added here.
+It was still running when this record was written (03:00), and it ends
+with the session that runs it: at 03:00 the reports of the main deck's three
+parts and of extra decks 1, 2, 3 and 5 had been written, each with 0
+markers; extra decks 0 and 4 (latch-up) had not ended. A report written
+before a run ends is no verdict: the run has to be made again, to its end,
+on the same GDS (dev-9's, or a release run's whose final database equals
+dev-9's).

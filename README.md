@@ -220,7 +220,8 @@ Open:
   release run must build the same final database (`b1640337...`); the
   release table's 1.1 row waits for it.
 - The kit's full DRC on the 1.1 layout (drc-14, dev-9's GDS) had not ended
-  when this was written. On release-6's GDS it found 0 markers in every deck
+  when this was written (7 of 9 deck reports, 0 markers), and has to be run
+  again to its end on the release layout's GDS. On release-6's GDS it found 0 markers in every deck
   (drc-13, 862 rules), and on release 1.0's likewise (drc-10).
 - The integration notes' figures come from dev-9, not from a release run.
 - Hold: 1.1 aims at +0.10 ns everywhere. The hold round at a margin of
