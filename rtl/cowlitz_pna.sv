@@ -42,6 +42,8 @@ module cowlitz_pna #(
   logic sel_b;
   logic alive_a;
   logic alive_b;
+  logic seen_a;
+  logic seen_b;
   logic ack_a;
   logic ack_b;
 
@@ -52,12 +54,15 @@ module cowlitz_pna #(
     .scan_mode (scan_mode),
     .pclk_in   (pclk),
     .presetn   (presetn),
+    .rst_n     (rst_n),
     .pclk      (apb_clk),
     .apb_rst_n (apb_rst_n),
     .sel_b     (sel_b),
     .core_clk  (core_clk),
     .alive_a   (alive_a),
     .alive_b   (alive_b),
+    .seen_a    (seen_a),
+    .seen_b    (seen_b),
     .ack_a     (ack_a),
     .ack_b     (ack_b)
   );
@@ -130,6 +135,8 @@ module cowlitz_pna #(
     .apb_irq          (apb_irq),
     .alive_a          (alive_a),
     .alive_b          (alive_b),
+    .seen_a           (seen_a),
+    .seen_b           (seen_b),
     .ack_a            (ack_a),
     .ack_b            (ack_b),
     .sel_b            (sel_b),
@@ -470,8 +477,10 @@ module cowlitz_pna #(
   logic        tw_rd_en;
   logic [8:0]  tw_index;
   logic [15:0] tw_c;
+  logic        tw_c_negate;
   logic [15:0] tw_s;
   logic        fft_done;
+  logic [3:0]  record_scale;
   logic        acc_done;
   logic        acc_rd_en;
   logic [9:0]  acc_rd_point;
@@ -485,6 +494,8 @@ module cowlitz_pna #(
     .record_release (record_release),
     .record_dropped (record_dropped),
     .busy           (engine_busy),
+    .cfg_scale      (cfg_scale),
+    .record_scale   (record_scale),
     .rec_ren        (rec_ren),
     .rec_raddr      (rec_raddr),
     .rec_a_rdata    (rec_a_rdata),
@@ -502,6 +513,7 @@ module cowlitz_pna #(
     .tw_rd_en       (tw_rd_en),
     .tw_index       (tw_index),
     .tw_c           (tw_c),
+    .tw_c_negate    (tw_c_negate),
     .tw_s           (tw_s),
     .fft_done       (fft_done),
     .acc_done       (acc_done),
@@ -537,23 +549,24 @@ module cowlitz_pna #(
   logic [31:0] tw_sram_rdata;
 
   pna_twiddle u_twiddle_unit (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .tw_rd_en   (tw_rd_en),
-    .tw_index   (tw_index),
-    .tw_c       (tw_c),
-    .tw_s       (tw_s),
-    .sram_en    (tw_sram_en),
-    .sram_we    (tw_sram_we),
-    .sram_addr  (tw_sram_addr),
-    .sram_wdata (tw_sram_wdata),
-    .sram_rdata (tw_sram_rdata),
-    .tbl_req    (tbl_req & ~tbl_gain),
-    .tbl_write  (tbl_write),
-    .tbl_addr   (tbl_addr[7:0]),
-    .tbl_wdata  (tbl_wdata),
-    .tbl_ack    (tw_tbl_ack),
-    .tbl_rdata  (tw_tbl_rdata)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .tw_rd_en    (tw_rd_en),
+    .tw_index    (tw_index),
+    .tw_c        (tw_c),
+    .tw_c_negate (tw_c_negate),
+    .tw_s        (tw_s),
+    .sram_en     (tw_sram_en),
+    .sram_we     (tw_sram_we),
+    .sram_addr   (tw_sram_addr),
+    .sram_wdata  (tw_sram_wdata),
+    .sram_rdata  (tw_sram_rdata),
+    .tbl_req     (tbl_req & ~tbl_gain),
+    .tbl_write   (tbl_write),
+    .tbl_addr    (tbl_addr[7:0]),
+    .tbl_wdata   (tbl_wdata),
+    .tbl_ack     (tw_tbl_ack),
+    .tbl_rdata   (tw_tbl_rdata)
   );
 
   pna_sram_1p_256x32 u_twiddle (
@@ -588,7 +601,7 @@ module cowlitz_pna #(
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .cfg_scale     (cfg_scale),
+    .cfg_scale     (record_scale),
     .fft_done      (fft_done),
     .acc_done      (acc_done),
     .acc_rd_en     (acc_rd_en),
@@ -596,6 +609,7 @@ module cowlitz_pna #(
     .acc_rd_data   (acc_rd_data),
     .engine_busy   (engine_busy),
     .cmd_clear     (cmd_clear),
+    .cmd_readout   (cmd_readout),
     .clearing      (clearing),
     .clear_pending (clear_pending),
     .records_count (records_count),

@@ -16,6 +16,8 @@ module pna_apb_regs (
 
   input  logic        alive_a,
   input  logic        alive_b,
+  input  logic        seen_a,           // the monitor has seen its source run since presetn
+  input  logic        seen_b,
   input  logic        ack_a,
   input  logic        ack_b,
   output logic        sel_b,
@@ -374,7 +376,7 @@ module pna_apb_regs (
   logic switch_apply;
 
   assign current_dead = sel_b ? ~alive_b : ~alive_a;
-  assign target_alive = mode ? alive_b : alive_a;
+  assign target_alive = mode ? (alive_b & seen_b) : (alive_a & seen_a);
   assign switch_apply = switch_pending & target_alive & (pipeline_idle | current_dead);
 
   // The applied source survives presetn alone, so a running record or readout keeps its clock.
@@ -529,8 +531,8 @@ module pna_apb_regs (
   assign drained = (drain_count == 6'h3F);
 
   // COLLECTION SETTINGS
-  // SCALE and PP_A_ONLY are taken at each collection start, because a record still in the engine is
-  // accumulated after collection stops and pulse_present runs for two cycles after COLLECT is cleared.
+  // SCALE and PP_A_ONLY are taken at each collection start, because pulse_present runs for two cycles
+  // after COLLECT is cleared. The engine keeps the SCALE of each record it takes.
   logic [3:0] scale_run;
   logic       pp_a_only_run;
 
@@ -573,25 +575,29 @@ module pna_apb_regs (
     if (!link_rst_n) begin
       request_seen_core <= 1'b0;
       done_toggle       <= 1'b0;
-      cmd_clear         <= 1'b0;
-      cmd_readout       <= 1'b0;
     end else begin
-      cmd_clear   <= 1'b0;
-      cmd_readout <= 1'b0;
-
       if (adopt) begin
         request_seen_core <= request_core;
         done_toggle       <= request_core;
       end else if (request_new) begin
         request_seen_core <= request_core;
         if (access_command) begin
-          cmd_clear   <= access_wdata[0];
-          cmd_readout <= access_wdata[1];
           done_toggle <= request_core;
         end
       end else if (table_busy & table_ack) begin
         done_toggle <= request_seen_core;
       end
+    end
+  end
+
+  // A taken command is carried out through presetn, as a taken table access is.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cmd_clear   <= 1'b0;
+      cmd_readout <= 1'b0;
+    end else begin
+      cmd_clear   <= command_take & access_wdata[0];
+      cmd_readout <= command_take & access_wdata[1];
     end
   end
 

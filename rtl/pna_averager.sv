@@ -13,6 +13,7 @@ module pna_averager (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        engine_busy,
   input  logic        cmd_clear,
+  input  logic        cmd_readout,
   output logic        clearing,
   output logic        clear_pending,
   output logic [15:0] records_count,
@@ -125,6 +126,10 @@ module pna_averager (
   endfunction
 
   // SCHEDULER
+  // Clears, readouts and the accumulate step of the record in the engine run in the order of their
+  // requests. A clear or readout requested while a record is in the engine comes after that record
+  // (post side), any other before it (pre side). Up to two clears can wait, one on each side. A
+  // second readout request joins the waiting one at its place.
   logic        fft_done_delayed;
   logic        acc_pending;
   logic        acc_active;
@@ -135,11 +140,26 @@ module pna_averager (
   logic        grant_rise;
   logic [8:0]  clear_addr;
   logic        last_write;
+  logic        clear_pre;        // clear waiting before the record in the engine
+  logic        clear_post;       // clear waiting after it
+  logic        readout_post;     // the waiting readout comes after the record in the engine
+  logic        readout_first_pre;
+  logic        readout_first_post;
+  logic        readout_waiting;
+  logic        readout_pre;
+  logic        readout_new;
+  logic        post_side;
 
-  assign acc_start   = acc_pending & ~acc_active & ~clearing & ~ro_grant;
-  assign clear_start = clear_pending & ~clearing & ~engine_busy & ~ro_grant & ~acc_pending & ~acc_active;
-  assign grant_start = ro_req & ~ro_grant & ~engine_busy & ~clearing & ~clear_pending & ~acc_pending & ~acc_active;
+  assign readout_waiting = ro_req & ~ro_grant;
+  assign readout_pre     = readout_waiting & ~readout_post;
+  assign readout_new     = cmd_readout & (~ro_req | grant_rise);
+  assign post_side       = engine_busy & ~acc_done;
+
+  assign acc_start   = acc_pending & ~acc_active & ~clearing & ~ro_grant & ~clear_pre & ~readout_pre;
+  assign clear_start = clear_pre & ~clearing & ~ro_grant & ~acc_active & ~(readout_pre & readout_first_pre);
+  assign grant_start = readout_pre & ~clearing & ~acc_active & ~(clear_pre & ~readout_first_pre);
   assign grant_rise  = ro_grant & ~grant_delayed;
+  assign clear_pending = clear_pre | clear_post;
 
   // Either a level or a pulse from the engine starts one accumulate step.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,14 +182,57 @@ module pna_averager (
     end
   end
 
+  // REQUEST ORDER
+  // When the record leaves the engine, the post side becomes the pre side. In one CMD write the
+  // clear comes first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pre          <= 1'b0;
+      clear_post         <= 1'b0;
+      readout_post       <= 1'b0;
+      readout_first_pre  <= 1'b0;
+      readout_first_post <= 1'b0;
+    end else begin
+      if (acc_done) begin
+        clear_pre         <= clear_post | cmd_clear;
+        clear_post        <= 1'b0;
+        readout_post      <= 1'b0;
+        readout_first_pre <= clear_post ? readout_first_post : (ro_req & ~grant_rise);
+      end else begin
+        if (clear_start) begin
+          clear_pre <= 1'b0;
+        end
+        if (cmd_clear) begin
+          if (post_side) begin
+            if (!clear_post) begin
+              clear_post         <= 1'b1;
+              readout_first_post <= ro_req & ~grant_rise & readout_post;
+            end
+          end else if (!clear_pre || clear_start) begin
+            clear_pre         <= 1'b1;
+            readout_first_pre <= ro_req & ~grant_rise & ~readout_post;
+          end
+        end
+        if (readout_new) begin
+          readout_post <= post_side;
+          if (post_side) begin
+            if (clear_post | cmd_clear) begin
+              readout_first_post <= 1'b0;
+            end
+          end else if ((clear_pre & ~clear_start) | cmd_clear) begin
+            readout_first_pre <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // The spectra are cleared after every reset release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_pending <= 1'b0;
-      clearing      <= 1'b1;
-      clear_addr    <= 9'd0;
+      clearing   <= 1'b1;
+      clear_addr <= 9'd0;
     end else begin
-      clear_pending <= cmd_clear | (clear_pending & ~clear_start);
       if (clear_start) begin
         clearing   <= 1'b1;
         clear_addr <= 9'd0;

@@ -9,6 +9,7 @@ module pna_butterfly (
   input  logic [63:0] bank0_rdata,
   input  logic [63:0] bank1_rdata,
   input  logic [15:0] tw_c,
+  input  logic        tw_c_negate,    // the twiddle's real part is -tw_c
   input  logic [15:0] tw_s,
 
   input  logic        run,            // pipeline clock enable
@@ -126,7 +127,7 @@ module pna_butterfly (
       select_x_im <= word_x[32+WIDTH-1:32];
       select_swap <= capture_swap;
       for (int digit = 0; digit < DIGITS; digit++) begin
-        select_c_digits[digit] <= booth_digit(c_bits[2*digit +: 3]);
+        select_c_digits[digit] <= booth_digit(c_bits[2*digit +: 3]) ^ {tw_c_negate, 2'b00};
         select_s_digits[digit] <= booth_digit(s_bits[2*digit +: 3]);
       end
     end

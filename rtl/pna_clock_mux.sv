@@ -6,6 +6,7 @@ module pna_clock_mux (
   input  logic scan_mode,
   input  logic pclk_in,
   input  logic presetn,
+  input  logic rst_n,
   output logic pclk,
   input  logic apb_rst_n,
   input  logic sel_b,
@@ -15,6 +16,8 @@ module pna_clock_mux (
   output logic alive_a,
   output logic alive_b,
   /* verilator lint_on SYNCASYNCNET */
+  output logic seen_a,
+  output logic seen_b,
   output logic ack_a,
   output logic ack_b
 );
@@ -114,17 +117,20 @@ module pna_clock_mux (
   assign edge_a = divided_a ^ divided_last_a;
   assign edge_b = divided_b ^ divided_last_b;
 
-  // A source counts as alive after an APB reset, so that presetn never kills a running clock.
+  // A source counts as alive after an APB reset, so that presetn never kills a running clock. A
+  // switch waits for seen, because alive alone does not yet tell a stopped source.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       divided_last_a <= 1'b0;
       gap_a          <= 4'd0;
       run_a          <= 2'd0;
       alive_a        <= 1'b1;
+      seen_a         <= 1'b0;
     end else begin
       divided_last_a <= divided_a;
       if (edge_a) begin
-        gap_a <= 4'd0;
+        gap_a  <= 4'd0;
+        seen_a <= 1'b1;
         if (!alive_a) begin
           run_a <= run_a + 2'd1;
           if (run_a == 2'd3) begin
@@ -147,10 +153,12 @@ module pna_clock_mux (
       gap_b          <= 4'd0;
       run_b          <= 2'd0;
       alive_b        <= 1'b1;
+      seen_b         <= 1'b0;
     end else begin
       divided_last_b <= divided_b;
       if (edge_b) begin
-        gap_b <= 4'd0;
+        gap_b  <= 4'd0;
+        seen_b <= 1'b1;
         if (!alive_b) begin
           run_b <= run_b + 2'd1;
           if (run_b == 2'd3) begin
@@ -168,8 +176,10 @@ module pna_clock_mux (
   end
 
   // ENABLE SYNCHRONIZERS
-  // The enable and kill synchronizers are reset only while their source is declared dead.
-  // A stopped clock cannot flush them, and presetn must not stop a running core clock.
+  // The enable and kill synchronizers are reset while their source is declared dead and while both
+  // resets are asserted, as at power-up. A stopped clock cannot flush them, and presetn alone must
+  // not stop a running core clock.
+  logic power_rst_n;
   logic dead_rst_n_a;
   logic dead_rst_n_b;
   logic smp_a_n;
@@ -183,18 +193,19 @@ module pna_clock_mux (
 
   pna_reset_sync u_dead_reset_a (
     .clk       (smp_a),
-    .rst_n_in  (alive_a),
+    .rst_n_in  (alive_a & power_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (dead_rst_n_a)
   );
 
   pna_reset_sync u_dead_reset_b (
     .clk       (smp_b),
-    .rst_n_in  (alive_b),
+    .rst_n_in  (alive_b & power_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (dead_rst_n_b)
   );
 
+  assign power_rst_n = presetn | rst_n;
   assign smp_a_n = ~smp_a;
   assign smp_b_n = ~smp_b;
 

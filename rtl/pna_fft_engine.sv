@@ -8,6 +8,8 @@ module pna_fft_engine (
   output logic        record_release,
   output logic        record_dropped,
   output logic        busy,
+  input  logic [3:0]  cfg_scale,
+  output logic [3:0]  record_scale,     // SCALE of the collection that gave the record
 
   output logic        rec_ren,
   output logic [8:0]  rec_raddr,
@@ -28,6 +30,7 @@ module pna_fft_engine (
   output logic        tw_rd_en,
   output logic [8:0]  tw_index,
   input  logic [15:0] tw_c,
+  input  logic        tw_c_negate,
   input  logic [15:0] tw_s,
 
   output logic        fft_done,
@@ -119,6 +122,15 @@ module pna_fft_engine (
           end
         end
       endcase
+    end
+  end
+
+  // RECORD SCALE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_scale <= 4'd4;
+    end else if (accept) begin
+      record_scale <= cfg_scale;
     end
   end
 
@@ -297,6 +309,7 @@ module pna_fft_engine (
     .bank0_rdata  (bank0_rdata),
     .bank1_rdata  (bank1_rdata),
     .tw_c         (tw_c),
+    .tw_c_negate  (tw_c_negate),
     .tw_s         (tw_s),
     .run          (run),
     .load         (load_valid[1]),

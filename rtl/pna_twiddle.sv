@@ -6,6 +6,7 @@ module pna_twiddle (
   input  logic        tw_rd_en,
   input  logic [8:0]  tw_index,
   output logic [15:0] tw_c,
+  output logic        tw_c_negate,
   output logic [15:0] tw_s,
 
   output logic        sram_en,
@@ -63,7 +64,8 @@ module pna_twiddle (
   end
 
   // SYMMETRY
-  // Indices from 256 on use W(k) = -j W(k - 256), that is (c, s) = (-s, c).
+  // Indices from 256 on use W(k) = -j W(k - 256), that is (c, s) = (-s, c). The sign of c goes to
+  // the multiplier as a flag, because -s does not fit 16 bits for s = -32768.
   logic [15:0] word_c;
   logic [15:0] word_s;
 
@@ -72,15 +74,18 @@ module pna_twiddle (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tw_c <= '0;
-      tw_s <= '0;
+      tw_c        <= '0;
+      tw_c_negate <= 1'b0;
+      tw_s        <= '0;
     end else if (read_valid[1]) begin
       if (read_quadrant[1]) begin
-        tw_c <= -word_s;
-        tw_s <= word_c;
+        tw_c        <= word_s;
+        tw_c_negate <= 1'b1;
+        tw_s        <= word_c;
       end else begin
-        tw_c <= word_c;
-        tw_s <= word_s;
+        tw_c        <= word_c;
+        tw_c_negate <= 1'b0;
+        tw_s        <= word_s;
       end
     end
   end
