@@ -13,4 +13,6 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks core
 set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks pclk] [get_property [get_clocks pclk] period]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks smp_a] [get_property [get_clocks smp_a] period]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks smp_b] [get_property [get_clocks smp_b] period]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks smp_a] [get_property [get_clocks smp_a] period]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks smp_b] [get_property [get_clocks smp_b] period]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -28,11 +28,12 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 source [file join $here crossings_sample.sdc]
 
-# RESET TO THE DIVIDERS
-# In shift presetn reaches the dividers' reset pins straight through the bypassed synchronizers, asynchronously
-# to the sample clocks. The path is bounded by the port budget and one period of the divider's clock.
-set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks smp_a] [expr {16.0 + [get_property [get_clocks smp_a] period]}]
-set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks smp_b] [expr {16.0 + [get_property [get_clocks smp_b] period]}]
+# RESETS TO THE SAMPLE CLOCKS
+# In shift presetn reaches the dividers' reset pins, and presetn and rst_n the enable synchronizers' reset pins,
+# straight through the bypassed synchronizers, asynchronously to the sample clocks. Each path is bounded by the
+# port budget and one period of the capturing clock.
+set_max_delay -ignore_clock_latency -from [get_ports {presetn rst_n}] -to [get_clocks smp_a] [expr {16.0 + [get_property [get_clocks smp_a] period]}]
+set_max_delay -ignore_clock_latency -from [get_ports {presetn rst_n}] -to [get_clocks smp_b] [expr {16.0 + [get_property [get_clocks smp_b] period]}]
 
 # TABLE MEMORIES
 # Shift leaves what the twiddle and gain SRAMs store unobserved: with scan_en held every register takes its

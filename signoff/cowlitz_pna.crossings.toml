@@ -2,14 +2,14 @@
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
-reason = "rst_n is released through two flops on core_clk"
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_clock_mux.u_dead_reset_a.stage1", "u_clock_mux.u_dead_reset_a.stage2", "u_clock_mux.u_dead_reset_b.stage1", "u_clock_mux.u_dead_reset_b.stage2"]
+reason = "rst_n is released through two flops on core_clk, and with presetn through two flops on each sample clock for the enable synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_clock_mux.u_divider_reset_a.stage1", "u_clock_mux.u_divider_reset_a.stage2", "u_clock_mux.u_divider_reset_b.stage1", "u_clock_mux.u_divider_reset_b.stage2"]
-reason = "presetn is released through two flops on pclk and on each sample clock for the dividers"
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_clock_mux.u_divider_reset_a.stage1", "u_clock_mux.u_divider_reset_a.stage2", "u_clock_mux.u_divider_reset_b.stage1", "u_clock_mux.u_divider_reset_b.stage2", "u_clock_mux.u_dead_reset_a.stage1", "u_clock_mux.u_dead_reset_a.stage2", "u_clock_mux.u_dead_reset_b.stage1", "u_clock_mux.u_dead_reset_b.stage2"]
+reason = "presetn is released through two flops on pclk, and on each sample clock for the dividers and, with rst_n, for the enable synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -33,6 +33,7 @@ reason = "An event flag whose readout-done or record-dropped pulse meets the rel
 [[crossing]]
 scheme = "other"
 from = ["u_apb_reset_sync.stage2"]
+to = ["u_apb_regs.link_ready", "u_apb_regs.u_request_sync", "u_apb_regs.request_seen_core", "u_apb_regs.done_toggle", "u_apb_regs.u_snapshot_ack_sync", "u_apb_regs.snapshot_toggle", "u_apb_regs.snapshot_started", "u_apb_regs.core_flags", "u_apb_regs.dropped", "u_apb_regs.records", "u_apb_regs.readout_records_copy", "u_apb_regs.gaps_a_copy", "u_apb_regs.gaps_b_copy", "u_apb_regs.core_events"]
 reason = "presetn clears the core side of every handshake at once. Until the arming synchronizer on core_clk has passed its release, no request, snapshot or done flop can leave its reset value, because each one moves only after link_ready (Cowlitz-PNA specification, Resets)."
 
 [[crossing]]
