@@ -10,9 +10,10 @@ module acc_active_miter (
   input  logic [63:0] bank0_rdata,
   input  logic [63:0] bank1_rdata,
   input  logic [15:0] tw_c,
+  input  logic        tw_c_negate,
   input  logic [15:0] tw_s,
   input  logic        cmd_clear,
-  input  logic        ro_req,
+  input  logic        cmd_readout,
   input  logic        ro_done,
   input  logic        ro_en,
   input  logic        ro_we,
@@ -20,6 +21,21 @@ module acc_active_miter (
   input  logic [63:0] cross_rdata,
   input  logic [63:0] auto_rdata
 );
+
+  // READOUT REQUEST
+  // As in the readout unit: set by a READOUT command, cleared when the granted readout starts.
+  logic ro_req;
+  logic ro_req_held;
+
+  assign ro_req = ro_req_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ro_req_held <= 1'b0;
+    end else begin
+      ro_req_held <= cmd_readout | (ro_req_held & ~original_averager.grant_rise);
+    end
+  end
 
   // ORIGINAL
   logic        fft_done_o;
@@ -37,6 +53,8 @@ module acc_active_miter (
     .record_release (),
     .record_dropped (),
     .busy           (busy_o),
+    .cfg_scale      (cfg_scale),
+    .record_scale   (),
     .rec_ren        (),
     .rec_raddr      (),
     .rec_a_rdata    (rec_a_rdata),
@@ -54,6 +72,7 @@ module acc_active_miter (
     .tw_rd_en       (),
     .tw_index       (),
     .tw_c           (tw_c),
+    .tw_c_negate    (tw_c_negate),
     .tw_s           (tw_s),
     .fft_done       (fft_done_o),
     .acc_done       (acc_done_o),
@@ -78,6 +97,7 @@ module acc_active_miter (
     .clear_pending (),
     .records_count (),
     .ro_req        (ro_req),
+    .cmd_readout   (cmd_readout),
     .ro_grant      (),
     .ro_done       (ro_done),
     .ro_en         (ro_en),
@@ -111,6 +131,8 @@ module acc_active_miter (
     .record_release (),
     .record_dropped (),
     .busy           (busy_m),
+    .cfg_scale      (cfg_scale),
+    .record_scale   (),
     .rec_ren        (),
     .rec_raddr      (),
     .rec_a_rdata    (rec_a_rdata),
@@ -128,6 +150,7 @@ module acc_active_miter (
     .tw_rd_en       (),
     .tw_index       (),
     .tw_c           (tw_c),
+    .tw_c_negate    (tw_c_negate),
     .tw_s           (tw_s),
     .fft_done       (fft_done_m),
     .acc_done       (acc_done_m),
@@ -152,6 +175,7 @@ module acc_active_miter (
     .clear_pending (),
     .records_count (),
     .ro_req        (ro_req),
+    .cmd_readout   (cmd_readout),
     .ro_grant      (),
     .ro_done       (ro_done),
     .ro_en         (ro_en),
@@ -222,7 +246,11 @@ module acc_active_miter (
 
       assert (mutant_averager.fft_done_delayed == original_averager.fft_done_delayed);
       assert (mutant_averager.acc_pending == original_averager.acc_pending);
-      assert (mutant_averager.clear_pending == original_averager.clear_pending);
+      assert (mutant_averager.clear_pre == original_averager.clear_pre);
+      assert (mutant_averager.clear_post == original_averager.clear_post);
+      assert (mutant_averager.readout_post == original_averager.readout_post);
+      assert (mutant_averager.readout_first_pre == original_averager.readout_first_pre);
+      assert (mutant_averager.readout_first_post == original_averager.readout_first_post);
       assert (mutant_averager.clearing == original_averager.clearing);
       assert (mutant_averager.clear_addr == original_averager.clear_addr);
       assert (mutant_averager.ro_grant == original_averager.ro_grant);
@@ -243,6 +271,8 @@ module acc_active_miter (
       end
       if (original_averager.acc_active) begin
         assert (fft_done_o && original_averager.fft_done_delayed && !original_averager.acc_pending);
+        assert (!original_averager.clear_pre && !original_averager.readout_pre);
+        assert (!original_averager.ro_grant && !original_averager.grant_delayed && !original_averager.clearing);
       end
       if (original_averager.acc_run || original_averager.stage != 11'd0 || acc_done_o) begin
         assert (original_averager.acc_active);
