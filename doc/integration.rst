@@ -417,8 +417,10 @@ Clock mux
 through its own delay cell from its pin, passes a clock gate and a kill gate,
 and the two sides are combined by NAND2 stages, the last of which is the test
 mux to ``scan_clk``. MODE selects the source, and a source that stops is cut
-off by its clock-alive monitor. ``pclk`` has its own NAND2 test mux to
-``scan_clk``.
+off by its clock-alive monitor. The neighbours restart about 20 source edges
+earlier than ``core_clk``, so a readout or collection that meets a stop of its
+source is not defined at the DMA and the DDC; firmware discards it. ``pclk``
+has its own NAND2 test mux to ``scan_clk``.
 
 The duty-cycle distortion from each sample clock pin to the mux output is
 budgeted at 40 ps, so that no phase of ``core_clk`` is shorter than 4.3 ns in
@@ -743,11 +745,9 @@ reset pins drive the flops directly.
   reached the core is dropped. STATUS.TABLES_VALID keeps its value.
 - Makes the APB interface ignore ``apb_sel`` while it is low.
 
-The request of a table write reaches the core within its first two wait
-states. A word written when ``presetn`` is asserted in the setup phase keeps
-its old value, in the first or second wait state it may hold either value, and
-later it holds the new one. A write to CMD cut by ``presetn`` follows the same
-rule, so TABLES_LOADED sets TABLES_VALID only if it was carried out. With
+A table write or a write to CMD cut by ``presetn`` is carried out or dropped by
+the rule of the interface (Cowlitz-PNA interface, Collisions), so
+TABLES_LOADED sets TABLES_VALID only if it was carried out. With
 both resets asserted together during a table access, the transfer is cut with
 no response and TABLES_VALID is cleared (Cowlitz-PNA interface, Collisions).
 
@@ -824,7 +824,8 @@ A ``rst_n`` during the sequence starts it again from step 1. After a
 may hold either value and must be written again, and a cut TABLES_LOADED is
 written again when STATUS.TABLES_VALID reads 0. Firmware writes the
 configuration registers only while collection is stopped, because the core
-reads them without a handshake.
+reads them without a handshake. A CMD write refused while the acknowledged
+source was dead is not written again.
 
 Scan
 ----

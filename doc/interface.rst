@@ -205,13 +205,16 @@ APB
 APB3 with ``apb_ready`` and ``apb_slverr``. Register accesses take no wait
 state. ``apb_rdata`` is 0 except in the last cycle of a read that ends
 without an error. Accesses to the two memory windows and writes to CMD reach the core
-through a handshake and take wait states, at most 12 ``pclk`` cycles while
+through a handshake and take wait states, at most 12 wait states while
 the core runs. They end at once with ``apb_slverr`` while the core is in reset,
 while the acknowledged source is dead, or while the mux has acknowledged no
 source. An access that is waiting when one of these happens ends with
 ``apb_slverr`` within 12 ``pclk`` cycles of it. A core access while an aborted
 one is still outstanding also ends with ``apb_slverr``. So the CPU never waits
-on a stopped clock.
+on a stopped clock. An access that ends with ``apb_slverr`` because the
+acknowledged source stopped while it waited stays outstanding, and the core
+carries it out once ``core_clk`` runs again (a refused gain write lands, a
+refused READOUT starts a readout).
 
 Registers
 ---------
@@ -246,7 +249,7 @@ addresses read 0 and ignore writes. Fields not listed read 0.
      - CMD
      - WO
      -
-     - [0] CLEAR, [1] READOUT, [2] TABLES_LOADED; write 1 to request
+     - [0] CLEAR, [1] READOUT, [2] TABLES_LOADED; write 1 to request; reads 0
    * - 0x010
      - STATUS
      - RO
@@ -256,17 +259,17 @@ addresses read 0 and ignore writes. Fields not listed read 0.
      - DROPPED
      - RO
      - 0
-     - [15:0] records dropped since the core reset
+     - [15:0] records dropped since the core reset. The counters wrap.
    * - 0x018
      - RECORDS
      - RO
      - 0
-     - [15:0] records accumulated since the last clear or readout start
+     - [15:0] records accumulated since the last clear or readout start. The counters wrap.
    * - 0x01C
      - READOUT_RECORDS
      - RO
      - 0
-     - [15:0] RECORDS latched at the start of the last readout
+     - [15:0] RECORDS latched at the start of the last readout. The counters wrap.
    * - 0x020
      - GATE
      - RW
@@ -306,24 +309,27 @@ addresses read 0 and ignore writes. Fields not listed read 0.
      - GAPS_A
      - RO
      - 0
-     - [15:0] missing slots of channel A since collection started
+     - [15:0] missing slots of channel A since collection started. The counters wrap.
    * - 0x040
      - GAPS_B
      - RO
      - 0
-     - [15:0] missing slots of channel B since collection started
+     - [15:0] missing slots of channel B since collection started. The counters wrap.
    * - 0x044
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] READOUT_DONE, [1] RECORD_DROPPED, [2] SOURCE_DEAD
+     - [0] READOUT_DONE: the last beat of a readout has been taken.
+       [1] RECORD_DROPPED: a record was dropped. [2] SOURCE_DEAD: the
+       acknowledged source was declared dead.
    * - 0x048
      - IRQ_ENABLE
      - RW
      - 0
      - [2:0] enables for IRQ_STATUS
 
-``apb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit.
+Address bits 1:0 are ignored. ``apb_irq`` is 1 when a bit is set in both
+IRQ_STATUS and IRQ_ENABLE, one ``pclk`` cycle after either changes.
 
 STATUS fields:
 
@@ -439,6 +445,8 @@ Collisions
        the readout is done.
    * - Readout request during a clear
      - The readout starts after the clear.
+   * - READOUT while another readout waits to start
+     - The two are merged into one readout.
    * - CLEAR while collecting
      - The clear is taken when the engine is idle and no readout runs, and is
        held until then. Records that complete meanwhile wait, and are
@@ -462,7 +470,10 @@ Collisions
        rising edges release the reset of the source's enable synchronizer, two
        falling edges pass the enable, and the clock gate opens in the low
        phase that follows. The core keeps its state, so a readout that waits
-       on ``core_clk`` goes on with its next beat.
+       on ``core_clk`` goes on with its next beat. The neighbours restart
+       about 20 source edges earlier, so a readout or collection that meets a
+       stop of its source is not defined at the DMA and the DDC; firmware
+       discards it.
    * - ``presetn`` while the acknowledged source is stopped
      - The clock-alive monitors start as alive. If the source runs again
        before the release or within 60 ns of it, the monitor does not declare
@@ -506,9 +517,10 @@ Collisions
      - Register accesses are served, with up to two wait states while the
        reset synchronizer releases the interface. After ``presetn`` alone the
        source acknowledge passes the reset synchronizer and its own
-       synchronizer again, so an access to a core resource that starts in the
-       first four ``pclk`` cycles after the release ends with ``apb_slverr``,
-       and later ones are served as usual. After ``rst_n``, an access to a core
+       synchronizer again, so an access to a core resource whose setup phase
+       starts on the first, second or third rising edge of ``pclk`` after
+       ``presetn`` rises ends with ``apb_slverr``, and one that starts on the
+       fourth or later is served as usual. After ``rst_n``, an access to a core
        resource ends with ``apb_slverr`` until STATUS.CORE_RESET reads 0.
 
 Switching the sample source

@@ -177,7 +177,8 @@ clock-alive monitors. CTRL.COLLECT returns to 0, so collection stops, and MODE
 returns to source A, so the mux switches to ``smp_a`` once the pipeline is
 idle. A record already in the engine is finished and accumulated. The core
 side of every handshake is reset by ``presetn`` too, so no half-finished
-request survives on either side. Its flops are cleared by ``presetn`` directly
+request survives on either side. A CLEAR or READOUT that the core has taken
+is carried out through ``presetn``. Its flops are cleared by ``presetn`` directly
 and are released at once, but none of them can change until a two-flop arming
 synchronizer on ``core_clk`` has seen the release, so the release needs no
 synchronizer of its own. The two event flags (readout done, record dropped)
