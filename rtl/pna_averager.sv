@@ -129,7 +129,9 @@ module pna_averager (
   // Clears, readouts and the accumulate step of the record in the engine run in the order of their
   // requests. A clear or readout requested while a record is in the engine comes after that record
   // (post side), any other before it (pre side). Up to two clears can wait, one on each side. A
-  // second readout request joins the waiting one at its place.
+  // second readout request joins the waiting one at its place. A waiting readout moves behind a
+  // record that enters the engine unless a later clear must follow it, so that a readout keeps
+  // the whole transform of the next record to finish in.
   logic        fft_done_delayed;
   logic        acc_pending;
   logic        acc_active;
@@ -149,11 +151,17 @@ module pna_averager (
   logic        readout_pre;
   logic        readout_new;
   logic        post_side;
+  logic        engine_busy_delayed;
+  logic        record_entry;
+  logic        readout_moves;
 
   assign readout_waiting = ro_req & ~ro_grant;
   assign readout_pre     = readout_waiting & ~readout_post;
   assign readout_new     = cmd_readout & (~ro_req | grant_rise);
   assign post_side       = engine_busy & ~acc_done;
+  assign record_entry    = engine_busy & ~engine_busy_delayed;
+  assign readout_moves   = record_entry & ro_req & ~grant_rise & ~grant_start & ~readout_post &
+                           ~(clear_pre & readout_first_pre);
 
   assign acc_start   = acc_pending & ~acc_active & ~clearing & ~ro_grant & ~clear_pre & ~readout_pre;
   assign clear_start = clear_pre & ~clearing & ~ro_grant & ~acc_active & ~(readout_pre & readout_first_pre);
@@ -187,12 +195,14 @@ module pna_averager (
   // clear comes first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_pre          <= 1'b0;
-      clear_post         <= 1'b0;
-      readout_post       <= 1'b0;
-      readout_first_pre  <= 1'b0;
-      readout_first_post <= 1'b0;
+      clear_pre           <= 1'b0;
+      clear_post          <= 1'b0;
+      readout_post        <= 1'b0;
+      readout_first_pre   <= 1'b0;
+      readout_first_post  <= 1'b0;
+      engine_busy_delayed <= 1'b0;
     end else begin
+      engine_busy_delayed <= engine_busy;
       if (acc_done) begin
         clear_pre         <= clear_post | cmd_clear;
         clear_post        <= 1'b0;
@@ -206,12 +216,15 @@ module pna_averager (
           if (post_side) begin
             if (!clear_post) begin
               clear_post         <= 1'b1;
-              readout_first_post <= ro_req & ~grant_rise & readout_post;
+              readout_first_post <= ro_req & ~grant_rise & (readout_post | readout_moves);
             end
           end else if (!clear_pre || clear_start) begin
             clear_pre         <= 1'b1;
             readout_first_pre <= ro_req & ~grant_rise & ~readout_post;
           end
+        end
+        if (readout_moves) begin
+          readout_post <= 1'b1;
         end
         if (readout_new) begin
           readout_post <= post_side;
