@@ -151,8 +151,10 @@ before the RTL was written.
        in four, holds off the accumulate step past 14,000 cycles, and the
        next record is dropped.
      - medium
-     - A readout starts only while the engine is idle, and a request made
-       while a record is in the engine waits until it has been accumulated.
+     - A request made while a record is in the engine waits until it has
+       been accumulated, and a waiting request moves behind a record that
+       enters the engine. Only a readout that must run before a CLEAR written
+       after it can start in a transform.
      - ``+test=readout_random``
    * - S5
      - An asynchronous ``rst_n`` in mid-transform can change the twiddle

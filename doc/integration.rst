@@ -737,7 +737,7 @@ reset pins drive the flops directly.
 - Lets a record already in the engine finish and be accumulated, and lets a
   readout run to its last beat.
 - Resets the core side of every handshake, so no half-finished request
-  survives.
+  survives. A CLEAR or READOUT that the core has taken is carried out.
 - Cuts an APB transfer in progress, which gets no response. A twiddle or gain
   access that the core has already taken is not cut. It runs to its end with
   the core's own copy of address, data and direction, even while it waits for
@@ -750,6 +750,8 @@ the rule of the interface (Cowlitz-PNA interface, Collisions), so
 TABLES_LOADED sets TABLES_VALID only if it was carried out. With
 both resets asserted together during a table access, the transfer is cut with
 no response and TABLES_VALID is cleared (Cowlitz-PNA interface, Collisions).
+While both resets are asserted, ``core_clk`` stops, and after the release the
+mux acknowledges ``smp_a`` as soon as its synchronizers allow.
 
 Firmware sequences
 ------------------

@@ -410,8 +410,9 @@ clear runs, and it runs until CTRL.COLLECT is cleared or the core is reset. A
 clear does not stop a running collection. Each start clears the peak trackers, gates, NCOs (the frequency is
 loaded from NCO_FREQ), slot tracker, gap fillers and record writer, and the
 next record starts with the first pulse. Each start also takes the values of
-SCALE and CTRL.PP_A_ONLY that the core uses until the next start, so a record
-that is still accumulated after collection stops keeps its scaling. Clearing
+SCALE and CTRL.PP_A_ONLY for that collection. Each record is accumulated with
+the SCALE of the collection that gave it, also when the accumulate step comes
+after collection has stopped or started again. Clearing
 CTRL.COLLECT stops collection at once and abandons the record being collected.
 A record that has already completed is transformed and accumulated.
 
@@ -446,11 +447,16 @@ Collisions
    * - Readout request during a clear
      - The readout starts after the clear.
    * - READOUT while another readout waits to start
-     - The two are merged into one readout.
+     - The two are merged into one readout, at the place of the first.
    * - CLEAR while collecting
-     - The clear is taken when the engine is idle and no readout runs, and is
-       held until then. Records that complete meanwhile wait, and are
+     - The clear is held until every readout and accumulate step requested
+       before it is done. Records that complete meanwhile wait, and are
        accumulated after the clear. Collection goes on.
+   * - CLEAR while a readout waits, or while a clear runs or waits
+     - Requests are carried out in the order in which they were written, and
+       the accumulate step of a record in the order in which the record
+       completed. A CLEAR written while a clear waits is merged with it unless
+       a record completed between the two.
    * - CLEAR and READOUT in one write
      - The clear runs first, then the readout, which reads zeros.
    * - Record completes while the engine is busy
@@ -481,6 +487,9 @@ Collisions
        the source after it runs again. A source that returns later can be
        declared dead once more and then restarts as in the row above. The core
        keeps its state.
+   * - ``presetn`` in mode B while ``smp_a`` is stopped
+     - MODE returns to A and the switch stays pending, with ``smp_b``
+       acknowledged, until the monitor of ``smp_a`` has seen it run.
    * - ``rst_n`` during a readout
      - The readout stops at once, ``m_axis_tvalid`` drops, and the spectra are
        cleared after release.

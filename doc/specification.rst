@@ -98,22 +98,25 @@ source is declared alive again only after 4 edges in a row with no gap of 8
 cycles, which takes at least 16 source cycles. While a source is dead its
 enable synchronizer is held clear through a reset synchronizer on that source,
 so no stale acknowledge survives and the kill gate never reopens on one. The
+same reset synchronizer is also asserted while both resets are asserted. The
 kill gate's enable is the alive flag together with a copy of it synchronized
 to the source's falling edge, so it falls at once when the source stops and
 reopens only in a low phase of the gated clock.
 
 Both monitors start as alive when ``presetn`` is released, because a kill gate
 that fell at reset would cut a pulse of a running clock short. A source that
-is really stopped is declared dead 8 ``pclk`` cycles later. The dividers are
-reset by ``presetn`` through a reset synchronizer on each source. STATUS shows
-both monitors and the acknowledged source.
+is really stopped is declared dead 8 ``pclk`` cycles later. Each monitor also
+has a flag, cleared by ``presetn``, that records an edge of its source, and a
+switch waits for it. The dividers are reset by ``presetn`` through a reset
+synchronizer on each source. STATUS shows both monitors and the acknowledged
+source.
 
 Switching sources
 ~~~~~~~~~~~~~~~~~
 
 The requested source is the MODE register. The switch decision runs on
 ``pclk``: a request is applied only when the pipeline is idle and the target
-source is alive. Idle means no record in the engine, no readout or clear
+source is alive, and its monitor has seen an edge of it since ``presetn``. Idle means no record in the engine, no readout or clear
 running or pending, and collection stopped for at least 64 cycles so that the
 front end has drained. The core state reaches ``pclk`` through the status
 snapshot, and a decision waits for two snapshots taken after the last CTRL
@@ -178,7 +181,8 @@ returns to source A, so the mux switches to ``smp_a`` once the pipeline is
 idle. A record already in the engine is finished and accumulated. The core
 side of every handshake is reset by ``presetn`` too, so no half-finished
 request survives on either side. A CLEAR or READOUT that the core has taken
-is carried out through ``presetn``. Its flops are cleared by ``presetn`` directly
+is carried out through ``presetn``, because the pulses that carry it into the
+averager and the readout are reset by ``rst_n`` alone. Its flops are cleared by ``presetn`` directly
 and are released at once, but none of them can change until a two-flop arming
 synchronizer on ``core_clk`` has seen the release, so the release needs no
 synchronizer of its own. The two event flags (readout done, record dropped)
@@ -191,11 +195,13 @@ A twiddle or gain access that the core has already taken is not cut by
 and direction, even while it waits for a free SRAM cycle, and its answer is
 dropped. The pclk fields from which that copy is loaded are cleared only
 while both resets are asserted, so ``presetn`` alone never changes an input
-of the twiddle or gain SRAM between ``core_clk`` edges. The directed test of
-resets during table accesses found the first design, which cleared those
-fields and the core's request with ``presetn``, losing a gain write that
-waited behind a readout, and this rule was added after RTL freeze because of
-that failure.
+of the twiddle or gain SRAM between ``core_clk`` edges.
+
+While ``rst_n`` and ``presetn`` are asserted together, as at power-up, the
+enable synchronizers of both sources are held clear, so ``core_clk`` stops and
+no acknowledge of a source that has not run survives from the start state.
+After the release the mux acknowledges ``smp_a`` as soon as its synchronizers
+allow.
 
 In scan mode both reset synchronizers are bypassed and the reset ports drive
 the flops directly.
@@ -414,7 +420,8 @@ in separate cycles (they can share a bank) and splits them::
     br = X[k].im + X[N-k].im      bi = X[N-k].re - X[k].re
 
 These are twice the channel spectra A[k] and B[k]. Each is rounded to 18 bits
-after the scaling shift ``sh`` from SCALE, with saturation::
+after the scaling shift ``sh``, with saturation. ``sh`` is the SCALE of the
+collection that gave the record, which the engine takes with the record::
 
     q(v) = sat18((v + (sh > 0 ? 2^(sh-1) : 0)) >>> sh)
 
@@ -431,21 +438,30 @@ auto fields as unsigned 32-bit values. RECORDS counts the records accumulated.
 
 After every ``rst_n`` release and on CMD.CLEAR the averager writes zeros to all
 512 words of both spectrum SRAMs (512 cycles) before the next accumulate step.
-A clear is taken only while the engine is idle and no readout runs. Records
-that complete during a clear are loaded and transformed and wait for the clear
-to end before they are accumulated.
+Clears, readouts and accumulate steps never overlap, and run in the order of
+their requests. The request of an accumulate step counts from the completion
+of its record, so a CLEAR or READOUT written while a record is in the engine
+comes after that record's accumulate step. Up to two clears can wait, one
+written before the record in the engine completed and one after, and a clear
+written while a clear waits on the same side is merged with it. Records that
+complete while a clear waits or runs are loaded and transformed and are
+accumulated after it.
 
 Readout (``pna_readout``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-CMD.READOUT requests a readout. The request is taken only while the engine is
-idle (no record being loaded, transformed or accumulated) and no clear runs.
-A request that arrives while a record is in the engine is held until that
-record has been accumulated. Once a readout has started, a new record is
-loaded and transformed as usual, and its accumulate step waits until the
-readout is done. So a readout always starts right after an accumulate step or
-in idle time, and it has the whole load and transform of the next record
-(about 10,900 cycles) to finish; a DMA that accepts one beat in ten keeps up.
+CMD.READOUT requests a readout, which starts in the order given under
+Averager. A request that arrives while a record is in the engine is held until
+that record has been accumulated, and a waiting request moves behind a record
+that enters the engine, unless a CLEAR written after the request must follow
+it. A READOUT written while another waits to start is merged with it. Once a
+readout has started, a new record is loaded and transformed as usual, and its
+accumulate step waits until the readout is done. So a readout starts right
+after an accumulate step, after a clear or in idle time, and it has the load
+and transform of the next record (about 10,900 cycles, less the 512 of a
+clear) to finish; a DMA that accepts one beat in ten keeps up. Only a readout
+that waited behind another, with a CLEAR written after it, can start later in
+a transform.
 
 Each bin is streamed as two 64-bit beats: first {cross_im, cross_re}, then
 {auto_b, auto_a}, each field multiplied by the bin's gain ``g`` from
