@@ -40,6 +40,8 @@ class Case:
     nco_error: int = -4000               # NCO_FREQ minus the true offset, 2^-32 cycles
     common_walk: float = 6e-4            # random-walk step per sample, rad
     own_walk: float = 4e-4
+    start_phase: float = None            # carrier phase at sample 0, rad; random when None
+    twiddles: str = "standard"           # "standard" or "edge"
     spurs: list = field(default_factory=list)   # (bin, rad, channels)
     missing_a: set = field(default_factory=set)  # pulse indices
     missing_b: set = field(default_factory=set)
@@ -122,7 +124,31 @@ def build_cases():
         common_walk=8e-4, own_walk=0.0,
         spurs=[(120, 0.02, "ab"), (350, 0.01, "ab")],
         missing_a={0}))
+
+    cases.append(Case(
+        name="twiddle_edge",
+        description="Mode A at 8 MHz PRF, hold mode, one record, with a twiddle table whose "
+                    "words are extremes and the smallest magnitudes, s(m) = -32768 in every "
+                    "third word, so that the pair (-s, c) for k >= 256 needs +32768. The "
+                    "carrier starts at phase 0, so the small pulse phases keep every "
+                    "butterfly value within 27 bits.",
+        seed=606, mode=0, period=rate_a, lead=312.4, pulses=1024 + 7,
+        config=dict(scale=2),
+        start_phase=0.0, twiddles="edge",
+        spurs=[(70, 0.01, "ab"), (210, 0.01, "b")]))
     return cases
+
+
+def edge_table(seed):
+    """s(m) = -32768 in every third word, the other halves drawn from the extremes and +-1, 0."""
+    rng = np.random.default_rng(seed)
+    values = (-32768, 32767, 0, -32767, 1, -1)
+    words = []
+    for m in range(256):
+        c = values[int(rng.integers(len(values)))]
+        s = -32768 if m % 3 == 0 else values[int(rng.integers(len(values)))]
+        words.append((pna.unsigned(s, 16) << 16) | pna.unsigned(c, 16))
+    return words
 
 
 # STIMULUS
@@ -147,8 +173,10 @@ def synthesize(case):
     phases = {}
     for channel in "ab":
         own = np.cumsum(rng.normal(0.0, case.own_walk, count)) if case.own_walk else 0.0
-        phases[channel] = (2 * math.pi * case.freq_offset * time
-                           + rng.uniform(-math.pi, math.pi) + common + own)
+        start = rng.uniform(-math.pi, math.pi)
+        if case.start_phase is not None:
+            start = case.start_phase
+        phases[channel] = 2 * math.pi * case.freq_offset * time + start + common + own
     if case.own_walk == 0.0:
         phases["b"] = phases["a"] + rng.uniform(-math.pi, math.pi)
     for spur_bin, amplitude, channels in case.spurs:
@@ -353,13 +381,18 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names, all when none are given")
     arguments = parser.parse_args()
 
-    table = pna.twiddle_table()
+    standard = pna.twiddle_table()
     selected = [case for case in build_cases()
                 if not arguments.cases or case.name in arguments.cases]
     for case in selected:
+        table = edge_table(case.seed) if case.twiddles == "edge" else standard
         info, report, saturated = generate(case, arguments.cordic_iterations, table)
-        if case.name in ("workload_a", "mode_b"):
+        if case.name in ("workload_a", "mode_b", "twiddle_edge"):
             assert info["gaps_a"] == 0 and info["gaps_b"] == 0, case.name
+
+        # Saturation in the split would hide a wrong twiddle.
+        if case.twiddles == "edge":
+            assert saturated == 0, case.name
         print("{:13s} samples {:6d}  records {}  closes {:6d} {:6d}  gaps A {:3d} B {:3d}  "
               "uncounted A {} B {}  on-samples {}-{}  residual rms A {:.1f} B {:.1f}  "
               "sat18 {}".format(

@@ -237,6 +237,13 @@ def test_twiddle_table():
         assert abs(s - 32767 * math.sin(2 * math.pi * k / 1024)) <= 0.5
 
 
+def test_twiddle_negates_full_scale():
+    table = [(0x8000 << 16) | 0x0005, (0x8000 << 16) | 0x8000] + [0] * 254
+    assert pna.twiddle(table, 0) == (5, -32768)
+    assert pna.twiddle(table, 256) == (32768, 5)
+    assert pna.twiddle(table, 257) == (32768, -32768)
+
+
 def test_fft_against_numpy():
     table = pna.twiddle_table()
     rng = np.random.default_rng(2)
@@ -331,7 +338,7 @@ def read_hex(path):
 
 
 # The other folders of tests/cases hold the bad inputs of the project's own checks.
-MODEL_CASES = ("workload_a", "mode_b", "gaps_hold", "gaps_interp", "start_offset")
+MODEL_CASES = ("workload_a", "mode_b", "gaps_hold", "gaps_interp", "start_offset", "twiddle_edge")
 
 
 def test_cases_consistent():
@@ -345,7 +352,12 @@ def test_cases_consistent():
         assert len(read_hex(folder / "samples.hex")) == info[0]
         assert len(records) == info[1] * 1024
         assert len(read_hex(folder / "slots.hex")) == info[1] * 1024
-        assert read_hex(folder / "twiddle.hex") == pna.twiddle_table()
+        twiddles = read_hex(folder / "twiddle.hex")
+        if folder.name == "twiddle_edge":
+            assert len(twiddles) == 256
+            assert all(twiddles[m] >> 16 == 0x8000 for m in range(0, 256, 3))
+        else:
+            assert twiddles == pna.twiddle_table()
         spectra = pna.empty_spectra()
         for record in range(info[1]):
             words = records[record * 1024:(record + 1) * 1024]

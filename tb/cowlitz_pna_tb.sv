@@ -2170,6 +2170,156 @@ module cowlitz_pna_tb;
     readout_and_check(READY_RANDOM, "record collected across a CLEAR");
   endtask
 
+  // HELD READOUT AND HELD CLEAR
+  // A READOUT waits behind record 0 and a CLEAR is written after it, so the readout must hold record 0 and
+  // the clear must wait for it. Record 1 completes while that readout is stalled, after the CLEAR, so it is
+  // accumulated after the clear and the next readout holds it alone (interface, Collisions).
+  task automatic test_held_readout_clear();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("start_offset");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    apply_regs();
+    reg_read(ADDR_DROPPED, dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "held readout and clear: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // READOUT BEHIND RECORD 0, THEN CLEAR
+    wait_sample(close_index[0]);
+    wait_core(400);
+    request_readout(READY_HOLD);
+    wait_pclk(14);
+    read_status(status);
+    if (status[READOUT_PENDING] !== 1'b1 || status[ENGINE_BUSY] !== 1'b1) begin
+      fail($sformatf("held readout and clear: READOUT not held behind record 0 (STATUS %h)", status));
+    end
+    wait_core(2000);
+    command(CMD_CLEAR);
+    wait_status(READOUT_BUSY, 1'b1, 8000, "held readout and clear: readout started after record 0");
+
+    // RECORD 1 WHILE THE READOUT STALLS
+    wait_sample(close_index[1]);
+    wait_core(11500);
+    read_status(status);
+    if (status[READOUT_BUSY] !== 1'b1 || status[ENGINE_BUSY] !== 1'b1) begin
+      fail($sformatf("held readout and clear: STATUS %h with record 1 transformed behind the stalled readout", status));
+    end
+    wait_stream_end();
+    stop_collection();
+    ready_mode = READY_ALWAYS;
+    wait_readout(4000, "held readout and clear");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "held readout and clear: READOUT_RECORDS of the readout held behind record 0");
+    check_readout("held readout and clear: readout held behind record 0");
+
+    // CLEAR, THEN RECORD 1
+    wait_status(CLEARING, 1'b1, 300, "held readout and clear: the held CLEAR after the readout");
+    wait_counter(ADDR_RECORDS, 1, 2000, "held readout and clear: record 1 accumulated after the clear");
+    expect_register(ADDR_DROPPED, dropped, "held readout and clear: DROPPED");
+    record_queue.delete();
+    record_queue.push_back(1);
+    request_readout(READY_RANDOM);
+    wait_readout(40000, "held readout and clear: record 1");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "held readout and clear: READOUT_RECORDS of record 1");
+    check_readout("held readout and clear: record 1, completed after the CLEAR");
+  endtask
+
+  // CLEARS HELD BEHIND A CLEAR OR A READOUT
+  // A second CLEAR is written while a clear runs and record 0 completes after it. Later a readout is stalled
+  // with a CLEAR held behind it, and record 1 completes after that CLEAR. Each record must be accumulated after
+  // the clear it followed, so each of the two readouts holds one record (interface, Collisions).
+  task automatic test_held_clear_records();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("gaps_interp");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    apply_regs();
+    reg_read(ADDR_DROPPED, dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "held clears: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // CLEAR DURING A CLEAR, THEN RECORD 0
+    wait_sample(close_index[0] - 350);
+    command(CMD_CLEAR);
+    wait_status(CLEARING, 1'b1, 40, "held clears: first clear running");
+    command(CMD_CLEAR);
+    if (sample_next >= close_index[0]) begin
+      fail("bench: record 0 completed before the second CLEAR");
+    end
+
+    // READOUT STALLED ACROSS RECORD 1, CLEAR HELD BEHIND IT
+    wait_sample(close_index[1] - 2000);
+    request_readout(READY_HOLD);
+    wait_status(READOUT_BUSY, 1'b1, 2000, "held clears: stalled readout started");
+    wait_core(500);
+    command(CMD_CLEAR);
+    if (sample_next >= close_index[1]) begin
+      fail("bench: record 1 completed before the CLEAR held behind the readout");
+    end
+    wait_sample(close_index[1]);
+    wait_core(11500);
+    read_status(status);
+    if (status[READOUT_BUSY] !== 1'b1 || status[ENGINE_BUSY] !== 1'b1) begin
+      fail($sformatf("held clears: STATUS %h with record 1 transformed behind the stalled readout", status));
+    end
+    wait_stream_end();
+    stop_collection();
+    ready_mode = READY_ALWAYS;
+    wait_readout(4000, "held clears: stalled readout");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "held clears: READOUT_RECORDS of record 0, completed after a CLEAR written during a clear");
+    check_readout("held clears: record 0, completed after a CLEAR written during a clear");
+
+    // RECORD 1 AFTER THE HELD CLEAR
+    wait_counter(ADDR_RECORDS, 1, 2000, "held clears: record 1 accumulated after the CLEAR held behind the readout");
+    expect_register(ADDR_DROPPED, dropped, "held clears: DROPPED");
+    record_queue.delete();
+    record_queue.push_back(1);
+    request_readout(READY_RANDOM);
+    wait_readout(40000, "held clears: record 1");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "held clears: READOUT_RECORDS of record 1, completed while a CLEAR was held");
+    check_readout("held clears: record 1, completed while a CLEAR was held behind a readout");
+  endtask
+
+  // SCALE OF A RECORD LEFT IN THE ENGINE
+  // Collection stops as record 0 completes and restarts with SCALE 9 while the record is still in the
+  // engine. The record keeps the SCALE of the case, with which it was collected (interface, Collection
+  // start and stop).
+  task automatic test_restart_scale();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("mode_b");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    apply_regs();
+    reg_read(ADDR_DROPPED, dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "restart: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+    wait_sample(close_index[0]);
+    wait_status(ENGINE_BUSY, 1'b1, 40, "restart: record 0 in the engine");
+    stop_collection();
+
+    // RESTART WITH ANOTHER SCALE
+    reg_write(ADDR_SCALE, 32'h9);
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] | 32'h1);
+    wait_status(COLLECTING, 1'b1, 40, "restart: collection running again");
+    read_status(status);
+    if (status[ENGINE_BUSY] !== 1'b1) begin
+      fail($sformatf("bench: record 0 left the engine before the restart (STATUS %h)", status));
+    end
+    reg_write(ADDR_CTRL, shadow[ADDR_CTRL[6:2]] & ~32'h1);
+    wait_counter(ADDR_RECORDS, 1, 30000, "restart: record 0 accumulated");
+    expect_register(ADDR_DROPPED, dropped, "restart: DROPPED");
+    readout_and_check(READY_ALWAYS, "restart: record 0 against its SCALE of collection");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "restart: READOUT_RECORDS");
+  endtask
+
   // RESET AFTER A COMMAND
   // TABLES_LOADED is the last core access before rst_n, twice in a row, so that whatever the count of
   // earlier accesses one of the two resets falls after an odd number of them. TABLES_VALID shows a
@@ -3420,6 +3570,31 @@ module cowlitz_pna_tb;
     readout_and_check(READY_RANDOM, "synthetic record with negated twiddles");
   endtask
 
+  // TWIDDLE WORDS AT FULL SCALE
+  // The case twiddle_edge holds s(m) = -32768 in every third word, so the pair (-s, c) for k >= 256 takes
+  // +32768 there. Its expected readout comes from the model.
+  task automatic test_twiddle_edge();
+    logic [31:0] dropped;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("twiddle_edge");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    check_tables(4);
+    apply_regs();
+    reg_read(ADDR_DROPPED, dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "twiddle_edge: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+    wait_counter(ADDR_RECORDS, case_records, 30000, "twiddle_edge: records accumulated");
+    wait_stream_end();
+    wait_core(400);
+    check_gaps("twiddle_edge");
+    expect_register(ADDR_RECORDS, 32'(case_records), "twiddle_edge: RECORDS");
+    expect_register(ADDR_DROPPED, dropped, "twiddle_edge: DROPPED");
+    stop_collection();
+    readout_and_check(READY_RANDOM, "twiddle_edge");
+  endtask
+
   // DROPPED RECORDS AND THEIR INTERRUPT
   // A readout held by m_axis_tready keeps the first record waiting for its accumulate step, so every
   // later record is dropped. DROPPED and RECORD_DROPPED reach the APB side in one status snapshot, so the
@@ -3911,16 +4086,20 @@ module cowlitz_pna_tb;
       test_case(test_name, 1'b0);
       test_specified_rates(1'b1);
       test_queue_fill();
+      test_restart_scale();
     end else if (test_name == "start_offset") begin
       test_case(test_name, 1'b0);
       test_drop_events();
+      test_held_readout_clear();
     end else if (test_name == "gaps_hold") begin
       test_case(test_name, 1'b0);
       test_transform();
+      test_twiddle_edge();
     end else if (test_name == "gaps_interp") begin
       test_case(test_name, 1'b0);
       test_clear_collect();
       test_specified_rates(1'b0);
+      test_held_clear_records();
     end else if (test_name == "readout_random") begin
       test_readout_random();
     end else if (test_name == "resets") begin
