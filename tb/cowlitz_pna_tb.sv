@@ -195,14 +195,21 @@ module cowlitz_pna_tb;
     end
   end
 
+  // A skew is added once to the low phase of pclk that starts at its next falling edge.
+  real pclk_period = 20.0;
+  real pclk_skew = 0.0;
+
   initial begin : pclk_clock
+    real skew;
     #1;
     #(phase_p);
     forever begin
       pclk = 1'b1;
-      #10.0;
+      #(pclk_period / 2.0);
       pclk = 1'b0;
-      #10.0;
+      skew = pclk_skew;
+      pclk_skew = 0.0;
+      #(pclk_period / 2.0 + skew);
     end
   end
 
@@ -1710,6 +1717,16 @@ module cowlitz_pna_tb;
     readout_and_check(READY_RANDOM, "one record after both resets");
     stop_collection();
     scan_bypass();
+
+    // COMMANDS TAKEN JUST BEFORE PRESETN
+    wait_status(CLEARING, 1'b0, 400, "after scan mode, spectra cleared");
+    record_queue.delete();
+    command_before_presetn(1'b0, CMD_READOUT, 51.5);
+    command_before_presetn(1'b0, CMD_CLEAR, 51.5);
+    command_before_presetn(1'b0, CMD_CLEAR | CMD_READOUT, 51.5);
+    command_before_presetn(1'b1, CMD_READOUT, 51.0);
+    command_before_presetn(1'b1, CMD_CLEAR, 51.0);
+    command_before_presetn(1'b1, CMD_CLEAR | CMD_READOUT, 51.0);
   endtask
 
   // In scan mode the reset ports drive the flops directly and scan_clk clocks the core and the APB side.
@@ -1796,6 +1813,13 @@ module cowlitz_pna_tb;
     apply_regs();
     wait_core(random_range(10, 200));
     first_record("first record in mode A after the switch");
+
+    // POWER-UP WITH A SOURCE STOPPED
+    stop_collection();
+    power_up_stopped(1'b1, 1, 1'b1);
+    power_up_stopped(1'b1, 4, 1'b0);
+    power_up_stopped(1'b1, -1, 1'b1);
+    power_up_stopped(1'b0, 2, 1'b0);
   endtask
 
   // STOPPED SAMPLE CLOCK
@@ -1914,6 +1938,18 @@ module cowlitz_pna_tb;
     dead_step_a(1'b0, 1'b1);
     restart_step_a(1'b1);
     restart_step_a(1'b0);
+
+    // PRESETN IN MODE B WITH SMP_A DEAD
+    // A sweep of the phase from 0 to 10 ns in 20 ps steps, run on the RTL before the mend, saw the switch to
+    // the stopped smp_a applied only from 9.152 to 9.198 ns, where the second snapshot after the release
+    // comes on the same pclk edge as the dead decision for smp_a. 9.175 ns is the middle of that window, and
+    // the other phases lie on either side of it and well away from it.
+    pclk_period = SLOW_PCLK_NS;
+    presetn_dead_a_step(4.0, 1'b1);
+    presetn_dead_a_step(9.1, 1'b0);
+    presetn_dead_a_step(9.175, 1'b1);
+    presetn_dead_a_step(9.25, 1'b0);
+    pclk_period = 20.0;
   endtask
 
   // APB COLLISIONS
@@ -2756,6 +2792,297 @@ module cowlitz_pna_tb;
     stop_collection();
     compare_tables("after the reload");
     $display("table resets: tables reloaded and collection started after 10 rst_n and 5 rst_n with presetn, %0.1f us", $realtime / 1000.0);
+  endtask
+
+  // SOURCE EDGES
+  real rise_a_time = 0.0;
+  real rise_b_time = 0.0;
+
+  always @(posedge smp_a) rise_a_time = $realtime;
+  always @(posedge smp_b) rise_b_time = $realtime;
+
+  function automatic real wrap_time(input real value, input real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  // Called after a falling edge of pclk. Rising edges of pclk come offset ns after a rising edge of smp_b
+  // from the second one after the call, which is where the task returns.
+  task automatic align_pclk(input real offset);
+    pclk_skew = wrap_time(rise_b_time + offset - ($realtime + 1.5 * pclk_period), 10.0);
+    @(posedge pclk);
+    @(posedge pclk);
+  endtask
+
+  // COMMANDS TAKEN JUST BEFORE PRESETN
+  // A CMD write reaches the core at the latest one pclk cycle and three core_clk cycles after its setup
+  // phase starts, and it is carried out when presetn comes more than 50 ns after that start (interface,
+  // Collisions). The write is placed so that the first source edge after the rising edge of pclk that
+  // ends the setup phase comes 0.3 to 1.3 ns short of a full period after it. The request then reaches
+  // the core as late as it can, and presetn falls in the core_clk cycle that follows.
+  localparam real TAKE_EARLY_NS = 1.3;
+  localparam real TAKE_LATE_NS = 0.3;
+
+  task automatic command_before_presetn(input bit mode_b, input logic [31:0] bits, input real late);
+    logic [31:0] status;
+    real period;
+    real lead;
+    bit want_clear;
+    bit want_readout;
+    bit clear_seen;
+    bit readout_seen;
+    int tries;
+    longint start;
+    string what;
+    what = $sformatf("CMD %0h in mode %s with presetn %0.1f ns after the setup phase starts", bits, choose(mode_b, "B", "A"),
+                     late);
+    want_clear = bits[0];
+    want_readout = bits[1];
+    if (use_b != mode_b) begin
+      switch_source(mode_b, 1'b0, {what, ": source"});
+    end
+    period = mode_b ? 10.0 : smp_a_high + smp_a_low;
+
+    // DRIVE POINT
+    // smp_b keeps its phase to pclk, so pclk is moved. smp_a slides past pclk by 2.6 ns a cycle.
+    @(negedge pclk);
+    if (mode_b) begin
+      align_pclk(0.5 * (TAKE_EARLY_NS + TAKE_LATE_NS));
+    end
+    tries = 0;
+    forever begin
+      @(negedge pclk);
+      lead = wrap_time((mode_b ? rise_b_time : rise_a_time) - ($realtime + 1.5 * pclk_period), period);
+      if (lead >= period - TAKE_EARLY_NS && lead <= period - TAKE_LATE_NS) begin
+        break;
+      end
+      tries++;
+      if (tries > 40) begin
+        fail({what, ": bench found no drive point"});
+        return;
+      end
+    end
+
+    // THE WRITE
+    beat_count = 0;
+    ready_mode = READY_ALWAYS;
+    readout_requested = want_readout;
+    cut_access(1'b1, ADDR_CMD, bits, 1'b0, 1'b1, late - 0.5 * pclk_period);
+    shadow_reset();
+    if (cut_error) begin
+      fail({what, ": PSLVERR before presetn"});
+    end
+
+    // CARRIED OUT
+    wait_pclk(3);
+    clear_seen = 1'b0;
+    readout_seen = 1'b0;
+    start = cycles_p;
+    while (cycles_p - start < 100 && !((clear_seen || !want_clear) && (readout_seen || !want_readout))) begin
+      read_status(status);
+      clear_seen |= status[CLEARING];
+      readout_seen |= status[READOUT_PENDING] | status[READOUT_BUSY] | (beat_count > 0);
+    end
+    if (want_clear && !clear_seen) begin
+      fail({what, ": CLEAR dropped, no STATUS read in 100 pclk cycles shows CLEARING"});
+    end
+    if (want_readout && !readout_seen) begin
+      fail({what, ": READOUT dropped, no STATUS read in 100 pclk cycles shows it pending or busy"});
+      readout_requested = 1'b0;
+    end
+    if (!want_readout && readout_seen) begin
+      fail({what, ": a readout started"});
+    end
+    if (readout_requested) begin
+      wait_readout(40000, what);
+      check_readout(what);
+    end
+    wait_status(CLEARING, 1'b0, 400, {what, ": clear done"});
+    if (mode_b) begin
+      wait_status(ACK_A, 1'b1, 400, {what, ": back to A"});
+      use_b = 1'b0;
+    end
+    $display("%s: %s, %s", what, choose(clear_seen, "cleared", "no clear"), choose(readout_seen, "read out", "no readout"));
+  endtask
+
+  // PRESETN IN MODE B WITH SMP_A DEAD
+  // presetn alone returns MODE to A, and the request stays pending while smp_a is stopped, whatever the
+  // phase of pclk (specification, Switching sources and Resets). pclk runs 0.25% slow, so its phase to
+  // smp_b slides by 50 ps a cycle while the monitors restart. The phase is that of the rising edge of
+  // pclk which presetn follows by 3 ns.
+  localparam real SLOW_PCLK_NS = 20.05;
+  localparam real HELD_NS = 1500.0;
+
+  task automatic presetn_dead_a_step(input real phase, input bit level);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] first_wrong;
+    real release_time;
+    real wrong_time;
+    int wrong;
+    int reads;
+    int bin;
+    string what;
+    what = $sformatf("presetn in mode B with smp_a dead, pclk %0.3f ns after smp_b", phase);
+    if (!use_b) begin
+      switch_source(1'b1, 1'b0, {what, ": to B"});
+    end
+    smp_a_stop_level = level;
+    smp_a_run = 1'b0;
+    wait_status(ALIVE_A, 1'b0, DEAD_STATUS_PCLK + 10, {what, ": ALIVE_A falls"});
+
+    // PRESETN
+    @(negedge pclk);
+    align_pclk(phase);
+    #3.0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+    release_time = $realtime;
+    shadow_reset();
+
+    // SWITCH HELD
+    // The acknowledge passes its synchronizers again in the first cycles after the release.
+    wait_pclk(6);
+    wrong = 0;
+    reads = 0;
+    first_wrong = 32'd0;
+    wrong_time = 0.0;
+    while ($realtime - release_time < HELD_NS) begin
+      read_status(status);
+      reads++;
+      if (status[ACK_B] !== 1'b1 || status[ACK_A] !== 1'b0 || status[SWITCH_PENDING] !== 1'b1) begin
+        if (wrong == 0) begin
+          first_wrong = status;
+          wrong_time = $realtime - release_time;
+        end
+        wrong++;
+      end
+    end
+    if (status[ALIVE_A] !== 1'b0 || status[ALIVE_B] !== 1'b1) begin
+      fail($sformatf("%s: STATUS %h %0.0f ns after the release", what, status, HELD_NS));
+    end
+    if (wrong != 0) begin
+      fail($sformatf("%s: %0d of %0d STATUS reads leave smp_b or apply the switch to A, first %h %0.0f ns after the release",
+                     what, wrong, reads, first_wrong, wrong_time));
+    end
+    bin = random_range(0, 511);
+    core_read(GAIN_BASE + 12'(bin * 4), value);
+    if (value !== {16'd0, gain_written[bin]}) begin
+      fail($sformatf("%s: gain word %0d reads %h, holds %h", what, bin, value, gain_written[bin]));
+    end
+
+    // RESTART
+    smp_a_run = 1'b1;
+    wait_status(ALIVE_A, 1'b1, 100, {what, ": smp_a alive again"});
+    wait_status(ACK_A, 1'b1, 400, {what, ": switch to A applied"});
+    use_b = 1'b0;
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    $display("%s: smp_b acknowledged and the switch pending in %0d STATUS reads", what, reads - wrong);
+  endtask
+
+  // POWER-UP WITH A SOURCE STOPPED
+  // The acknowledged source stops, and rst_n and presetn fall together a few pclk cycles later, before its
+  // monitor can declare it dead, or after it has. They rise together 250 ns later. A source that has not
+  // run since must not be acknowledged and raises no SOURCE_DEAD. With smp_a running, ACK_A comes as soon
+  // as the synchronizers allow: the release through two pclk flops, the request through two falling
+  // edges of smp_a, the acknowledge through two more pclk flops and the read one cycle after.
+  localparam real POWER_UP_NS = 250.0;
+  localparam int  ACK_A_PCLK = 8;
+  localparam int  POWER_UP_PCLK = 40;
+
+  task automatic power_up_stopped(input bit stop_b, input int stop_pclk, input bit level);
+    logic [31:0] status;
+    logic [31:0] first_stale;
+    bit error;
+    bit aborted;
+    int waits;
+    int stale;
+    int reads;
+    int ack_a_pclk;
+    longint release_pclk;
+    string what;
+    what = $sformatf("power-up with %s stopped %s %s", choose(stop_b, "smp_b", "smp_a"), choose(level, "high", "low"),
+                     stop_pclk < 0 ? "and declared dead" : $sformatf("%0d pclk cycles before the resets", stop_pclk));
+
+    // START STATE
+    if (use_b != stop_b) begin
+      switch_source(stop_b, 1'b0, {what, ": source"});
+    end
+    if (stop_b) begin
+      smp_b_stop_level = level;
+      smp_b_run = 1'b0;
+    end else begin
+      smp_a_stop_level = level;
+      smp_a_run = 1'b0;
+    end
+    if (stop_pclk < 0) begin
+      wait_status(stop_b ? ALIVE_B : ALIVE_A, 1'b0, DEAD_STATUS_PCLK + 10, {what, ": declared dead"});
+    end else begin
+      wait_pclk(stop_pclk);
+    end
+
+    // RESETS
+    model_active = 1'b0;
+    pulse_allowed = 1'b0;
+    readout_requested = 1'b0;
+    beat_count = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(POWER_UP_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    release_pclk = cycles_p;
+    shadow_reset();
+    use_b = 1'b0;
+
+    // STATUS FROM THE RELEASE
+    stale = 0;
+    reads = 0;
+    ack_a_pclk = -1;
+    first_stale = 32'd0;
+    while (cycles_p - release_pclk < POWER_UP_PCLK) begin
+      apb_access(1'b0, ADDR_STATUS, 32'd0, status, error, waits, aborted, 1'b0, 40);
+      reads++;
+      if (aborted || error) begin
+        fail($sformatf("%s: STATUS read gave error %b, aborted %b", what, error, aborted));
+      end
+      if (status[ACK_B] === 1'b1 || (!stop_b && status[ACK_A] === 1'b1)) begin
+        if (stale == 0) begin
+          first_stale = status;
+        end
+        stale++;
+      end
+      if (stop_b && status[ACK_A] === 1'b1 && ack_a_pclk < 0) begin
+        ack_a_pclk = int'(apb_end_pclk - release_pclk);
+      end
+    end
+    if (stale != 0) begin
+      fail($sformatf("%s: %0d of %0d STATUS reads after the release show an acknowledge, first %h", what, stale, reads, first_stale));
+    end
+    if (stop_b && (ack_a_pclk < 0 || ack_a_pclk > ACK_A_PCLK)) begin
+      fail($sformatf("%s: ACK_A first read 1 %0d pclk cycles after the release, limit %0d", what, ack_a_pclk, ACK_A_PCLK));
+    end
+    if (status[stop_b ? ALIVE_B : ALIVE_A] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h %0d pclk cycles after the release", what, status, POWER_UP_PCLK));
+    end
+    expect_register(ADDR_IRQ_STATUS, 32'd0, {what, ": IRQ_STATUS"});
+
+    // RESTART
+    if (stop_b) begin
+      smp_b_run = 1'b1;
+      wait_status(ALIVE_B, 1'b1, 100, {what, ": smp_b alive again"});
+    end else begin
+      reg_write(ADDR_MODE, 32'd1);
+      wait_status(ACK_B, 1'b1, 400, {what, ": switch to B"});
+      use_b = 1'b1;
+      expect_register(ADDR_IRQ_STATUS, 32'd0, {what, ": IRQ_STATUS after the switch to B"});
+      smp_a_run = 1'b1;
+      wait_status(ALIVE_A, 1'b1, 100, {what, ": smp_a alive again"});
+    end
+    wait_status(CORE_RESET, 1'b0, 60, {what, ": core out of reset"});
+    wait_status(CLEARING, 1'b0, 400, {what, ": spectra cleared"});
+    $display("%s: %0d of %0d STATUS reads without a stale acknowledge%s", what, reads - stale, reads,
+             stop_b ? $sformatf(", ACK_A after %0d pclk cycles", ack_a_pclk) : "");
   endtask
 
   // SHORT PAUSES OF SMP_A
