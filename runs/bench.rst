@@ -210,3 +210,99 @@ alive and the bench knows when the source counts as alive. On a return
 without ``presetn`` the bench cannot see when the monitor declares the
 source alive, so there it checks only that ``core_clk`` restarts and that the
 readout keeps its beat. A return of ``smp_b`` while selected is not checked.
+
+RTL repairs of release 1.1
+--------------------------
+
+Simulation at the ports found seven faults in the RTL of release 1.0, each on
+an input that the interface and the specification allow. Each was mended at
+its cause (commits ``d7a3f6c`` and ``018b51e``), with a directed section in
+the bench, hosted in an existing run (the bench has its twelve). Every
+section was run on the RTL before the repair, where it failed, and on the
+repaired RTL, where it passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Section (run)
+     - Before the repair
+     - Cause and repair
+   * - A CLEAR written after a waiting READOUT ran first, and the record was
+       lost
+     - ``test_held_readout_clear`` (``start_offset``)
+     - ``READOUT_RECORDS of the readout held behind record 0: register 01c
+       reads 00000000, expected 00000001``
+     - The scheduler let a held clear go before a held readout. Clears,
+       readouts and accumulate steps now run in the order of their requests.
+   * - A record that completed while a CLEAR was held was accumulated and
+       then cleared; the same after a CLEAR written during a clear
+     - ``test_held_clear_records`` (``gaps_interp``)
+     - ``READOUT_RECORDS of record 0, completed after a CLEAR written during
+       a clear: register 01c reads 00000000, expected 00000001``
+     - An accumulate step did not look at a held clear. Same repair: a
+       record's accumulate step counts from its completion.
+   * - A collection start gave its SCALE to a record still in the engine
+     - ``test_restart_scale`` (``mode_b``)
+     - ``restart: record 0 against its SCALE of collection: 1024 of 1024
+       beats differ``
+     - SCALE was copied at each start and used at the accumulate step. The
+       engine now takes it with each record.
+   * - ``presetn`` in the ``core_clk`` cycle after the take of a CMD write
+       dropped the command
+     - COMMANDS TAKEN JUST BEFORE PRESETN (``reset_sweep``)
+     - ``CMD 2 in mode A with presetn 51.5 ns after the setup phase starts:
+       READOUT dropped``, and CLEAR and CLEAR with READOUT in both modes
+     - The command pulses were reset by the handshake reset. They are now
+       reset by ``rst_n`` alone.
+   * - ``presetn`` in mode B with ``smp_a`` dead could move ``core_clk`` to
+       ``smp_a``
+     - PRESETN IN MODE B WITH SMP_A DEAD (``dead_clock``)
+     - ``33 of 35 STATUS reads leave smp_b or apply the switch to A``, at
+       ``pclk`` 20.05 ns, 9.175 ns after ``smp_b``
+     - The switch used a monitor that had not yet had its 8 ``pclk`` cycles.
+       A switch now waits until the target's monitor has seen an edge.
+   * - Power-up with ``smp_b`` stopped left a stale ``smp_b`` acknowledge
+       and a false SOURCE_DEAD
+     - POWER-UP WITH A SOURCE STOPPED (``switch``)
+     - ``4 of 19 STATUS reads after the release show an acknowledge``, and
+       ``IRQ_STATUS: register 044 reads 00000004``
+     - The enable synchronizers were cleared only through the alive flag,
+       which ``presetn`` sets. Both resets together now hold them clear.
+   * - A twiddle word with s(m) = -32768 gave the wrong twiddle for k = m + 256
+     - ``test_twiddle_edge`` (``gaps_hold``), case ``twiddle_edge``
+     - ``1022 of 1024 beats differ``
+     - -s was formed in 16 bits. The multiplier now takes s with a flag that
+       negates its Booth digits.
+
+The ``presetn`` section sweeps the moment of the reset: before the repair
+commands were dropped up to 53.2 ns after the start of the setup phase in
+mode A and 58.7 ns in mode B, and after it none of the 48 points was. The
+mode B section runs at four phases of ``pclk`` against ``smp_b``; a sweep
+outside the bench of 500 phases in 20 ps steps found the fault only between
+9.152 and 9.198 ns before the repair and nowhere after it. The power-up
+section makes the stale state through the ports (a source stopped a few
+``pclk`` cycles before both resets), since the bench cannot set internal
+state, and drives the resets high first so that every asynchronous clear
+sees an edge in Verilator.
+
+``make bench`` on the merged bench at ``14916da``::
+
+    PASS  bench        18 of 18 items passed, 83 s
+
+with ``rtl_simulation_s`` 28.6 s for the twelve runs (machine loaded by a
+layout run), against about 25 s before the new sections.
+
+Weaknesses left in these sections:
+
+- The held-clear checks judge a clear by STATUS.CLEARING, which the design
+  raises for a clear that waits as well as one that runs (the interface
+  says "being cleared"), so a clear lost after a readout would not be seen,
+  as the readout already clears each bin behind it.
+- The mode B section depends on a phase window of about 46 ps of the RTL
+  before the repair; it guards that fault, but little else.
+- The power-up section creates its start states through the ports, not
+  from random states, and its limit of 8 ``pclk`` cycles for ACK_A is the
+  bench's own count of the synchronizer chain (the design takes 6).
+- The SCALE section covers mode B and one SCALE pair only, and PP_A_ONLY is
+  not covered across a restart.
