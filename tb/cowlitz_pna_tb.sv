@@ -2128,6 +2128,65 @@ module cowlitz_pna_tb;
     end
   endtask
 
+  // READOUT_RECORDS AND STATUS IN SNAPSHOT ORDER
+  // Counters and status bits reach the registers in snapshots taken one after another (interface,
+  // Registers), so once READOUT_RECORDS shows the count latched at a readout start, no later STATUS read
+  // may show that readout still waiting. The readout is held behind a clear or a record in the engine,
+  // READOUT_RECORDS is read back to back until it changes, and STATUS is read at once after it, so that
+  // both reads can fall in one snapshot.
+  task automatic snapshot_order_step(input logic [31:0] bits, input logic [15:0] latched, input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    longint start;
+    reg_read(ADDR_READOUT_RECORDS, value);
+    if (value[15:0] == latched) begin
+      fail($sformatf("bench: %s: READOUT_RECORDS is already %0d before the readout", what, latched));
+    end
+    beat_count = 0;
+    ready_mode = READY_ALWAYS;
+    readout_requested = 1'b1;
+    command(bits);
+    wait_status(READOUT_PENDING, 1'b1, 100, {what, ": readout waiting"});
+
+    start = cycles_p;
+    do begin
+      reg_read(ADDR_READOUT_RECORDS, value);
+      if (cycles_p - start > 30000) begin
+        fail($sformatf("%s: READOUT_RECORDS reads %0d, not %0d, after 30000 pclk cycles", what, value[15:0], latched));
+        break;
+      end
+    end while (value[15:0] != latched);
+    read_status(status);
+    if (status[READOUT_PENDING] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h shows the readout waiting after READOUT_RECORDS showed its count %0d",
+                     what, status, latched));
+    end
+
+    wait_readout(40000, what);
+    check_readout(what);
+  endtask
+
+  // The clear takes the record count to 0 and a record then takes it to 1, so each readout latches a
+  // new count. pclk is moved against smp_b before each pair, because the two clocks are locked in mode B.
+  task automatic test_readout_snapshots();
+    watchdog_ns = $realtime + 2.0e6;
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_pclk(1);
+      align_pclk(1.0 + 2.5 * real'(trial));
+
+      // HELD BEHIND A CLEAR
+      record_queue.delete();
+      snapshot_order_step(CMD_CLEAR | CMD_READOUT, 16'd0, $sformatf("snapshot order %0d, readout behind a clear", trial));
+
+      // HELD BEHIND A RECORD
+      start_collection(close_index[0] + 400, 0);
+      wait_sample(close_index[0]);
+      wait_stream_end();
+      stop_collection();
+      snapshot_order_step(CMD_READOUT, 16'd1, $sformatf("snapshot order %0d, readout behind a record", trial));
+    end
+  endtask
+
   // CLEAR AND COLLECTION
   // A start requested while a clear runs begins after it, and a CLEAR while collecting neither stops the
   // collection nor loses the record being collected (interface, Collection start and stop, and Collisions).
@@ -4445,6 +4504,7 @@ module cowlitz_pna_tb;
       test_dead_clock();
     end else if (test_name == "apb_collide") begin
       test_apb_collide();
+      test_readout_snapshots();
     end else begin
       fail({"unknown test ", test_name});
     end
