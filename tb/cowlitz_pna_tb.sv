@@ -2285,6 +2285,234 @@ module cowlitz_pna_tb;
     check_readout("held clears: record 1, completed while a CLEAR was held behind a readout");
   endtask
 
+  // LAST BEATS
+  // Taken at the rising source edge, where the values are those that the DUT samples.
+  int          last_beats = 0;
+  logic [31:0] order_dropped;  // DROPPED before a collection that two sections share
+
+  always @(posedge source_clk) begin
+    if (checks_on && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1) begin
+      last_beats++;
+    end
+  end
+
+  // CLEAR, THEN READOUT, BEHIND A RECORD
+  // A CLEAR and then a READOUT are written as two commands while record 0 is in the engine. The record is
+  // accumulated first, then cleared, so the readout reads zeros (interface, Collisions). Collection goes on
+  // into the next section with record 1.
+  task automatic test_clear_then_readout();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    longint start;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("workload_a");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    apply_regs();
+    reg_read(ADDR_DROPPED, dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "clear then readout: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // BOTH HELD BEHIND RECORD 0
+    wait_sample(close_index[0]);
+    wait_core(400);
+    command(CMD_CLEAR);
+    request_readout(READY_ALWAYS);
+    wait_pclk(14);
+    read_status(status);
+    if (status[ENGINE_BUSY] !== 1'b1) begin
+      fail($sformatf("bench: record 0 left the engine before the CLEAR and READOUT (STATUS %h)", status));
+    end
+    if (status[CLEARING] !== 1'b1 || status[READOUT_PENDING] !== 1'b1 || status[READOUT_BUSY] !== 1'b0) begin
+      fail($sformatf("clear then readout: CLEAR and READOUT not both held behind record 0 (STATUS %h)", status));
+    end
+
+    // ACCUMULATE, CLEAR, READOUT
+    // STATUS.CLEARING also shows a waiting clear, so the order is judged when the readout starts.
+    start = cycles_p;
+    while (readout_requested) begin
+      read_status(status);
+      if (status[READOUT_BUSY] === 1'b1) begin
+        if (status[ENGINE_BUSY] !== 1'b0 || status[CLEARING] !== 1'b0) begin
+          fail($sformatf("clear then readout: the readout started before record 0 was accumulated and cleared (STATUS %h)", status));
+        end
+        break;
+      end
+      if (cycles_p - start > 8000) begin
+        fail($sformatf("clear then readout: readout not started after %0d pclk cycles (STATUS %h)", cycles_p - start, status));
+        break;
+      end
+    end
+    wait_readout(4000, "clear then readout");
+    expect_register(ADDR_READOUT_RECORDS, 32'd0, "clear then readout: READOUT_RECORDS of the readout behind the clear");
+    void'(record_queue.pop_front());
+    check_readout("clear then readout: zeros after record 0 was accumulated and cleared");
+    expect_register(ADDR_RECORDS, 32'd0, "clear then readout: RECORDS after the clear");
+    expect_register(ADDR_DROPPED, dropped, "clear then readout: DROPPED");
+  endtask
+
+  // TWO READOUTS WHILE ONE WAITS
+  // Two READOUT commands are written while record 1 is in the engine. They merge into one readout, which
+  // holds record 1, and no second readout follows it (interface, Collisions).
+  task automatic test_readout_merge();
+    logic [31:0] status;
+    int first;
+    longint start;
+    wait_sample(close_index[1]);
+    wait_core(400);
+    first = last_beats;
+    request_readout(READY_ALWAYS);
+    command(CMD_READOUT);
+    read_status(status);
+    if (status[ENGINE_BUSY] !== 1'b1 || status[READOUT_BUSY] !== 1'b0) begin
+      fail($sformatf("bench: the READOUTs were not written while record 1 was in the engine (STATUS %h)", status));
+    end
+    wait_stream_end();
+    stop_collection();
+
+    // The sink pauses at the last beat with m_axis_tready high, so that a second readout runs through and is
+    // counted here instead of failing beat by beat. A second readout would start at once and end within
+    // about 1,100 cycles.
+    start = cycles_p;
+    wait (!readout_requested || cycles_p - start > 8000);
+    sink_paused = 1'b1;
+    m_axis_tready = 1'b1;
+    if (readout_requested) begin
+      fail($sformatf("merged readout: readout not finished after 8000 pclk cycles (%0d beats)", beat_count));
+      readout_requested = 1'b0;
+    end
+    wait_core(3000);
+    sink_paused = 1'b0;
+    read_status(status);
+    if (last_beats - first != 1 || status[READOUT_PENDING] !== 1'b0 || status[READOUT_BUSY] !== 1'b0) begin
+      fail($sformatf("merged readout: two READOUTs written while one waited gave %0d readouts, expected exactly 1 (STATUS %h)",
+                     last_beats - first, status));
+    end else begin
+      expect_register(ADDR_READOUT_RECORDS, 32'd1, "merged readout: READOUT_RECORDS");
+      check_readout("merged readout: record 1");
+    end
+  endtask
+
+  // READOUT BEHIND A CLEAR AS A RECORD ENTERS
+  // A READOUT waits behind a running clear when record 0 enters the engine. It moves behind the record and
+  // holds it (specification, Readout). Collection goes on into the next section with record 1.
+  task automatic test_readout_moves();
+    logic [31:0] status;
+    bit saw_waiting;
+    longint start;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("start_offset");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    apply_regs();
+    reg_read(ADDR_DROPPED, order_dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "readout behind a clear: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // CLEAR, READOUT, THEN RECORD 0
+    wait_sample(close_index[0] - 250);
+    command(CMD_CLEAR);
+    request_readout(READY_ALWAYS);
+    if (sample_next >= close_index[0]) begin
+      fail("bench: record 0 completed before the READOUT");
+    end
+    $display("readout behind a clear: CLEAR and READOUT written %0d samples before record 0 completes",
+             close_index[0] - sample_next);
+    saw_waiting = 1'b0;
+    start = cycles_p;
+    forever begin
+      read_status(status);
+      saw_waiting |= status[CLEARING] === 1'b1 && status[READOUT_PENDING] === 1'b1;
+      if (status[READOUT_BUSY] === 1'b1) begin
+        fail($sformatf("readout behind a clear: readout started before record 0 entered the engine (STATUS %h)", status));
+        break;
+      end
+      if (status[ENGINE_BUSY] === 1'b1) begin
+        if (status[CLEARING] !== 1'b1) begin
+          fail($sformatf("bench: record 0 entered the engine after the clear (STATUS %h)", status));
+        end
+        break;
+      end
+      if (cycles_p - start > 600) begin
+        fail($sformatf("bench: record 0 not in the engine after %0d pclk cycles (STATUS %h)", cycles_p - start, status));
+        break;
+      end
+    end
+    if (!saw_waiting) begin
+      fail("bench: no STATUS read showed the READOUT waiting behind the clear");
+    end
+
+    // READOUT BEHIND RECORD 0
+    wait_core(800);
+    read_status(status);
+    if (status[ENGINE_BUSY] !== 1'b1 || status[CLEARING] !== 1'b0 || status[READOUT_PENDING] !== 1'b1 ||
+        status[READOUT_BUSY] !== 1'b0) begin
+      fail($sformatf("readout behind a clear: the READOUT did not wait behind record 0 after the clear (STATUS %h)", status));
+    end
+    wait_readout(8000, "readout behind a clear");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "readout behind a clear: READOUT_RECORDS of the readout moved behind record 0");
+    check_readout("readout behind a clear: record 0");
+  endtask
+
+  // READOUT AND CLEAR BEHIND A RUNNING READOUT
+  // A READOUT and then a CLEAR are written while a stalled readout runs, and record 1 enters the engine
+  // before that readout ends. The waiting readout must not hold record 1, the clear follows it, and record 1
+  // is accumulated after the clear (interface, Collisions, and specification, Readout).
+  task automatic test_readout_clear_waiting();
+    logic [31:0] status;
+    int first;
+    if (sample_next >= close_index[1] - 400) begin
+      fail($sformatf("bench: sample %0d too close to record 1 for a readout ahead of it", sample_next));
+    end
+    first = last_beats;
+    request_readout(READY_HOLD);
+    wait_status(READOUT_BUSY, 1'b1, 200, "readout and clear waiting: stalled readout started");
+    command(CMD_READOUT);
+    command(CMD_CLEAR);
+    if (sample_next >= close_index[1]) begin
+      fail("bench: record 1 completed before the READOUT and CLEAR");
+    end
+    $display("readout and clear waiting: READOUT and CLEAR written %0d samples before record 1 completes",
+             close_index[1] - sample_next);
+    wait_sample(close_index[1]);
+    wait_status(ENGINE_BUSY, 1'b1, 200, "readout and clear waiting: record 1 in the engine");
+    read_status(status);
+    if (status[READOUT_BUSY] !== 1'b1 || status[READOUT_PENDING] !== 1'b1 || status[CLEARING] !== 1'b1) begin
+      fail($sformatf("readout and clear waiting: STATUS %h with record 1 in the engine behind the stalled readout", status));
+    end
+
+    // STALLED READOUT ENDS, WAITING READOUT FOLLOWS
+    // The sink is armed again in the time step of the last beat, ahead of the waiting readout's first beat.
+    ready_mode = READY_ALWAYS;
+    wait (!readout_requested);
+    compare_readout(0, "readout and clear waiting: the stalled readout");
+    beat_count = 0;
+    readout_requested = 1'b1;
+    wait_readout(8000, "readout and clear waiting: waiting readout");
+    read_status(status);
+    if (status[CLEARING] !== 1'b1) begin
+      fail($sformatf("readout and clear waiting: the clear did not wait for the waiting readout (STATUS %h)", status));
+    end
+    expect_register(ADDR_READOUT_RECORDS, 32'd0, "readout and clear waiting: READOUT_RECORDS of the waiting readout, which must not hold record 1");
+    check_readout("readout and clear waiting: the waiting readout");
+
+    // CLEAR, THEN RECORD 1
+    wait_status(CLEARING, 1'b0, 400, "readout and clear waiting: the clear after the waiting readout");
+    wait_counter(ADDR_RECORDS, 1, 8000, "readout and clear waiting: record 1 accumulated after the clear");
+    if (last_beats - first != 2) begin
+      fail($sformatf("readout and clear waiting: %0d readouts ended, expected the stalled one and the waiting one", last_beats - first));
+    end
+    wait_stream_end();
+    stop_collection();
+    expect_register(ADDR_DROPPED, order_dropped, "readout and clear waiting: DROPPED");
+    request_readout(READY_RANDOM);
+    wait_readout(40000, "readout and clear waiting: record 1");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "readout and clear waiting: READOUT_RECORDS of record 1");
+    check_readout("readout and clear waiting: record 1, accumulated after the clear");
+  endtask
+
   // SCALE OF A RECORD LEFT IN THE ENGINE
   // Collection stops as record 0 completes and restarts with SCALE 9 while the record is still in the
   // engine. The record keeps the SCALE of the case, with which it was collected (interface, Collection
@@ -4091,6 +4319,8 @@ module cowlitz_pna_tb;
       test_case(test_name, 1'b0);
       test_drop_events();
       test_held_readout_clear();
+      test_readout_moves();
+      test_readout_clear_waiting();
     end else if (test_name == "gaps_hold") begin
       test_case(test_name, 1'b0);
       test_transform();
@@ -4102,6 +4332,10 @@ module cowlitz_pna_tb;
       test_held_clear_records();
     end else if (test_name == "readout_random") begin
       test_readout_random();
+      if (seed == 1) begin
+        test_clear_then_readout();
+        test_readout_merge();
+      end
     end else if (test_name == "resets") begin
       test_resets();
       reset_after_command();
