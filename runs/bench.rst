@@ -293,6 +293,56 @@ sees an edge in Verilator.
 with ``rtl_simulation_s`` 28.6 s for the twelve runs (machine loaded by a
 layout run), against about 25 s before the new sections.
 
+The order of clears, readouts and accumulate steps that the repair set has
+four more sections, each seen to fail on a copy of the RTL broken to the
+wrong order (outside the repository's history):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Section (run)
+     - Printed by the broken copy
+   * - CLEAR, then READOUT, both held behind a record: the record, the
+       clear, a readout of zeros
+     - ``test_clear_then_readout`` (``readout_random +seed=1``)
+     - ``READOUT_RECORDS of the readout behind the clear: register 01c reads
+       00000001, expected 00000000`` (a clear that runs at once)
+   * - Two READOUTs while one waits: one readout
+     - ``test_readout_merge`` (``readout_random +seed=1``)
+     - ``two READOUTs written while one waited gave 2 readouts, expected
+       exactly 1`` (a copy that queues the second)
+   * - A READOUT waiting behind a clear moves behind a record that enters
+       the engine
+     - ``test_readout_moves`` (``start_offset``)
+     - ``the READOUT did not wait behind record 0 after the clear`` (a
+       readout that never moves)
+   * - READOUT, then CLEAR, both waiting behind a stalled readout, with a
+       record completing: the readout without the record, then the clear,
+       then the record
+     - ``test_readout_clear_waiting`` (``start_offset``)
+     - ``the clear did not wait for the waiting readout`` (a readout that
+       moves past a later CLEAR, and a clear that always goes first)
+
+Mutation testing on the repaired RTL with the sections above left survivor
+109 in control logic: the core's copy of READOUT_RECORDS taken every cycle
+instead of at each status snapshot. ``test_readout_snapshots`` at the end of
+``apb_collide`` catches it. It holds a readout behind a clear or a record at
+four phases of ``pclk`` against ``smp_b``, polls READOUT_RECORDS until the new
+count shows, and then reads STATUS, which must no longer show the readout
+waiting. The mutant, applied by hand to a copy of the RTL, printed::
+
+    BENCH FAIL at 1702362.689 ns: snapshot order 1, readout behind a clear: STATUS 000008cb shows the readout waiting after READOUT_RECORDS showed its count 0
+
+in three of the eight readouts (all behind a clear); the other five fall
+outside the mutant's window, and why was not traced.
+
+``make bench`` on the merged bench at ``850b0c1``::
+
+    PASS  bench        18 of 18 items passed, 72 s
+
+with ``rtl_simulation_s`` 25.6 s.
+
 Weaknesses left in these sections:
 
 - The held-clear checks judge a clear by STATUS.CLEARING, which the design
@@ -306,3 +356,14 @@ Weaknesses left in these sections:
   bench's own count of the synchronizer chain (the design takes 6).
 - The SCALE section covers mode B and one SCALE pair only, and PP_A_ONLY is
   not covered across a restart.
+- The design shows STATUS.CLEARING for a clear that waits as well as one
+  that runs, while the interface says "being cleared". The order sections
+  therefore judge a clear by READOUT_RECORDS, the data and RECORDS, and the
+  check named "the held CLEAR after the readout" is also met by a clear that
+  only waits.
+- ``test_readout_snapshots`` rests on two properties that the interface does
+  not state: the fields of one snapshot are captured together, and a later
+  read never returns an older snapshot.
+- The merge and move sections cover one variant each (a merge behind a
+  record, a move behind a running clear), and their margins to the record's
+  completion are fixed by the generated cases.
