@@ -349,3 +349,25 @@ Cowlitz-PNA interface, Collisions, now states it, and the ``dead_clock`` run
 checks it after a return while A stays selected (Runs, bench, return of
 ``smp_a`` while selected). The mutation check of the release run judges the
 draw with that check in the bench.
+
+mutants-8: the repaired RTL of release 1.1
+------------------------------------------
+
+``signoff run signoff/cowlitz_pna.toml --only
+lock,design,bench,coverage,mutants -j 4`` at ``850b0c1``, the RTL with the
+seven repairs and the bench with their sections::
+
+    PASS  coverage     3 of 3 items passed, 215 s
+    PASS  mutants      2 of 2 items passed, 554 s
+
+The whole draw caught 28 of 30 (93.3%, one more proved equivalent) and the
+control draw 17 of 20 (85%). Coverage is 97.4% of lines (1,580 of 1,622) and
+93.6% of branches (619 of 661). The survivors are the five of release 1.0:
+1 and 14 of the whole draw, and 90, 97 and 99 of the control draw, each with
+its kept proof (``make proofs``, 7 of 7 pass at ``d879227``; the proof of 90
+follows the new scheduler and models the readout request). A first run on the
+repaired RTL before the new sections were merged (``018b51e``) had left two
+more: 29 (``u_clock_mux.seen_a`` stuck at 1), caught by the section on
+``presetn`` in mode B with ``smp_a`` dead, and 109 (the core's copy of
+READOUT_RECORDS taken every cycle), caught by the snapshot-order section
+(runs/bench.rst).
