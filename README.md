@@ -21,28 +21,19 @@ database of run dev-9 (flow of commit `c8bfaf2`, `6_final.odb`
 
 ## Status
 
-Cowlitz-PNA 1.0 is signed off. Release 1.1, which changes the layout only,
-is not signed off yet: its release run, a clean clone of the 1.1 commit with
-`make signoff SIGNOFF_FLAGS=--release` and `make handoff`, has not been made.
+Cowlitz-PNA 1.0 is signed off. Release 1.1 is not signed off. After the 1.1
+layout dev-9 was built, seven faults were found in the RTL and repaired
+(commits `d7a3f6c` and `018b51e`, see RTL below), so dev-9 no longer matches
+the RTL, and release 1.1 now carries the repairs. A new layout of the
+repaired RTL, run dev-10 (the flow of commit `018b51e`), is being built; its
+figures are not in this README yet, and the figures below named after dev-9
+are those of the layout before the repairs. runs/signoff.csv still holds
+dev-9's figures and has to be written again from dev-10.
 
-The 1.1 layout is dev-9, the flow of commit `c8bfaf2` (whose flow inputs the
-later commits keep). On it:
-
-- `runs/signoff.csv` was written by `signoff run --record` on dev-9's final
-  database (commit `a02ef51`): setup +0.224 ns, hold +0.102 ns (worst over
-  every mode and corner), cell area 1.1426 mm2, power 61.81 mW, 3,181
-  excepted endpoints.
-- `make signoff SIGNOFF_FLAGS=--release` in dev-9's clone at `a02ef51`, with
-  the flow's stages and views reused from dev-9 (so not a release run), gave
-  `SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen,
-  rebuilt, levels, faults` and `OWN CHECKS PASS: 7 run, 0 failing`
-  (runs/release.rst, dev-9 sign-off).
-- The kit's full DRC, `signoff run --only drc` without `--release` on
-  dev-9's GDS (`5799d074...`), is run drc-14, started at 00:53 and still running when this README was
-  written. On release-6's
-  GDS, a layout of the same flow but for the clock tree's step and the hold
-  margin, the same run (drc-13) found 0 markers in every deck, the six extra
-  decks included (862 rules, 2 h 33 min).
+The bench, coverage and mutants on the repaired RTL pass: 18 of 18 bench
+items, coverage 97.4% of lines and 93.6% of branches, mutants 28 of 30 and
+17 of 20 caught with the five survivors of 1.0 and their kept proofs
+(runs/mutants.rst, mutants-8; `make proofs` 7 of 7).
 
 Earlier 1.1 candidates: release-6 (`f2ad0ae`) ended SIGNOFF FAIL on `clocks`
 (three scan lockup latches left on one wire buffer, fixed in `423e443`) and
@@ -78,8 +69,10 @@ handoff`. `git checkout 457862c && make signoff` still builds release 1.0.
 
 ## Release 1.1
 
-Release 1.1 keeps 1.0's RTL, constraints and outline and adds to the layout
-what the base layers need before a metal-only ECO (runs/layout_1_1.rst):
+Release 1.1 keeps 1.0's outline, carries the RTL repairs described under RTL
+(with the constraints of the one new reset path they add), and adds to the
+layout what the base layers need before a metal-only ECO
+(runs/layout_1_1.rst):
 
 - 85 clusters of spare cells (13 cells and 5 ties each, `spare_*`) on a
   12 x 9 grid, created after global placement with tied inputs and open
@@ -133,11 +126,26 @@ described in doc/integration.rst, Hand-off views, and read back by
 
 ## RTL
 
-The RTL was frozen at commit `6c3d469`. One change followed, at `8bfe95e`,
-with a failing test as its reason: the bench's test of resets during table
-accesses (`+test=resets`) lost twiddle and gain writes that `presetn` cut
-after the core had taken them. A taken table access now runs to its end
-through `presetn` (specification, Resets; design review, L1; runs/bench.rst).
+The RTL was frozen at commit `6c3d469`. Each change since had a failing test
+as its reason:
+
+- `8bfe95e`: a taken table access runs to its end through `presetn`
+  (specification, Resets; design review, L1).
+- `d7a3f6c` and `018b51e`, for release 1.1: seven faults found by simulation
+  at the ports, each on an input that the documents allow. Clears, readouts
+  and accumulate steps now run in the order of their requests (a CLEAR after
+  a waiting READOUT had run first and lost the record; a record completing
+  while a CLEAR waited had been accumulated and then cleared); a record keeps
+  the SCALE of its collection across a restart; a CLEAR or READOUT taken just
+  before `presetn` is carried out; a switch waits until the target's
+  clock-alive monitor has seen its source, so `presetn` in mode B with
+  `smp_a` stopped no longer moves `core_clk` to it; `rst_n` and `presetn`
+  together hold both enable synchronizers clear, so no stale acknowledge
+  survives power-up; and the twiddle for k >= 256 takes -s(m) = +32768 for
+  s(m) = -32768. Each fault has a directed section in the bench that failed
+  before the repair and passes after it (runs/bench.rst, RTL repairs of
+  release 1.1).
+
 The outline is fixed from the routed cell area of run route-1 (1.094 mm2) at
 52% utilization: core 2,460.96 x 1,640.52 um, die 2,480.16 x 1,663.20 um,
 3:2 (1.50). The specification's limits hold the die area as a goal.
@@ -212,17 +220,14 @@ cells (arcs into open outputs left out, seen to fail on `bad_arc.sdf`).
 
 Open:
 
-- Release 1.1 is not signed off: no release run (a clean clone of the 1.1
-  commit, `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`) has
-  been made of the layout that dev-9 built. dev-9's own `make signoff` with
-  the release bars passed (SIGNOFF PASS, 7 of 7 own checks), but it reused
-  release-6's stages up to placement and its own flow stages and views. The
-  release run must build the same final database (`b1640337...`); the
-  release table's 1.1 row waits for it.
-- The kit's full DRC on the 1.1 layout (drc-14, dev-9's GDS) had not ended
-  when this was written (7 of 9 deck reports, 0 markers), and has to be run
-  again to its end on the release layout's GDS. On release-6's GDS it found 0 markers in every deck
-  (drc-13, 862 rules), and on release 1.0's likewise (drc-10).
+- Release 1.1 is not signed off: its layout has to be built again from the
+  repaired RTL (dev-10, being built), signed off with the release bars and
+  then made by a release run (a clean clone of the 1.1 commit, `make signoff
+  SIGNOFF_FLAGS=--release`, then `make handoff`) that builds the same final
+  database.
+- The kit's full DRC on a 1.1 layout: drc-14 on dev-9's GDS ended unfinished
+  (7 of 9 deck reports, 0 markers). On release-6's GDS it found 0 markers in
+  every deck (drc-13, 862 rules), and on release 1.0's likewise (drc-10).
 - The integration notes' figures come from dev-9, not from a release run.
 - Hold: 1.1 aims at +0.10 ns everywhere. The hold round at a margin of
   0.13 ns left +0.0994 ns in release-6, on the port path `apb_addr[11]` to
