@@ -335,6 +335,10 @@ if {$step eq "func"} {
 } else {
   # HOLD ROUND ON THE ROUTED WIRES
   # Each corner reads its own scaled extraction. Nets that hold_func adds have none in hold_scan.
+  # A net that the repair changes is estimated from placement, not from its global route: in run dev-10
+  # the tree of one routed net could not be built from its guides (RSZ-0074, net _107737_, whose driver
+  # and one load share a gcell) and the setup round stopped at its first move.
+  estimate_parasitics -placement
   read_spef -corner slow $work.routed_slow.spef
   read_spef -corner fast $work.routed_fast.spef
   report_state before
