@@ -335,10 +335,6 @@ if {$step eq "func"} {
 } else {
   # HOLD ROUND ON THE ROUTED WIRES
   # Each corner reads its own scaled extraction. Nets that hold_func adds have none in hold_scan.
-  # A net that the repair changes is estimated from placement, not from its global route: in run dev-10
-  # the tree of one routed net could not be built from its guides (RSZ-0074, net _107737_, whose driver
-  # and one load share a gcell) and the setup round stopped at its first move.
-  estimate_parasitics -placement
   read_spef -corner slow $work.routed_slow.spef
   read_spef -corner fast $work.routed_fast.spef
   report_state before
@@ -346,8 +342,11 @@ if {$step eq "func"} {
   # Setup in func_a first, on the same routed wires: the routed repair's delay buffers ahead of the SRAM
   # clock pins, placed among the decap, cost the u_fft_bank1 read path 24 ps in run dev-7 (+0.147 ns against
   # dev-6's +0.171), and resizing on this extraction took it to +0.228 in run setup-1.
+  # The round only resizes and swaps pins: a buffering move builds the net's tree from its global route, and
+  # in run dev-10 the tree of one routed net could not be built from its guides (RSZ-0074 on _107737_, the
+  # driver's net in the worst path), which stopped the stage at the round's first move.
   if {$step eq "hold_func"} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET_ROUTED) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET_ROUTED) -sequence "sizeup,swap" -verbose
     report_state "after setup"
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_ROUTED) -setup_margin $::env(ECO_SETUP_MARGIN_ROUTED) -verbose
