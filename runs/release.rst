@@ -673,3 +673,43 @@ markers; extra decks 0 and 4 (latch-up) had not ended. A report written
 before a run ends is no verdict: the run has to be made again, to its end,
 on the same GDS (dev-9's, or a release run's whose final database equals
 dev-9's).
+
+drc-14 ended with the session that ran it, unfinished. dev-9 is no longer the
+1.1 layout (dev-10 below), so it is not run again.
+
+dev-10: the layout of the repaired RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL repairs of release 1.1 (runs/bench.rst) change the netlist, so the
+layout was built again from synthesis in a clean clone with an empty build
+folder, at 8 threads, by ``make all``.
+
+The first try at ``d7a3f6c`` was stopped after ten minutes, when ``018b51e``
+changed the averager once more. The second, at ``018b51e``, ran from 11:50;
+synthesis through global routing took 27 minutes and detailed routing about
+35. The routed repair then stopped in its hold round on the routed wires::
+
+    eco hold_func before:
+    worst slack max -0.187
+    ...
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_194168_/Y' and net '_107737_' at grid (1436400, 766800): found route to 1 pins, expected 2
+
+The setup round that opens that step had tried a buffering move on the
+worst path, which builds the net's tree from its global route, and the
+resizer could not build that net's tree (three pins, the driver and one load
+in one gcell; its guides were read and look connected). The worst path, at
+-0.187 ns on the scaled routed extraction, is a butterfly product path,
+``u_fft_engine.u_butterfly.select_c_digits[9]`` to ``partial_carry[22]``,
+whose time goes to weak drivers on long wires: the scan flop drives 0.158 pF
+(slew 1.0 ns), a ``buf_1`` after it 0.128 pF, and the placement buffer
+``place13095`` (``buf_1``) 0.210 pF to the endpoint (slew 1.33 ns, 1.06 ns of
+delay). dev-9's corresponding reading before its setup round was +0.122 ns.
+
+A placement estimate for the changed nets (``estimate_parasitics -placement``
+ahead of the SPEF) stopped the same step on ``EST-0104 inconsistent
+parasitics state``. The round now resizes and swaps pins only (``-sequence
+"sizeup,swap"``, commit ``1e17de7``). Run alone on dev-10's routed database
+(outside make, 8 threads) it took setup from -0.187 to +0.178 ns with 11
+cells sized up, and the hold round that follows took hold from +0.030 to
++0.145 ns, with 1,517 nets to route again. The eco stage was then run again
+by make from the routed database, from 13:34.
