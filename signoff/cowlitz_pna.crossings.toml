@@ -33,8 +33,8 @@ reason = "An event flag whose readout-done or record-dropped pulse meets the rel
 [[crossing]]
 scheme = "other"
 from = ["u_apb_reset_sync.stage2"]
-to = ["u_apb_regs.link_ready", "u_apb_regs.u_request_sync", "u_apb_regs.request_seen_core", "u_apb_regs.done_toggle", "u_apb_regs.u_snapshot_ack_sync", "u_apb_regs.snapshot_toggle", "u_apb_regs.snapshot_started", "u_apb_regs.core_flags", "u_apb_regs.dropped", "u_apb_regs.records", "u_apb_regs.readout_records_copy", "u_apb_regs.gaps_a_copy", "u_apb_regs.gaps_b_copy", "u_apb_regs.core_events"]
-reason = "presetn clears the core side of every handshake at once. Until the arming synchronizer on core_clk has passed its release, no request, snapshot or done flop can leave its reset value, because each one moves only after link_ready (Cowlitz-PNA specification, Resets)."
+to = ["u_apb_regs.link_ready", "u_apb_regs.u_request_sync.stage1", "u_apb_regs.u_request_sync.q", "u_apb_regs.request_seen_core", "u_apb_regs.done_toggle", "u_apb_regs.u_snapshot_ack_sync.stage1", "u_apb_regs.u_snapshot_ack_sync.q", "u_apb_regs.snapshot_toggle", "u_apb_regs.snapshot_started", "u_apb_regs.core_flags", "u_apb_regs.dropped", "u_apb_regs.records", "u_apb_regs.readout_records_copy", "u_apb_regs.gaps_a_copy", "u_apb_regs.gaps_b_copy", "u_apb_regs.core_events"]
+reason = "presetn clears the core side of every handshake at once. Until the arming synchronizer on core_clk has passed its release, no request, snapshot or done flop can leave its reset value: each one moves only after link_ready, and the two synchronizers sample the request toggle and the snapshot acknowledge, which presetn clears as well (Cowlitz-PNA specification, Resets)."
 
 [[crossing]]
 scheme = "other"
