@@ -225,8 +225,30 @@ if {$step eq "func"} {
   # Clock-pin slew
   # The tree builder left some leaf buffers 250 um from all of their registers (0.17 ns of slew at the
   # slow corner in run route-3, 151.5 ps at typical against 150). Such a buffer is moved to the centroid
-  # of its sinks, which leaves the registers at the same depth of the tree.
+  # of its sinks, which leaves the registers at the same depth of the tree. Where the centroid falls on a
+  # macro, the buffer stays and its sinks more than 60 um away get one buffer at their own centroid: in
+  # run dev-10 a leaf buffer beside two spare flops, with four bank read registers 330 um away across
+  # u_fft_bank1, was moved onto the bank and legalized 200 um from the spares, which then saw 222 ps of
+  # clock slew at typical.
   set moved_drivers [dict create]
+  set far_buffers 0
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] / $unit - $::env(COWLITZ_HALO)}] [expr {[$box yMin] / $unit - $::env(COWLITZ_HALO)}] \
+        [expr {[$box xMax] / $unit + $::env(COWLITZ_HALO)}] [expr {[$box yMax] / $unit + $::env(COWLITZ_HALO)}]]
+    }
+  }
+  proc on_macro {x y} {
+    foreach box $::macro_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        return 1
+      }
+    }
+    return 0
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       continue
@@ -261,10 +283,37 @@ if {$step eq "func"} {
       }
     }
     set driver [$block findInst $driver_name]
-    $driver setLocation [expr {round($x / $count * $unit)}] [expr {round($y / $count * $unit)}]
-    $driver setPlacementStatus PLACED
-    puts [format "eco func: leaf clock buffer %s moved to the centroid of its %d sinks (%.1f, %.1f)" \
-      $driver_name $count [expr {$x / $count}] [expr {$y / $count}]]
+    if {![on_macro [expr {$x / $count}] [expr {$y / $count}]]} {
+      $driver setLocation [expr {round($x / $count * $unit)}] [expr {round($y / $count * $unit)}]
+      $driver setPlacementStatus PLACED
+      puts [format "eco func: leaf clock buffer %s moved to the centroid of its %d sinks (%.1f, %.1f)" \
+        $driver_name $count [expr {$x / $count}] [expr {$y / $count}]]
+      continue
+    }
+    lassign [pin_center [$driver findITerm X]] driver_x driver_y
+    set far_pins {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_center $iterm] pin_x pin_y
+        if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 60.0} {
+          lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set far_x [expr {$far_x + $pin_x}]
+          set far_y [expr {$far_y + $pin_y}]
+        }
+      }
+    }
+    if {[llength $far_pins] == 0} {
+      continue
+    }
+    set far_x [expr {$far_x / [llength $far_pins]}]
+    set far_y [expr {$far_y / [llength $far_pins]}]
+    set label clk_far_[incr far_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far_pins -location [list $far_x $far_y] \
+      -buffer_name $label -net_name ${label}_net
+    puts [format "eco func: leaf clock buffer %s kept, its centroid lies on a macro; %d sinks over 60 um away get %s at (%.1f, %.1f)" \
+      $driver_name [llength $far_pins] $label $far_x $far_y]
   }
 
   # Macro pins
