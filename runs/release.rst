@@ -713,3 +713,36 @@ parasitics state``. The round now resizes and swaps pins only (``-sequence
 cells sized up, and the hold round that follows took hold from +0.030 to
 +0.145 ns, with 1,517 nets to route again. The eco stage was then run again
 by make from the routed database, from 13:34.
+
+The eco stage then ended (``check``: setup +0.203 ns and hold +0.133 ns on
+the nominal extraction after routing, 0 of 74,949 nets split), and finish
+wrote ``6_final.odb`` ``0e55fd08f85afcc0...`` (GDS ``7c057c56ef4562ce...``).
+That layout, called dev-10a here, was read by three signoff runs, none a
+full sign-off:
+
+- the record checks (``--only
+  bench,size,placement,routing,power,slack,constrained,exceptions --record``):
+  all 8 passed, with setup +0.169 ns, hold +0.126 ns, cell area 1.1514 mm2,
+  power 63.86 mW, 36 exceptions (the two new bounds from ``rst_n`` to the
+  sample clocks) and 3,217 excepted endpoints;
+- ``crossings,sdc,structure,equiv,clocks,rtl``: ``crossings`` failed (27 of
+  30), because the handshake-reset entry's new target list named the two
+  synchronizers by their instance (``u_apb_regs.u_request_sync``) where the
+  check wants the flops (``...u_request_sync.stage1`` and ``.q``), so their
+  crossings stood unlisted in ``func_a`` and ``func_b``. With the flops named
+  (``68d8381``) the check passed, 30 of 30, and every crossing from
+  ``u_apb_reset_sync.stage2`` went to a flop of the handshake reset, the
+  arming synchronizer or the two event flags: none to a flop that ``rst_n``
+  alone resets;
+- ``clocks`` failed, 18 of 21: ``222.41 ps (at most 150),
+  spare_c06_r02_sdfrbpq_1_0/CLK; 2 of 6940 pins over`` at typical in each
+  mode. The leaf buffer ``clkbuf_4_8__f_clk_tap_net_2_s`` sat beside the two
+  spare flops of cluster c06_r02 after the tree was built, with four bank
+  read registers of the same net 330 um away across ``u_fft_bank1``. The
+  routed repair moved it to the centroid of its six sinks, (1338.0, 667.3),
+  which lies on the bank, and legalization put it at (1204.3, 835.4), 200 um
+  from the spares. Commit ``3ee4687`` keeps such a buffer in place and gives
+  its far sinks one buffer at their own centroid.
+
+``sdc``, ``structure``, ``equiv`` and ``rtl`` passed. The eco stage was run
+again from the routed database, from 14:42.
