@@ -351,6 +351,26 @@ Area is the standard-cell area, fill left out.
      - not run
      - not run
      - release.rst
+   * - dev-10 (first tries)
+     - ``d7a3f6c``, then ``018b51e`` (the repaired RTL)
+     - the first stopped after synthesis when the averager changed again; the second stopped in the routed repair's setup round (RSZ-0074 on one net's global route)
+     - -0.187 before the setup round (scaled extraction, slow)
+     - not kept
+     - +0.030 before the hold round
+     - 0
+     - not run
+     - not kept
+     - release.rst
+   * - dev-10a
+     - ``1e17de7`` (setup round sizes only)
+     - the flow to the final database, then signoff's record checks and six more checks, not a full sign-off
+     - +0.169
+     - 0
+     - +0.126
+     - 0
+     - not run; ``clocks`` failed (two spare flops at 222 ps of clock slew), ``crossings`` failed until the handshake entry named the synchronizers' flops
+     - 1.151
+     - release.rst
    * - setup-1
      - ``58670e0`` with the setup round, on dev-7's routed repair
      - the hold round with a setup repair in ``func_a`` ahead of it
@@ -418,6 +438,14 @@ Verification runs on RTL:
    * - mutants-7
      - ``fd7f07d``
      - kept proofs of survivors 1 and 14 (``make proofs``, five proofs pass; six variants rejected)
+     - mutants.rst
+   * - bench-6
+     - ``850b0c1`` and ``31b41aa`` (the repaired RTL with the new sections)
+     - 12 of 12 pass; the seven faults' sections fail on the RTL before the repair; the order and snapshot sections fail on broken copies
+     - bench.rst
+   * - mutants-8
+     - ``850b0c1``
+     - 28 of 30 and 17 of 20 caught, lines 97.4%, branches 93.6%; survivors 1, 14, 90, 97 and 99 with kept proofs
      - mutants.rst
    * - bench-5
      - ``c0b091f``
