@@ -16,19 +16,22 @@ north and south rows and the FFT-bank island at mid-height, the clock trunk in
 black from the mux at the west clock pins east through the butterfly channel,
 the rest of the clock tree in grey, the 85 spare clusters as red squares and
 the decap in pale green. Drawn by `scripts/draw_layout.py` from the final
-database of run dev-9 (flow of commit `c8bfaf2`, `6_final.odb`
-`b1640337...`), the layout that release 1.1's commit builds.
+database of run dev-10 (flow of commit `3ee4687`, `6_final.odb`
+`a0d06aae...`), the layout of the repaired RTL.
 
 ## Status
 
 Cowlitz-PNA 1.0 is signed off. Release 1.1 is not signed off. After the 1.1
 layout dev-9 was built, seven faults were found in the RTL and repaired
 (commits `d7a3f6c` and `018b51e`, see RTL below), so dev-9 no longer matches
-the RTL, and release 1.1 now carries the repairs. A new layout of the
-repaired RTL, run dev-10 (the flow of commit `018b51e`), is being built; its
-figures are not in this README yet, and the figures below named after dev-9
-are those of the layout before the repairs. runs/signoff.csv still holds
-dev-9's figures and has to be written again from dev-10.
+the RTL, and release 1.1 now carries the repairs. The layout of the
+repaired RTL is run dev-10, the flow of commit `3ee4687` in a clean clone
+from an empty build folder (`6_final.odb` `a0d06aae...`, GDS `6e028eda...`);
+its routed repair's check after routing reads setup +0.210 ns and hold
++0.135 ns on the nominal extraction. Its record and sign-off are running as
+this is written; until they end, the figures below named after dev-9 are
+those of the layout before the repairs, and runs/signoff.csv holds dev-9's
+figures (runs/release.rst, dev-10).
 
 The bench, coverage and mutants on the repaired RTL pass: 18 of 18 bench
 items, coverage 97.4% of lines and 93.6% of branches, mutants 28 of 30 and
