@@ -746,3 +746,51 @@ full sign-off:
 
 ``sdc``, ``structure``, ``equiv`` and ``rtl`` passed. The eco stage was run
 again from the routed database, from 14:42.
+
+The eco stage of ``3ee4687``, from the same routed database (14:42 to
+15:52), then finish and the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+     - Change
+   * - ``func`` before (nominal extraction)
+     - +0.294
+     - +0.060
+     - ``clkbuf_4_8__f_clk_tap_net_2_s`` kept, its four far sinks given
+       ``clk_far_1`` at (1330.0, 779.8); two other leaf buffers moved; 24
+       macro pins and 17 slow nets buffered; 73 hold buffers
+   * - ``scan``
+     - 
+     - -0.044 before
+     - 130 hold buffers
+   * - ``hold_func`` before (scaled extraction)
+     - -0.159
+     - +0.030
+     -
+   * - ``hold_func`` after the setup round
+     - +0.179
+     - +0.030
+     - cells sized up
+   * - ``hold_func`` after the hold round
+     - +0.179
+     - +0.145
+     - 1 hold buffer; 1,518 nets to route again
+   * - ``hold_scan``
+     -
+     - +0.096 to +0.150
+     - 48 hold buffers
+   * - ``check`` after routing (nominal extraction)
+     - +0.210
+     - +0.135
+     - 0 of 74,956 nets split
+
+The final database is ``6_final.odb``
+``a0d06aaebb1acd4aba1d8cc9225f1dd8933e40b47ce557c7a5d27521b587c4a5``, the
+GDS ``6e028eda74536240195836294b0833ef5dc59c9f5c0a6b3910cd6fd2c51e27ce``.
+The hold round's single buffer and 1,518 nets to route again were not traced:
+the round reached its margin mostly without new buffers, and the nets come
+from the cells that the setup round sized and the legalization around them.
