@@ -14,13 +14,14 @@ the block. The ports, registers and collisions are in the Cowlitz-PNA
 interface, and the units and their arithmetic in the Cowlitz-PNA
 specification. Both are cited here by section.
 
-Every figure that was measured names the run it comes from. That is dev-9, the
-layout of release 1.1: the flow of commit ``c8bfaf2``, then ``make signoff``
-with signoff's release bars in its clone at commit ``a02ef51``, with the
-flow's stages and views reused. It gave SIGNOFF PASS with the release bars and
-7 of 7 own checks (Runs, release, dev-9 sign-off). dev-9 is not a release run.
-The release run of 1.1, from a clean clone, is still to be made, and it must
-build the same final database (``6_final.odb`` ``b1640337...``). Where a
+Every figure that was measured names the run it comes from. That is dev-9:
+the flow of commit ``c8bfaf2``, then ``make signoff`` with signoff's release
+bars in its clone at commit ``a02ef51``, with the flow's stages and views
+reused. It gave SIGNOFF PASS with the release bars and 7 of 7 own checks
+(Runs, release, dev-9 sign-off). dev-9 is not a release run, and it is the
+layout of the RTL before the repairs of release 1.1; the layout of the
+repaired RTL (dev-10) has not yet passed every own check, and these notes
+will take their figures from the release run of 1.1. Where a
 figure of release 1.0 is given, it comes from release-2, ``make signoff`` with
 signoff's release bars in a clean checkout of commit ``457862c`` (Runs,
 release). ``make integration-figures`` prints each table's figures from such a

@@ -371,6 +371,26 @@ Area is the standard-cell area, fill left out.
      - not run; ``clocks`` failed (two spare flops at 222 ps of clock slew), ``crossings`` failed until the handshake entry named the synchronizers' flops
      - 1.151
      - release.rst
+   * - dev-10
+     - ``3ee4687`` (far clock sinks of a leaf buffer on a macro get a buffer); sign-off at ``01768df``
+     - the flow from an empty build folder (eco stage again from the routed database), the record, then ``make signoff SIGNOFF_FLAGS=--release`` in its clone
+     - +0.176
+     - 0
+     - +0.139 (every mode, fast)
+     - 0
+     - 0 markers from 590 rules at sign-off; SIGNOFF PASS; own checks fail on one input diode 50.3 um from its pin (not a release run)
+     - 1.152
+     - release.rst
+   * - drc-15
+     - ``3ee4687`` (dev-10's GDS)
+     - the kit's full DRC
+     - not run
+     - not run
+     - not run
+     - not run
+     - running when recorded
+     - not run
+     - release.rst
    * - setup-1
      - ``58670e0`` with the setup round, on dev-7's routed repair
      - the hold round with a setup repair in ``func_a`` ahead of it

@@ -794,3 +794,67 @@ GDS ``6e028eda74536240195836294b0833ef5dc59c9f5c0a6b3910cd6fd2c51e27ce``.
 The hold round's single buffer and 1,518 nets to route again were not traced:
 the round reached its margin mostly without new buffers, and the nets come
 from the cells that the setup round sized and the legalization around them.
+
+dev-10 sign-off
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/cowlitz_pna.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 6
+--out build/signoff_record`` on dev-10's final database (15:56 to 16:13)
+passed its 8 checks and wrote ``runs/signoff.csv`` (commit ``01768df``)::
+
+    bench_record_cycles=11897 synth_cells=1.3029e+05 die_area_um2=4.125e+06
+    core_area_um2=4.0373e+06 cell_area_um2=1.1516e+06 wire_length_um=3.2363e+06
+    power_mw=63.826 period_ns=8.695 setup_slack_ns=0.1761 hold_slack_ns=0.13888
+    timed_endpoints=62726 exceptions=36 excepted_endpoints=3217 max_delays_ns=138.74
+
+A separate ``--only clocks,crossings`` run on the same database passed both
+(``clocks`` 21 of 21, the worst clock slew 90.2 ps at typical; ``crossings``
+30 of 30). In dev-10's clone at ``01768df`` (no flow input changed),
+``make signoff SIGNOFF_FLAGS=--release`` ran from 16:14 to 17:14 with the
+views reused. This is not a release run: the build folder was not empty. It
+ended with::
+
+    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    OWN CHECKS FAIL: 7 run, 1 failing
+
+The failing own check is ``make check-final``::
+
+    FAIL input_diodes: 129 of 129 input ports with their diode, farthest 50.3 um from its pin (sample_data[26], at most 50); 1 wrong: ['input_diode_sample_data_26 50.3 um from its pin']
+
+The diode ``input_diode_sample_data_26`` stands at (49.92, 695.52) um in the
+global-route database already, and no later stage moved it: the input-diode
+step puts it at the core point nearest the pin, and detailed placement moved
+it 40 um east, where the rows along the west edge are full. dev-9, with
+release-6's placement, had its farthest diode at 45.5 um. The step has to
+keep the diodes within reach, and the layout has to be built again from
+global routing; that did not fit in the session that ran dev-10.
+
+Figures of the sign-off: setup +0.176 ns (``func_a`` slow,
+``u_record_a.u_macro/B_DOUT[8]`` to ``b_rdata[8]``), +1.441 ns in ``func_b``;
+hold +0.139 ns at the fast corner in every mode
+(``u_auto_spectrum.rdata[32]`` to ``u_readout.operand[0]``); 62,074 logic
+cells; utilization 53.2% (1.152 mm2 of cells); power 63.83 mW (clock
+29.18 mW, SRAMs 7.45 mW); IR drop VDD 1.42 mV (0.118%), VSS 1.61 mV (0.135%);
+DRC 590 rules, 0 markers (the kit's extra decks left out at a release);
+mutants 28 of 30 and 17 of 20; coverage 97.4% of lines, 93.6% of branches;
+``crossings`` 30 of 30; ``record`` 16 of 16.
+
+The other own checks passed: latency (insertion 2.568 ns in ``func_a``,
+skew 0.574 ns, SRAM lead 0.088 to 0.211 ns, A to B 4 ps), scan flush (8
+chains of 842 or 843 flops, 0 mismatches), four-state (0 X or Z in 14,464
+samples), switch-over (shortest phase 4.333 / 4.362 ns slow, 4.345 / 4.350 ns
+fast on the netlist), shift-mode table paths, and the hand-off read-back,
+with the nine timing models within +2.1 ps of setup and +7.5 ps of hold of
+the block's STA. The final-database check's other items passed: 85 of 85
+spare clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um, 1,650.0 pF
+of decap in 44,343 ``decap_8`` and 4,305 ``decap_4``.
+
+drc-15: the kit's full DRC on dev-10's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cowlitz_pna.toml --only drc -j 3 --out
+build/signoff_drc_full`` without ``--release``, at the lowest priority, on
+dev-10's GDS ``6e028eda...`` (database ``a0d06aae...``), from 16:01. It was
+running when this record was written, and a report written before a run
+ends is no verdict.
