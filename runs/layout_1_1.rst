@@ -1,10 +1,12 @@
 Release 1.1 layout
 ==================
 
-Release 1.1 keeps 1.0's RTL, constraints and outline and adds spare cells, an
-antenna diode on every input pin and decap to the layout, and a hold round on
-the routed wires to the routed repair (Cowlitz-PNA specification, Spare cells,
-Decoupling and Antennas at the block's edge). The runs below decided how.
+Release 1.1 keeps 1.0's outline and adds spare cells, an antenna diode on
+every input pin and decap to the layout, and a hold round on the routed wires
+to the routed repair (Cowlitz-PNA specification, Spare cells, Decoupling and
+Antennas at the block's edge). The runs below decided how, on 1.0's RTL; the
+RTL repairs that 1.1 carries as well, and the layout of the repaired RTL
+(dev-10), are recorded in bench.rst and release.rst.
 
 eco-3: the hold round on release 1.0's routed database
 -------------------------------------------------------
