@@ -1063,7 +1063,8 @@ zeros written out. The gate area is the kit's gate area summed over every
 cell input on the port's net inside the block. The diffusion area is that of
 the cell that drives an output, plus 2.0154 um2 for each ``sg13g2_antennanp``
 on the net. Every input pin has its own diode, ``input_diode_PORT``, placed
-beside the pin (Cowlitz-PNA specification, Antennas at the block's edge).
+within 50 um of the pin (Cowlitz-PNA specification, Antennas at the block's
+edge).
 
 The chip's antenna check can rely on these figures for the gates and
 diodes that its own wire meets at each pin. The abstract carries no metal

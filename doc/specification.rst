@@ -861,8 +861,12 @@ Antennas at the block's edge
 The chip's wires reach the block's input pins from outside, where the block's
 own antenna check cannot see them. Every input port's net therefore gets one
 ``sg13g2_antennanp`` (2.0154 um2 of diffusion) inside the block, named
-``input_diode_PORT`` and placed at the core point nearest its pin, ahead of
-global routing. That is 129 diodes and 700 um2. The LEF abstract gives every
+``input_diode_PORT``, ahead of global routing. Each diode takes the free row
+site nearest its pin within 40 um, or else the nearest site there that no
+fixed cell or other diode covers, and is held there (FIRM) while detailed
+placement moves the logic round it, so that it ends within 50 um of its pin
+(centre to centre), the reach that the final-database check holds it to.
+That is 129 diodes and 700 um2. The LEF abstract gives every
 signal pin the gate area that the pin reaches inside the block and the
 diffusion behind it (``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, in the form
 of the kit's own cell LEFs), so that the chip's antenna check counts both.
