@@ -388,6 +388,36 @@ Area is the standard-cell area, fill left out.
      - not run
      - not run
      - not run
+     - no verdict: ended unfinished with the session that ran it
+     - not run
+     - release.rst
+   * - dev-11
+     - ``fe13d58`` (input diodes on free sites within 40 um, held through detailed placement)
+     - the flow from global routing on dev-10's tree database, the final-database check, the record (``af59907``)
+     - +0.219
+     - 0
+     - +0.129 (``scan_shift``, fast)
+     - 0
+     - not run here; the farthest input diode 39.9 um from its pin
+     - 1.152
+     - release.rst
+   * - release-8
+     - flow of ``fe13d58`` from an empty build folder; sign-off at ``af59907``
+     - ``make all``, then ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` in the same clone (no stage ran again)
+     - +0.219
+     - 0
+     - +0.129 (``scan_shift``, fast)
+     - 0
+     - 0 markers from 590 rules at sign-off; SIGNOFF PASS, own checks 7 of 7; dev-11's final database
+     - 1.152
+     - release.rst
+   * - drc-16
+     - ``fe13d58`` (dev-11's GDS, the layout of release-8)
+     - the kit's full DRC
+     - not run
+     - not run
+     - not run
+     - not run
      - running when recorded
      - not run
      - release.rst

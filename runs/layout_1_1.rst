@@ -6,7 +6,7 @@ every input pin and decap to the layout, and a hold round on the routed wires
 to the routed repair (Cowlitz-PNA specification, Spare cells, Decoupling and
 Antennas at the block's edge). The runs below decided how, on 1.0's RTL; the
 RTL repairs that 1.1 carries as well, and the layout of the repaired RTL
-(dev-10), are recorded in bench.rst and release.rst.
+(dev-10, dev-11 and release-8), are recorded in bench.rst and release.rst.
 
 eco-3: the hold round on release 1.0's routed database
 -------------------------------------------------------
@@ -503,97 +503,102 @@ routed repair has this round from commit ``a677219``
 ---------------
 
 Each figure of the README's table of targets for release 1.0 (release-2,
-runs/release.rst) and for the 1.1 layout (dev-9's sign-off, runs/release.rst),
-with the cause of each change of more than a few picoseconds or a tenth of a
-percent. "Not traced" marks a change whose cause was not followed to a
-single source.
+runs/release.rst) and for the 1.1 layout (release-8, runs/release.rst), with
+the cause of each change of more than a few picoseconds or a tenth of a
+percent. 1.1 carries the seven RTL repairs (runs/bench.rst) as well as the
+layout changes above. "Not traced" marks a change whose cause was not
+followed to a single source.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.0 (release-2)
-     - 1.1 (dev-9)
+     - 1.1 (release-8)
      - Cause of the change
    * - Throughput (cycles)
      - 11,897
      - 11,897
-     - none (RTL unchanged)
-   * - Bench, mutants, coverage
-     - 18 of 18; 28 of 30, 17 of 20; 97.3% / 93.5%
-     - the same
-     - none (RTL and bench unchanged)
+     - none (the repairs change the order of clears and readouts, not the accumulate step)
+   * - Bench items, mutants
+     - 18 of 18; 28 of 30, 17 of 20
+     - 18 of 18; 28 of 30, 17 of 20
+     - none in the counts; the bench gained the sections of the repairs
+   * - Coverage, lines / branches
+     - 97.3% (1,534 of 1,576) / 93.5% (591 of 632)
+     - 97.4% (1,580 of 1,622) / 93.6% (619 of 661)
+     - the repairs added 46 lines and 29 branches of RTL; 46 more lines and 28 more branches are covered
    * - Logic cells
      - 61,864
-     - 61,864
-     - none (synthesis unchanged; spares, diodes and repair cells are added after it)
+     - 62,074
+     - +210 cells (+0.3%): the RTL repairs (request order in the averager, the per-record SCALE, the seen flags, the twiddle negate flag); spares, diodes and repair cells are added after synthesis
    * - Setup, ``func_a`` slow (ns)
-     - +0.174
-     - +0.224
-     - the routed repair's setup round in ``func_a`` up to 0.22 ns on the routed wires (setup-1; in dev-9 it took +0.122 to +0.234 ns by sizing up two cells)
+     - +0.174 (``u_fft_bank1`` read path)
+     - +0.219 (``u_record_a`` read path)
+     - the routed repair's setup round in ``func_a`` (sizing only since dev-10) took -0.029 to +0.225 ns on its own extraction, with 11 cells sized up
    * - Hold, worst (ns)
      - +0.059 (``func_a`` fast, twiddle SRAM data input)
-     - +0.102 (``func_a`` and ``func_b`` fast)
-     - the hold round on the routed wires at sign-off's two corners, margin 0.15 ns (eco-3, release-6, dev-9)
-   * - Hold, ``scan_shift`` (ns)
-     - +0.072
-     - +0.130
-     - the same round in ``scan_shift`` (25 buffers in dev-9)
+     - +0.129 (``scan_shift`` fast, input ``sample_data[35]``); +0.143 in ``func_a`` and ``func_b``
+     - the hold round on the routed wires at sign-off's two corners, margin 0.15 ns (eco-3, release-6, dev-9); the round read +0.150 ns on its own extraction and sign-off 21 ps less. Not traced further
    * - Standard-cell area (mm2), utilization
      - 1.115, 52.3%
-     - 1.143, 53.0%
-     - +27,500 um2 (+2.5%): the spares and their ties (23,134 um2), the 129 input diodes, and the hold rounds' buffers; the split between the last two was not counted
+     - 1.152, 53.2%
+     - +36,600 um2 (+3.3%): the spares and their ties (23,134 um2), the 129 input diodes (700 um2), the RTL repairs' 210 cells, and the hold rounds' buffers (1,616 delay cells in release-8; 1.0's count was not read); the split among the last two was not counted
    * - Die area (um2)
      - 4,125,002
      - 4,125,002
      - none (outline kept)
    * - Insertion, slow, ``func_a`` min / max (ns)
      - 2.029 / 2.599
-     - 1.982 / 2.511
-     - the tree is built on a different placement (spares, input diodes, decap sites kept clear); the latest arrival is 88 ps earlier. Not traced further
+     - 1.968 / 2.552
+     - the tree is built on a different placement (spares, input diodes, decap sites kept clear, the repaired netlist); the latest arrival is 47 ps earlier. Not traced further
    * - Insertion, slow, ``func_b`` / ``scan_shift`` max (ns)
      - 2.598 / 2.556
-     - 2.515 / 2.554
-     - as for ``func_a``; ``scan_shift``'s path from ``scan_clk`` changed less. Not traced further
+     - 2.565 / 2.642
+     - as for ``func_a``; ``scan_shift``'s path from ``scan_clk`` is 86 ps longer. Not traced further
    * - Insertion, fast, ``func_a`` min / max (ns)
      - 0.899 / 1.187
-     - 0.880 / 1.157
+     - 0.868 / 1.170
      - as at the slow corner
    * - Skew within ``core_clk``, slow (ns)
      - 0.571
-     - 0.529
-     - the later sinks came earlier (max -88 ps, min -47 ps). Not traced further
+     - 0.584
+     - the earliest sinks came earlier (min -61 ps, max -47 ps). Not traced further
    * - Modes A and B at one sink (ps)
      - 1
-     - 5
-     - 4 ps; not traced
+     - 13
+     - 12 ps at one counter flop; not traced
    * - SRAM clock lead (ns)
      - 0.071 to 0.194
-     - 0.088 to 0.170
+     - 0.094 to 0.181
      - the routed repair sets the SRAM taps' delays on each run's own tree (its log's ``sram lead`` lines); not traced further
    * - Static IR drop VDD / VSS (mV)
      - 1.38 / 1.50
-     - 1.55 / 1.30
-     - the worst points moved (VDD at a hold buffer at the west edge, x = 13 um; VSS at a leaf clock buffer); the decap does not enter a static analysis. Not traced further
+     - 1.50 / 1.60
+     - the worst points moved (VDD at a tree dummy load, VSS at a leaf clock buffer); the decap does not enter a static analysis. Not traced further
    * - Power (mW)
      - 60.99 (clock 27.31, SRAMs 7.45)
-     - 61.81 (clock 27.18, SRAMs 7.45)
-     - +0.82 mW (+1.3%), with the clock's share 0.13 mW lower. Not traced; the 170 spare flops on the clock tree and the added hold buffers are the likely sources, not counted
+     - 63.82 (clock 29.19, SRAMs 7.45)
+     - +2.83 mW (+4.6%), +1.88 mW of it in the clock. Not traced; the 170 spare flops on the clock tree, the added hold buffers and the repaired RTL's registers are the likely sources, not counted
+   * - Spares, diodes, decap
+     - none
+     - 85 clusters, 1,105 spares and 425 ties; 129 diodes, the farthest 39.9 um from its pin; 1,650.0 pF
+     - new in 1.1 (specification, Spare cells, Antennas at the block's edge, Decoupling)
    * - Scan, four-state
-     - 8 chains, 0 mismatches; 0 X or Z
-     - the same
-     - none (spare flops stay out of the chains)
+     - 8 chains of 841 or 842 flops, 0 mismatches; 0 X or Z
+     - 8 chains of 842 or 843 flops, 0 mismatches; 0 X or Z
+     - the repaired RTL's added registers make the chains about one flop longer (6,742 scan flops in release-8; 1.0's total was not read); spare flops stay out of the chains
    * - Switch-over phases, netlist slow / fast (ns)
      - 4.333 / 4.362; 4.342 / 4.353
-     - 4.332 / 4.363; 4.341 / 4.354
-     - 1 ps
+     - 4.336 / 4.359; 4.346 / 4.349
+     - 3 to 4 ps
    * - signoff checks
      - 29 passed, SIGNOFF PASS
-     - 29 passed, SIGNOFF PASS (dev-9's clone, not a release run)
+     - 29 passed, SIGNOFF PASS with the release bars
      - none
    * - DRC
      - 590 rules, 0 markers; full DRC 862 rules, 0 markers (drc-10)
-     - 590 rules, 0 markers; full DRC drc-14 running (release-6's GDS: 862 rules, 0 markers, drc-13)
+     - 590 rules, 0 markers; full DRC drc-16 running
      - the extra decks now run on the 1.1 layout
    * - Own checks
      - 7 of 7
@@ -601,5 +606,5 @@ single source.
      - the hand-off read-back now compares nine timing models, the final-database check counts spares, diodes and decap
    * - Record
      - 16 of 16 (dev-5's figures)
-     - 16 of 16 (dev-9's figures)
+     - 16 of 16 (dev-11's figures, the same final database)
      - the record was written again from the 1.1 layout

@@ -855,6 +855,170 @@ drc-15: the kit's full DRC on dev-10's GDS
 
 ``signoff run signoff/cowlitz_pna.toml --only drc -j 3 --out
 build/signoff_drc_full`` without ``--release``, at the lowest priority, on
-dev-10's GDS ``6e028eda...`` (database ``a0d06aae...``), from 16:01. It was
-running when this record was written, and a report written before a run
-ends is no verdict.
+dev-10's GDS ``6e028eda...`` (database ``a0d06aae...``), from 16:01. It ended
+unfinished with the session that ran it, after about 100 minutes: its log
+holds only the opening line, and a report written before a run ends is no
+verdict. dev-10's GDS was not read to the end by the kit's full DRC; drc-16
+below reads the layout that replaced it.
+
+dev-11: the input diodes placed within reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``fe13d58`` changes the input-diode step before global routing. Each
+diode takes the free row site nearest its pin within 40 um (else the nearest
+site there that no fixed cell or other diode covers), is held FIRM while
+detailed placement moves the logic round it, and is measured against the
+50 um reach, which stops the stage when it is broken (seen to stop it with
+the reach set to 10 um on a copy: ``input_diode_apb_addr_0 is 12.9 um from
+its pin (at most 10.0)``). Tried on dev-10's tree database outside the flow,
+a free site looked for within 15 um of the pin only (else the nearest site
+free of fixed cells) made detailed placement move 164 cells by up to
+33.6 um, with the farthest diode at 16.7 um; within 30 um, 116 cells by up
+to 29.8 um; within the whole 40 um, 59 cells by at most 18.9 um, with the
+farthest diode at 39.9 um. The step looks within the whole 40 um, which
+disturbs the logic least and leaves the reach 10 um of room.
+
+dev-11 copied dev-10's build folder into a clean clone of ``fe13d58`` and
+ran ``make all`` at 8 threads from 18:01 to 20:00. Only the changed stage and
+the stages after it ran: global routing (no overflow, 19.50% of the
+resources), detailed routing, the routed repair, finish and the views. The
+step's log::
+
+    input diodes: 129 input ports, one sg13g2_antennanp each
+    total displacement        487.3 u
+    max displacement           18.9 u
+    input diodes: farthest 39.9 um from its pin (at most 50.0)
+
+The routed repair, step by step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+     - Change
+   * - ``func`` before (nominal extraction)
+     - +0.273
+     - +0.066
+     - ``clkbuf_4_8__f_clk_tap_net_2_s`` kept, its four far sinks given
+       ``clk_far_1`` at (1330.0, 779.8); two other leaf buffers moved; 24
+       macro pins and 13 slow nets buffered; 72 hold buffers
+   * - ``scan``
+     -
+     - -0.043 before
+     - 128 hold buffers
+   * - ``hold_func`` before (scaled extraction)
+     - -0.029
+     - +0.072
+     -
+   * - ``hold_func`` after the setup round
+     - +0.225
+     - +0.072
+     - 11 cells sized up
+   * - ``hold_func`` after the hold round
+     - +0.225
+     - +0.150
+     - 50 hold buffers; 1,431 nets to route again
+   * - ``hold_scan``
+     -
+     - +0.102 to +0.150
+     - 51 hold buffers
+   * - ``check`` after routing (nominal extraction)
+     - +0.250
+     - +0.135
+     - 0 of 74,957 nets split
+
+The final database is ``6_final.odb``
+``432ae65a6fc812915314777444ea4d3bdf81c58af7567d7086782a54edf7c0c4``, the
+GDS ``0ca9120cac1de8039e461c9defb0127583b747a5167e2d556336ffb7b0618ad5``.
+``make check-final`` on it passed every item, among them::
+
+    PASS input_diodes: 129 of 129 input ports with their diode, farthest 39.9 um from its pin (sample_data[29], at most 50)
+    PASS spare_mix: 1105 spare cells (13 a cluster) and 425 ties in 85 clusters, 23134 um2, 2.01% of the standard-cell area
+    PASS spare_reach: spare reach 149.9 um outside the soft blockages, ... (at most 160); ...
+    PASS decap: 1650.0 pF in 44343 sg13g2_decap_8, 4305 sg13g2_decap_4 (target 1650 pF, at least 1649.96)
+
+``signoff run signoff/cowlitz_pna.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 6
+--out build/signoff_record`` (20:01 to 20:12) passed its 8 checks and wrote
+``runs/signoff.csv`` (commit ``af59907``)::
+
+    bench_record_cycles=11897 synth_cells=1.3029e+05 die_area_um2=4.125e+06
+    core_area_um2=4.0373e+06 cell_area_um2=1.1517e+06 wire_length_um=3.2374e+06
+    power_mw=63.821 period_ns=8.695 setup_slack_ns=0.21878 hold_slack_ns=0.1285
+    timed_endpoints=62728 exceptions=36 excepted_endpoints=3219 max_delays_ns=138.74
+
+Setup is 43 ps better than dev-10's (+0.219 against +0.176 ns): the setup
+round began at -0.029 ns here and at -0.159 ns in dev-10, and sized 11 cells
+in both. Hold is 10 ps lower (+0.129 against +0.139 ns), above the 0.10 ns
+that 1.1 aims at. Neither change was traced to single paths beyond the 59
+cells that the diode step moved, which change the placement that the routed
+repair starts from.
+
+release-8: the 1.1 layout from an empty build folder, signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+release-8 is a clean clone of ``fe13d58`` at another path, with an empty
+build folder and an empty home folder, started beside dev-11 at 18:01. Its
+``make all`` (8 threads) ended at 20:10, and built every stage the same as
+dev-10 and dev-11::
+
+    1_2_yosys.v, 1_synth.odb      as dev-10's   (5484bfec..., b66b0791...)
+    4_cts.odb                     as dev-10's   (ae3c792d...)
+    5_1_grt.odb                   as dev-11's   (3ed15b52...)
+    6_final.odb                   as dev-11's   (432ae65a6fc81291...)
+
+The GDS files differ from the 18th byte on, where the stream records its
+date; KLayout's ``strmcmp`` found no difference between the layouts of
+dev-11 and release-8 (exit status 0). The global-route databases agree, so
+the 1,023-byte difference of repro-3 did not show again.
+
+The clone was then checked out at ``af59907`` (``git pull --ff-only``), whose
+one change is ``runs/signoff.csv``, written from dev-11. No flow input
+changed, and ``make signoff SIGNOFF_FLAGS=--release`` (20:12 to 20:56) ran
+no stage again: its log shows no stage whose inputs changed, and the
+hand-off's views were reused. It ended with::
+
+    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    OWN CHECKS PASS: 7 run, 0 failing
+
+``make handoff`` then reused the views (20:56). Since the flow began at
+``fe13d58`` and not at the commit that was signed off, release-8 is not
+counted as the release run of 1.1; release-9 is.
+
+Figures of the sign-off: setup +0.219 ns (``func_a`` slow,
+``u_record_a.u_macro/B_DOUT[7]`` to ``u_record_a.b_rdata[7]``), +1.484 ns in
+``func_b``; hold +0.129 ns (``scan_shift`` fast, ``sample_data[35]`` to
+``u_pulse_gate_b.sample_i[3]``) and +0.143 ns in ``func_a`` and ``func_b``
+fast (``u_auto_spectrum.rdata[35]`` to ``u_averager.auto_total[4]``); 62,074
+logic cells; utilization 53.2% (1.152 mm2 of cells); power 63.82 mW (clock
+29.19 mW, SRAMs 7.45 mW); IR drop VDD 1.50 mV (0.125%), VSS 1.60 mV
+(0.134%); DRC 590 rules, 0 markers (the kit's extra decks left out at a
+release); clock slew at most 86.1 ps; mutants 28 of 30 and 17 of 20;
+coverage 97.4% of lines (1,580 of 1,622), 93.6% of branches (619 of 661);
+``crossings`` 30 of 30; ``record`` 16 of 16.
+
+The own checks: latency (insertion 2.552 ns in ``func_a``, 2.565 ns in
+``func_b``, skew 0.584 ns, SRAM lead 0.094 to 0.181 ns, A to B 13 ps), the
+final database (every item, the farthest input diode 39.9 um from its pin),
+scan flush (8 chains of 842 or 843 flops, 0 mismatches), four-state (0 X or
+Z in 14,464 samples), switch-over (shortest phase 4.336 / 4.359 ns slow,
+4.346 / 4.349 ns fast on the netlist, 4.347 / 4.348 ns on RTL), shift-mode
+table paths (96 paths, each to a scan flop's D pin with SCE at 1), and the
+hand-off read-back (64 items), with the nine timing models within +2.3 ps
+of setup and +8.6 ps of output hold of the block's STA.
+
+Against dev-10: setup +43 ps and hold -10 ps, as in dev-11 above; skew
++10 ps (0.574 to 0.584 ns) and A to B 13 ps against 4 ps, from the same
+routed repair on a placement that differs in 59 cells; the clock slew fell
+from 90.2 to 86.1 ps. None of these was traced to single cells.
+
+drc-16: the kit's full DRC on dev-11's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cowlitz_pna.toml --only drc -j 3 --out
+build/signoff_drc_full`` without ``--release``, at the lowest priority, in
+dev-11's clone on its GDS ``0ca9120c...`` (database ``432ae65a...``, the
+layout of release-8 by ``strmcmp``), from 20:00. It was running when this
+record was written; a report written before the run ends is no verdict.

@@ -16,44 +16,55 @@ north and south rows and the FFT-bank island at mid-height, the clock trunk in
 black from the mux at the west clock pins east through the butterfly channel,
 the rest of the clock tree in grey, the 85 spare clusters as red squares and
 the decap in pale green. Drawn by `scripts/draw_layout.py` from the final
-database of run dev-10 (flow of commit `3ee4687`, `6_final.odb`
-`a0d06aae...`), the layout of the repaired RTL.
+database of run dev-11 (flow of commit `fe13d58`, `6_final.odb`
+`432ae65a...`), the layout of the repaired RTL, which release-8 built again
+from an empty build folder.
 
 ## Status
 
-Cowlitz-PNA 1.0 is signed off. Release 1.1 is not signed off. After the 1.1
-layout dev-9 was built, seven faults were found in the RTL and repaired (see
-RTL), so release 1.1 now carries the repairs, and its layout is dev-10: the
-flow of commit `3ee4687` in a clean clone from an empty build folder
-(`6_final.odb` `a0d06aae...`, GDS `6e028eda...`). On it:
+Cowlitz-PNA 1.0 is signed off. The layout of 1.1, which carries the seven
+RTL repairs (see RTL), passes sign-off with the release bars and every own
+check in run release-8. Release 1.1 is not yet marked in the release table:
+its release run, release-9, was still running when these figures were
+written.
 
-- `runs/signoff.csv` was written by `signoff run --record` on dev-10's final
-  database (commit `01768df`): setup +0.176 ns, hold +0.139 ns, cell area
-  1.1516 mm2, power 63.83 mW, 3,217 excepted endpoints.
-- `make signoff SIGNOFF_FLAGS=--release` in dev-10's clone at `01768df`, with
-  the flow's stages and views reused (so not a release run), gave `SIGNOFF
-  PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt,
-  levels, faults`, but `OWN CHECKS FAIL`: the final-database check found the
-  antenna diode of input `sample_data[26]` 50.3 um from its pin, against 50
-  um at most (runs/release.rst, dev-10 sign-off). The diode was put there
-  when the input diodes were placed, before global routing, and never moved.
-  It is a miss of this layout, listed under Open; dev-10 is not yet a layout
-  that can be released.
-- `crossings` passed, 30 of 30, with the handshake-reset entry of the
-  crossing list limited to the flops that the handshake reset clears: no
-  crossing of `presetn` reaches a flop that `rst_n` alone resets.
+- release-8 (runs/release.rst): the flow of commit `fe13d58` in a clean
+  clone with an empty build folder and an empty home folder (`make all`),
+  then, in that clone checked out at commit `af59907`, whose one change is the
+  record `runs/signoff.csv` (no stage ran again), `make signoff
+  SIGNOFF_FLAGS=--release` and `make handoff`. It ended with
+
+      SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      OWN CHECKS PASS: 7 run, 0 failing
+
+  and its final database (`6_final.odb` `432ae65a...`) is the one dev-11
+  built from dev-10's tree database, from which the record was written.
+  Since the flow began at an earlier commit than the one signed off, it is
+  not counted as the release run.
+- The input-diode step now puts each diode on a free site within 40 um of
+  its pin and holds it there through detailed placement: the farthest diode
+  is 39.9 um from its pin, against 50 um at most. dev-10's diode of
+  `sample_data[26]` at 50.3 um was its one failing own check.
+- release-9 is the release run: a clean clone of `af59907`, empty build and
+  home folders, `make signoff SIGNOFF_FLAGS=--release` and then `make
+  handoff`. Release 1.1 is marked below once it ends with SIGNOFF PASS, every
+  own check passing and release-8's final database.
+- drc-16, the kit's full DRC with its extra decks on dev-11's GDS (the same
+  layout as release-8's by KLayout's `strmcmp`), was running.
 
 Earlier 1.1 candidates: release-6 (`f2ad0ae`) ended SIGNOFF FAIL on `clocks`
 (three scan lockup latches left on one wire buffer, fixed in `423e443`) and
 `record` (the excepted-endpoint count follows the router's antenna diodes, so
 the record must come from the release layout); its switch-over check also
 failed, on the spare cells' SDF (fixed in `8d08bf7`). release-7 ended
-unfinished with the session that ran it.
+unfinished with the session that ran it. Both were of the RTL before the
+repairs. dev-10 (`3ee4687`, the repaired RTL) passed signoff but failed
+one own check (the input diode above).
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | `457862c` | release-2 (runs/release.rst) | SIGNOFF PASS with the release bars, 7 of 7 own checks |
-| 1.1 | not yet released | none yet; candidates release-6 (`f2ad0ae`), release-7 (`423e443`), both of the RTL before the repairs | release-6 SIGNOFF FAIL (clocks, record); release-7 ended unfinished |
+| 1.1 | not yet released (candidate `af59907`) | release-9 running; release-8 (flow from `fe13d58`, signed off at `af59907`) | release-8: SIGNOFF PASS with the release bars, 7 of 7 own checks |
 
 Run release-2, `make signoff` with signoff's release bars from an empty build
 folder in a clean checkout of commit `457862c`, ended with
@@ -65,7 +76,7 @@ and its `record` check found every figure within 2% of the record of the
 time (16 of 16 items). Only SIGNOFF PASS of the installed `signoff` command
 counts as signed off; `signoff` is a tool that the project needs (see Use).
 The table of targets below gives release-2's figures at commit `457862c`
-beside dev-10's for the 1.1 layout.
+beside release-8's at commit `af59907` for the 1.1 layout.
 
 ## Release 1.0
 
@@ -86,8 +97,8 @@ layout what the base layers need before a metal-only ECO
   12 x 9 grid, created after global placement with tied inputs and open
   outputs, the spare flops clocked by the tree and left out of scan
   (specification, Spare cells);
-- an antenna diode `input_diode_PORT` beside every input pin, ahead of global
-  routing, and the gate and diffusion area behind every signal pin in the
+- an antenna diode `input_diode_PORT` within 50 um of every input pin, put
+  on a free site ahead of global routing and held there, and the gate and diffusion area behind every signal pin in the
   LEF abstract (specification, Antennas at the block's edge);
 - 1.65 nF of decap, placed ahead of detailed routing where the IR analysis
   finds the most drop, with three sites kept clear beside every cell
@@ -106,16 +117,16 @@ layout what the base layers need before a metal-only ECO
 `make check-final` counts the spares per grid cell, the input diodes and the
 decap against the plan, and is seen to fail on a database with a cluster,
 a tie, a diode or a third of the decaps removed (tests/cases/check_final).
-In dev-10 it found 85 of 85 clusters, 1,105 spare cells and 425 ties
-(23,134 um2, 2.01% of the cell area, reach 149.9 um) and 1,650.0 pF of
-decap, and failed on the input diodes: 129 of 129 present, but the one of
-`sample_data[26]` 50.3 um from its pin, against 50 (dev-9: farthest 45.5 um).
+In release-8 it found 85 of 85 clusters, 1,105 spare cells and 425 ties
+(23,134 um2, 2.01% of the cell area, reach 149.9 um), 129 of 129 input
+diodes, the farthest 39.9 um from its pin (at most 50), and 1,650.0 pF of
+decap (dev-10: one diode 50.3 um from its pin, a fail).
 
 The 1.0 and 1.1 figures side by side, with the cause of each change, are in
-runs/layout_1_1.rst (1.0 against 1.1), for dev-9, the layout before the RTL
-repairs. Left for 1.1: the input diode within 50 um, a layout that passes
-every own check, its record, the release run from a clean clone of the 1.1
-commit that builds the same final database, and then the release table.
+runs/layout_1_1.rst (1.0 against 1.1), for release-8. Left for 1.1: the
+release run from a clean clone of the 1.1 commit (release-9) that builds the
+same final database, the full DRC's verdict on that layout (drc-16), and
+then the release table.
 
 ## Hand-off
 
@@ -132,7 +143,7 @@ described in doc/integration.rst, Hand-off views, and read back by
 | Netlist for simulation and STA, and with supply connections for LVS | `cowlitz_pna.v`, `cowlitz_pna.pg.v` |
 | SPEF | `cowlitz_pna_slow.spef`, `cowlitz_pna_typ.spef`, `cowlitz_pna_fast.spef` |
 | Standalone SDC for each mode and corner | `sdc/cowlitz_pna.MODE.CORNER.sdc` |
-| Latency report (a copy of dev-10's is doc/clock_latency.txt) | `clock_latency.txt` |
+| Latency report (a copy of release-8's is doc/clock_latency.txt) | `clock_latency.txt` |
 
 ## RTL
 
@@ -165,39 +176,40 @@ The outline is fixed from the routed cell area of run route-1 (1.094 mm2) at
 Runs are described in [runs/](runs/README.rst). release-2 is `make signoff
 SIGNOFF_FLAGS=--release` and then `make handoff` in a clean checkout of
 `457862c` with an empty build folder and an empty home folder (runs/release.rst).
-dev-10 is the 1.1 layout of the repaired RTL: the flow of commit `3ee4687`
-from an empty build folder, then `make signoff SIGNOFF_FLAGS=--release` in
-its clone at `01768df` with the stages and views reused (runs/release.rst,
-dev-10). It is not a release run.
+release-8 is the 1.1 layout of the repaired RTL: the flow of commit `fe13d58`
+from an empty build folder and an empty home folder, then `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` in its clone at `af59907` with
+the stages reused (runs/release.rst, release-8). Every figure of its column
+is read from that run at commit `af59907`.
 
-| Target | Specification | release-2 (1.0) | dev-10 (1.1 layout) |
+| Target | Specification | release-2 (1.0) | release-8 (1.1 layout) |
 |---|---|---|---|
 | Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 cycles |
 | Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | signoff bench 18 of 18 items, with the sections of the RTL repairs |
 | Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs |
 | Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) | 97.4% (1,580 of 1,622) / 93.6% (619 of 661) |
 | Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 62,074 |
-| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.176 ns in `func_a` (`u_record_a` read path); +1.441 ns in `func_b` |
-| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.139 ns in `func_a`, `func_b` and `scan_shift` at the fast corner (`u_auto_spectrum` read register to `u_readout`) |
+| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.219 ns in `func_a` (`u_record_a` read path); +1.484 ns in `func_b` |
+| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.129 ns in `scan_shift` at the fast corner (input `sample_data[35]` to `u_pulse_gate_b`); +0.143 ns in `func_a` and `func_b` at the fast corner (`u_auto_spectrum` read register to `u_averager`) |
 | Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 53.2% (1.152 mm2 of cells, 0.997 mm2 of macros) |
 | Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 | 4,125,002 um2 |
-| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.994 / 2.568 ns, `func_b` 1.989 / 2.564 ns, `scan_shift` 2.051 / 2.626 ns |
-| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.875 / 1.161 ns, `func_b` 0.875 / 1.161 ns, `scan_shift` 0.888 / 1.174 ns |
-| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.574 ns |
-| Modes A and B at one sink | within 150 ps | 1 ps | 4 ps |
-| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.088 to 0.211 ns |
-| Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% | 1.42 mV, 0.118% |
-| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.61 mV, 0.135% |
-| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 63.83 mW (clock 29.18 mW, SRAMs 7.45 mW) |
-| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, one 50.3 um from its pin (at most 50: fails); 1,650.0 pF |
+| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.968 / 2.552 ns, `func_b` 1.981 / 2.565 ns, `scan_shift` 2.057 / 2.642 ns |
+| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.868 / 1.170 ns, `func_b` 0.873 / 1.174 ns, `scan_shift` 0.895 / 1.197 ns |
+| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.584 ns |
+| Modes A and B at one sink | within 150 ps | 1 ps | 13 ps |
+| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.094 to 0.181 ns |
+| Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% | 1.50 mV, 0.125% |
+| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.60 mV, 0.134% |
+| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 63.82 mW (clock 29.19 mW, SRAMs 7.45 mW) |
+| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, the farthest 39.9 um from its pin (at most 50); 1,650.0 pF |
 | Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches | 8 chains of 842 or 843 flops, 0 mismatches |
 | No control output unknown after reset | none | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples |
-| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.345 / 4.350 ns fast |
+| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast |
 | signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars |
-| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks: drc-15 running; density not checked |
-| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 6 of 7 pass; the final-database check fails on one input diode 50.3 um from its pin (at most 50); the nine timing models pass (at most +2.1 ps setup, +7.5 ps hold) |
-| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-10) |
-| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | built from an empty build folder in a clean clone; not yet repeated at a second path |
+| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks: drc-16 on dev-11's GDS (the same layout) running; density not checked |
+| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA |
+| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) |
+| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 built dev-11's final database from an empty build folder at another path; release-9 running |
 
 The latency figures are timed on the hand-off's extraction of each corner,
 with its capacitance scaled as sign-off scales its own. Before commit
@@ -211,7 +223,7 @@ Closed: the specification, interface document and review table; the
 bit-accurate model and its cases; the RTL with its changes after freeze, the
 seven repairs of 1.1 among them, each with a directed bench section that
 failed before it; the crossing list, whose handshake-reset entry names its
-targets (`crossings` 30 of 30 in dev-10);
+targets (`crossings` 30 of 30 in release-8);
 the top-level bench with mutants and coverage, including resets during table
 accesses and the restart of `core_clk` after a source returns; the
 constraints of the three modes; the flow from synthesis through scan, clock
@@ -228,35 +240,32 @@ steps; their count in `make check-final`, seen to fail on a database with a
 cluster, a tie, a diode or a third of the decaps removed; the LEF's antenna
 data and its recount in `make handoff-check`, seen to fail on a wrong value;
 the nine timing models, each held to the block's STA; the views' reuse by
-`make handoff`; the routed repair's hold round (+0.139 ns at sign-off in
-dev-10, every mode and corner); the switch-over check on a netlist with spare
+`make handoff`; the routed repair's hold round (+0.129 ns at sign-off in
+release-8, the worst of every mode and corner); the input diodes within
+50 um of their pins (the farthest at 39.9 um in release-8); the layout of the
+repaired RTL with SIGNOFF PASS under the release bars and 7 of 7 own checks
+(release-8); the switch-over check on a netlist with spare
 cells (arcs into open outputs left out, seen to fail on `bad_arc.sdf`).
 
 Open:
 
-- The input diode of `sample_data[26]` lies 50.3 um from its pin in dev-10,
-  against 50 um at most, so `make check-final` fails and with it the own
-  checks of dev-10's sign-off. The input-diode step puts each diode at the
-  core point nearest its pin and leaves the rest to detailed placement, which
-  moved this one 40 um into the core, where the rows beside the west edge
-  are full; the routed repair never moved it. The step has to place the
-  diodes within reach (for example by keeping sites free beside the input
-  pins, or by searching for a free site near the pin), and the layout has to
-  be built again from global routing.
-- Release 1.1 is not signed off: after a layout of the repaired RTL passes
-  every own check, its record has to be written and a release run made (a
-  clean clone of the 1.1 commit, `make signoff SIGNOFF_FLAGS=--release`, then
-  `make handoff`) that builds the same final database.
-- The kit's full DRC on a 1.1 layout: drc-15 on dev-10's GDS was running
-  when this was written; drc-14 on dev-9's GDS ended unfinished. On
+- Release 1.1 is not yet marked as released: its release run (release-9, a
+  clean clone of `af59907`, `make signoff SIGNOFF_FLAGS=--release`, then
+  `make handoff`) was running when these figures were written, and has to
+  end with SIGNOFF PASS, every own check passing and release-8's final
+  database (`432ae65a...`). release-8 passed but its flow began at
+  `fe13d58`, an earlier commit with the same flow inputs.
+- The kit's full DRC with its extra decks on the 1.1 layout: drc-16 on
+  dev-11's GDS was running when this was written. drc-15 on dev-10's GDS and
+  drc-14 on dev-9's ended unfinished with the sessions that ran them. On
   release-6's GDS it found 0 markers in every deck (drc-13, 862 rules), and on
   release 1.0's likewise (drc-10).
-- The integration notes' figures come from dev-9, the layout before the RTL
-  repairs, not from dev-10 or a release run.
 - The routed repair's setup round only resizes and swaps pins since dev-10:
   its buffering moves stopped on a net whose tree the resizer could not
-  build from the global routes (RSZ-0074). Setup in dev-10 is +0.176 ns,
-  under the round's target of 0.22 ns and dev-9's +0.224 ns.
+  build from the global routes (RSZ-0074). Setup at sign-off is +0.219 ns in
+  release-8 (the round read +0.225 ns on its own extraction), +0.176 ns in
+  dev-10 and +0.224 ns in dev-9: the round's target of 0.22 ns is not held at
+  sign-off with sizing alone.
 - STATUS.CLEARING is 1 for a clear that waits as well as one that runs,
   while the interface says the spectrum SRAMs are being cleared; the bench's
   order sections therefore judge a clear by the readouts, not by that bit.
@@ -267,16 +276,18 @@ Open:
   0.13 ns left +0.0994 ns in release-6, on the port path `apb_addr[11]` to
   `u_apb_regs.access_gain`, since the repair's two-corner session can time an
   input's budget from another register than sign-off's one-corner sessions;
-  at 0.15 ns dev-9 read +0.102 ns and dev-10 reads +0.139 ns in every mode.
+  at 0.15 ns dev-9 read +0.102 ns, dev-10 +0.139 ns and release-8 +0.129 ns
+  (`scan_shift`, the input `sample_data[35]`; the round itself read
+  +0.150 ns).
   The margin covers the difference; the difference itself stays
   (runs/release.rst, Hold: the second attempt). Release 1.0 is +0.059 ns in
   `func_a` and +0.072 ns in `scan_shift`.
 - Setup of release 1.0 is +0.174 ns: the SRAM taps that are delayed to hold
   skew within 0.6 ns cost the `u_fft_bank1` read path. In 1.1 the routed
   repair's setup round repairs `func_a` up to 0.22 ns on the routed wires;
-  dev-9 read +0.224 ns at sign-off, dev-10 +0.176 ns.
+  dev-9 read +0.224 ns at sign-off, dev-10 +0.176 ns, release-8 +0.219 ns.
 - The 12 x 9 spare grid passes its reach with little room: 150.4 um against
-  160 in release-6 and dev-9, 149.9 um in dev-10.
+  160 in release-6 and dev-9, 149.9 um in dev-10 and release-8.
 - The extraction that signoff and the flow run splits the network of a few
   connected nets, depending on the order of their wires (one net in dev-6
   and dev-7). The routed repair writes such wires again in another order;
@@ -331,8 +342,8 @@ Open:
 - The global-route database of one of release 1.0's two release runs
   differed from the other's in 1,023 bytes, though every later result was
   equal (runs/reproducibility.rst, repro-3). dev-6 and release-3, and dev-8
-  and release-6, built equal global-route databases; the cause was not found.
-  dev-10 has not yet been repeated at a second path.
+  and release-6, dev-11 and release-8, built equal global-route databases;
+  the cause was not found.
 
 ## Use
 
