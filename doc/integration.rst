@@ -14,20 +14,24 @@ the block. The ports, registers and collisions are in the Cowlitz-PNA
 interface, and the units and their arithmetic in the Cowlitz-PNA
 specification. Both are cited here by section.
 
-Every figure that was measured names the run it comes from. That is dev-9:
-the flow of commit ``c8bfaf2``, then ``make signoff`` with signoff's release
-bars in its clone at commit ``a02ef51``, with the flow's stages and views
-reused. It gave SIGNOFF PASS with the release bars and 7 of 7 own checks
-(Runs, release, dev-9 sign-off). dev-9 is not a release run, and it is the
-layout of the RTL before the repairs of release 1.1; the layout of the
-repaired RTL (dev-10) has not yet passed every own check, and these notes
-will take their figures from the release run of 1.1. Where a
-figure of release 1.0 is given, it comes from release-2, ``make signoff`` with
-signoff's release bars in a clean checkout of commit ``457862c`` (Runs,
-release). ``make integration-figures`` prints each table's figures from such a
-run, so they are kept in tables with a column for the run, and the text refers
-to the tables rather than repeating them. Values without a run are design
-values, fixed by the constraints, the floorplan scripts or the documents.
+Every figure that was measured names the run it comes from. That is
+release-8, the layout of the repaired RTL of release 1.1: ``make all`` at
+commit ``fe13d58`` in a clean clone with an empty build folder and an empty
+home folder, then, in that clone checked out at commit ``af59907``, ``make
+signoff`` with signoff's release bars and ``make handoff``. ``af59907``
+changes only the sign-off record, so no stage ran again and the views were
+reused. release-8 gave SIGNOFF PASS with the release bars and 7 of 7 own
+checks, and its final database is ``6_final.odb`` ``432ae65a...`` (Runs,
+release, release-8). Whether it counts as the release run of 1.1 is still
+open (Not checked, estimates and open items). A few figures that were not
+read from release-8 are still dev-9's, the layout of the RTL before the
+repairs, and say so. Where a figure of release 1.0 is given, it comes from
+release-2, ``make signoff`` with signoff's release bars in a clean checkout
+of commit ``457862c`` (Runs, release). ``make integration-figures`` prints
+each table's figures from such a run, so they are kept in tables with a
+column for the run, and the text refers to the tables rather than repeating
+them. Values without a run are design values, fixed by the constraints, the
+floorplan scripts or the documents.
 
 Outline and pins
 ----------------
@@ -53,11 +57,11 @@ a 3:2 rectangle sized so that standard cells and macros fill 52% of the core.
    :header-rows: 1
 
    * - Figure
-     - dev-9
+     - release-8
    * - Utilization of the core (fill left out)
-     - 53.0%
+     - 53.2%
    * - Standard-cell area
-     - 1.143 mm2
+     - 1.152 mm2
    * - Macro area
      - 0.997 mm2
 
@@ -111,7 +115,7 @@ holds every pin's shape.
      - Ports
      - Pins
      - Edge and layer
-     - Centres in dev-9 (um)
+     - Centres in release-8 (um)
    * - Sample clocks
      - ``smp_a``, ``smp_b``
      - 2
@@ -121,24 +125,24 @@ holds every pin's shape.
      - ``sample_data[63:0]``, ``sample_valid``
      - 65
      - west, Metal3, 0.72 x 0.2 um
-     - y = 681.66 to 735.42, ``sample_valid`` at 734.58
+     - y = 681.66 to 735.42, ``sample_valid`` at 735.42
    * - Trigger
      - ``pulse_present``
      - 1
      - west, Metal3
-     - y = 835.38
+     - y = 736.26
    * - Core reset
      - ``rst_n``
      - 1
      - west, Metal3
-     - y = 848.82
+     - y = 838.74
    * - AXI4-Stream
      - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tready``,
        ``m_axis_tvalid``
      - 67
      - east, Metal3, 0.72 x 0.2 um
-     - data at y = 681.66 to 764.82; ``m_axis_tlast`` 769.86,
-       ``m_axis_tready`` 778.26, ``m_axis_tvalid`` 779.10
+     - data at y = 681.66 to 764.82; ``m_axis_tlast`` 769.02,
+       ``m_axis_tready`` 780.78, ``m_axis_tvalid`` 781.62
    * - APB
      - ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``,
        ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
@@ -168,7 +172,7 @@ The SRAMs sit in a north row, a south row and an island at mid-height
 (Cowlitz-PNA specification, Floorplan). Their places follow from the core
 outline by ``flow/floorplan/plan.py``, so they change only with the outline.
 
-.. list-table:: SRAM places in dev-9 (um, lower left to upper right)
+.. list-table:: SRAM places in release-8 (um, lower left to upper right)
    :header-rows: 1
 
    * - Instance
@@ -208,10 +212,10 @@ outline by ``flow/floorplan/plan.py``, so they change only with the outline.
      - MX
      - (1,686.08, 11.34) to (2,470.56, 202.68)
 
-The clock mux and its 67 cells are placed in a field from (9.60, 790.82) to
-(80.62, 861.84) beside the two sample clock pins. Legalization and the
-repairs moved some of them, so in dev-9 they lie within (9.60, 786.24) to
-(95.04, 865.62).
+The clock mux's cells are placed in a field sized for them beside the two
+sample clock pins. In release-8 that field holds 69 cells and runs from
+(9.60, 789.45) to (81.99, 861.84). Legalization and the repairs moved some of
+them, so they lie within (9.60, 790.02) to (89.76, 865.62).
 
 The SRAMs use Metal1 to Metal4 inside, with their signal pins on Metal2 and
 their supply pins on Metal4. The block routes signals on Metal2 to
@@ -227,22 +231,22 @@ the supply pins on TopMetal2.
 
    * - Layer
      - Use inside the block
-     - Signal wire in dev-9
+     - Signal wire in release-8
    * - Metal1
      - standard-cell rails, SRAM insides
      - none
    * - Metal2
      - signals, pins on the north and south edges, SRAM insides and pins
-     - 890,621 um
+     - 891,639 um
    * - Metal3
      - signals, pins on the west and east edges, SRAM insides
-     - 1,279,157 um
+     - 1,299,450 um
    * - Metal4
      - signals and clock nets, sample clock pins, SRAM insides and supply pins
-     - 557,756 um
+     - 568,545 um
    * - Metal5
      - signals and clock nets, supply straps over each SRAM (20 um pitch)
-     - 477,135 um
+     - 477,770 um
    * - TopMetal1
      - supply straps, upright, 2.2 um wide
      - none
@@ -273,7 +277,7 @@ west and east die edges or on the straps themselves.
      - Straps
      - Width
      - Pitch of one net
-     - Lowest strap, lower edge in dev-9
+     - Lowest strap, lower edge in release-8
    * - VDD
      - TopMetal2
      - 22
@@ -297,14 +301,16 @@ the chip must keep the sum within its own budget.
    :header-rows: 1
 
    * - Figure
-     - dev-9
+     - release-8
    * - Power, typical corner, ``func_a``, bench workload run
-     - 61.81 mW (clock 27.18 mW, SRAMs 7.45 mW, leakage 0.055 mW)
+     - 63.82 mW (clock 29.19 mW, SRAMs 7.45 mW, leakage 0.055 mW)
    * - Static drop on VDD, worst point
-     - 1.55 mV (0.129%) at (13.156, 794.115), at a hold-repair delay cell
-       (``hold21442``)
+     - 1.50 mV (0.125%) at (1,080.46, 1,148.70), at a clock tree dummy load
+       (``clkload57``)
    * - Static drop on VSS, worst point
-     - 1.30 mV (0.108%) at (605.04, 1,220.55), at a clock buffer
+     - 1.60 mV (0.134%) at (812.16, 646.38), at a filler cell (sign-off's
+       check names the clock buffer ``clkbuf_3_6_0_clk_tap_net_1_s`` at
+       (821.52, 645.99))
    * - Supply pin shapes used as ideal sources
      - 66 on each net
 
@@ -432,13 +438,13 @@ the ``smp_a`` and ``smp_b`` pins comes straight off that phase.
    :header-rows: 1
 
    * - Simulation
-     - dev-9 (high / low)
+     - release-8 (high / low)
    * - RTL
      - 4.347 / 4.348 ns
    * - Netlist with SDF and wire delays, slow corner
-     - 4.332 / 4.363 ns
+     - 4.336 / 4.359 ns
    * - Netlist with SDF and wire delays, fast corner
-     - 4.341 / 4.354 ns
+     - 4.346 / 4.349 ns
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,30 +466,30 @@ ports all lie close to the mean, within the port skew in the table.
    :header-rows: 1
 
    * - Clock and mode
-     - slow, dev-9
-     - typical, dev-9
-     - fast, dev-9
-     - Port registers from the mean, slow, dev-9
+     - slow, release-8
+     - typical, release-8
+     - fast, release-8
+     - Port registers from the mean, slow, release-8
    * - ``core_clk`` in ``func_a``, from ``smp_a``
-     - 2.236
-     - 1.448
-     - 1.000
-     - 0.196 (limit 0.5)
+     - 2.249
+     - 1.457
+     - 1.005
+     - 0.229 (limit 0.5)
    * - ``core_clk`` in ``func_b``, from ``smp_b``
-     - 2.241
-     - 1.451
-     - 1.001
-     - 0.196 (limit 0.5)
+     - 2.261
+     - 1.464
+     - 1.010
+     - 0.229 (limit 0.5)
    * - ``pclk`` in ``func_a`` and ``func_b``
-     - 2.112
-     - 1.347
-     - 0.915
-     - 0.137 (limit 0.6)
+     - 2.016
+     - 1.282
+     - 0.867
+     - 0.050 (limit 0.6)
    * - ``scan_clk`` in ``scan_shift``
-     - 2.269
-     - 1.461
-     - 1.001
-     - 0.307 (limit 1.2)
+     - 2.324
+     - 1.496
+     - 1.024
+     - 0.332 (limit 1.2)
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -492,8 +498,9 @@ The latency report (``make latency-report``, and ``clock_latency.txt`` of the
 hand-off) gives the rising arrival at every flop and SRAM clock pin from the
 clock pin, late, with the derates taken off and the ``sg13g2_buf_4`` at the
 pin included. It is timed on the hand-off's extraction of each corner, whose
-capacitance is scaled as sign-off scales its own. A copy of dev-9's
-report is kept as ``doc/clock_latency.txt``. The limits are 2.7 ns of
+capacitance is scaled as sign-off scales its own. The copy kept as
+``doc/clock_latency.txt`` is still dev-10's report, not release-8's, whose
+report is the one in release-8's hand-off. The limits are 2.7 ns of
 insertion delay at the slow corner, 0.6 ns of skew within ``core_clk``, 150 ps
 between modes A and B, and SRAM clock pins at most 0.3 ns ahead of the flops'
 mean (Cowlitz-PNA specification, Clock tree and insertion delay).
@@ -502,59 +509,59 @@ mean (Cowlitz-PNA specification, Clock tree and insertion delay).
    :header-rows: 1
 
    * - Mode and sinks
-     - slow min, dev-9
-     - slow max, dev-9
-     - fast min, dev-9
-     - fast max, dev-9
-   * - ``func_a``, ``core_clk``, 6,576 sinks
-     - 1.982
-     - 2.511
-     - 0.880
-     - 1.157
-   * - ``func_a``, ``core_clk`` flops only (6,566)
-     - 1.982
-     - 2.511
-     - 0.880
-     - 1.157
+     - slow min, release-8
+     - slow max, release-8
+     - fast min, release-8
+     - fast max, release-8
+   * - ``func_a``, ``core_clk``, 6,586 sinks
+     - 1.968
+     - 2.552
+     - 0.868
+     - 1.170
+   * - ``func_a``, ``core_clk`` flops only (6,576)
+     - 1.968
+     - 2.552
+     - 0.868
+     - 1.170
    * - ``func_a``, ``core_clk`` SRAM clock pins (10, two on each record SRAM)
-     - 2.070
-     - 2.151
-     - 0.902
-     - 0.949
-   * - ``func_b``, ``core_clk``, 6,576 sinks
-     - 1.986
-     - 2.515
-     - 0.881
-     - 1.159
+     - 2.072
+     - 2.159
+     - 0.893
+     - 0.957
+   * - ``func_b``, ``core_clk``, 6,586 sinks
+     - 1.981
+     - 2.565
+     - 0.873
+     - 1.174
    * - ``scan_shift``, ``core_clk`` tree from ``scan_clk``
-     - 2.025
-     - 2.554
-     - 0.887
-     - 1.164
-   * - ``func_a`` and ``func_b``, ``pclk``, 334 flops
-     - 2.024
-     - 2.251
-     - 0.857
-     - 1.016
+     - 2.057
+     - 2.642
+     - 0.895
+     - 1.197
+   * - ``func_a`` and ``func_b``, ``pclk``, 336 flops
+     - 1.987
+     - 2.067
+     - 0.843
+     - 0.895
    * - ``scan_shift``, ``pclk`` tree from ``scan_clk``
-     - 1.965
-     - 2.191
-     - 0.817
-     - 0.976
+     - 1.994
+     - 2.074
+     - 0.831
+     - 0.882
 
 .. list-table:: Clock tree figures from the latency report
    :header-rows: 1
 
    * - Figure
-     - dev-9
+     - release-8
    * - Skew within ``core_clk``, slow
-     - 0.529 ns
+     - 0.584 ns
    * - SRAM clock pins ahead of the flops' mean
-     - 0.088 to 0.170 ns (mean 2.239 ns in ``func_a``, 2.244 ns in ``func_b``)
+     - 0.094 to 0.181 ns (mean 2.253 ns in ``func_a``, 2.265 ns in ``func_b``)
    * - Modes A and B at one sink, slow / fast
-     - 5 ps / 2 ps
+     - 13 ps / 4 ps
    * - Clock-pin slew, typical corner, worst
-     - 130.5 ps (limit 150 ps)
+     - 86.1 ps (limit 150 ps)
 
 Port budgets
 ------------
@@ -614,7 +621,7 @@ period. ``scan_mode`` and ``scan_en`` are held by case analysis in every mode
 (0 in ``func_a`` and ``func_b``, 1 in ``scan_shift``).
 
 The table below gives the worst slack through the ports of each interface,
-timed on the dev-9 database with sign-off's parasitics and the committed
+timed on the release-8 database with sign-off's parasitics and the committed
 SDC of each mode. ``m_axis_tready`` and the sample bus have the least setup
 slack, in mode A. Two APB address pins whose nets reach only antenna diodes
 (``apb_addr[0]`` and ``apb_addr[1]``, unused by the decoder) have no path and
@@ -624,69 +631,69 @@ are left out.
    :header-rows: 1
 
    * - Ports
-     - ``func_a`` setup, slow, dev-9
-     - ``func_a`` hold, fast, dev-9
-     - ``func_b`` setup, slow, dev-9
-     - ``func_b`` hold, fast, dev-9
+     - ``func_a`` setup, slow, release-8
+     - ``func_a`` hold, fast, release-8
+     - ``func_b`` setup, slow, release-8
+     - ``func_b`` hold, fast, release-8
    * - sample bus
-     - 2.084 (``sample_valid``)
-     - 0.239
-     - 3.349
-     - 0.239
+     - 1.488 (``sample_valid``)
+     - 0.170
+     - 2.753
+     - 0.170
    * - ``pulse_present``
-     - 3.841
-     - 0.176
-     - 5.106
-     - 0.176
+     - 3.769
+     - 0.195
+     - 5.034
+     - 0.195
    * - ``m_axis_tready``
-     - 0.612
-     - 0.267
-     - 1.877
-     - 0.267
+     - 0.480
+     - 0.251
+     - 1.745
+     - 0.251
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 2.894
-     - 0.199
-     - 4.159
-     - 0.199
+     - 2.998
+     - 0.192
+     - 4.263
+     - 0.192
    * - APB inputs
-     - 4.226
-     - 0.102
-     - 4.226
-     - 0.102
+     - 1.881
+     - 0.160
+     - 1.881
+     - 0.160
    * - APB outputs
-     - 7.861
-     - 0.276
-     - 7.861
-     - 0.276
+     - 7.772
+     - 0.416
+     - 7.772
+     - 0.416
    * - ``rst_n`` (recovery to the synchronizer)
-     - 7.528
+     - 7.025
      -
-     - 8.833
+     - 7.025
      -
    * - ``presetn`` (recovery to the synchronizers)
-     - 7.810
+     - 7.326
      -
-     - 7.810
+     - 7.326
      -
 
 .. list-table:: Worst slack through the test ports in ``scan_shift`` (ns)
    :header-rows: 1
 
    * - Ports
-     - setup, slow, dev-9
-     - hold, fast, dev-9
+     - setup, slow, release-8
+     - hold, fast, release-8
    * - ``scan_in``
-     - 20.606
-     - 0.241
+     - 20.557
+     - 0.283
    * - ``scan_out``
-     - 21.311
-     - 0.200
+     - 21.213
+     - 0.176
    * - ``rst_n`` (straight to the flops)
-     - 17.193
-     - 0.268
+     - 4.188
+     - 0.224
    * - ``presetn`` (straight to the flops and the dividers)
-     - 4.751
-     - 0.285
+     - 4.489
+     - 0.322
 
 Resets
 ------
@@ -839,35 +846,35 @@ and stitched by placement. Chain i runs from ``scan_in[i]`` to
 hold them, and a chain passes from them to the ``core_clk`` registers through a
 lockup latch.
 
-.. list-table:: Chains in dev-9
+.. list-table:: Chains in release-8
    :header-rows: 1
 
    * - Chain
      - Flops
      - Lockup latches
    * - 0
-     - 841
+     - 843
      - 1
    * - 1
-     - 842
-     - 0
+     - 843
+     - 1
    * - 2
-     - 841
-     - 0
+     - 842
+     - 1
    * - 3
-     - 841
-     - 0
+     - 843
+     - 1
    * - 4
-     - 841
+     - 843
      - 1
    * - 5
-     - 842
+     - 843
      - 1
    * - 6
-     - 841
+     - 842
      - 0
    * - 7
-     - 841
+     - 843
      - 0
 
 The tester holds ``scan_mode`` at 1 for the whole test. It selects
@@ -875,8 +882,8 @@ The tester holds ``scan_mode`` at 1 for the whole test. It selects
 bypasses both reset synchronizers. ``scan_en`` at 1 makes every scan flop
 take its scan input and opens every unit clock gate. ``scan_clk`` shifts at
 40 ns (25 MHz), and each port is budgeted at 16 ns against it. Loading a chain
-takes 842 shift cycles. In dev-9 the gate-level flush passed on every chain
-with no mismatch, and 6,730 of 6,730 scan flops were in the chains.
+takes 843 shift cycles. In release-8 the gate-level flush passed on every
+chain with no mismatch, and 6,742 of 6,742 scan flops were in the chains.
 
 Not scanned:
 
@@ -946,7 +953,7 @@ function, and the twiddle and gain SRAMs also through the APB windows.
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - twiddle unit, APB window 0x400 to 0x7FF
 
-.. list-table:: Tied pins, as found in the dev-9 database
+.. list-table:: Tied pins, as found in the release-8 database
    :header-rows: 1
 
    * - Pins
@@ -1038,16 +1045,17 @@ held for the other ports. Time the scan ports, mode B's clock switch and every
 path that the models simplify with the netlist, the SPEF and the SDC of the
 mode. The models' setup and hold checks carry no on-chip variation, since
 ``write_timing_model`` sets the derates aside. With the block's 5% derates
-applied they are optimistic by up to 353 ps of setup (APB, ``scan_shift``,
-slow) and 167 ps of hold (APB, ``func_a`` and ``func_b``, slow) on dev-9's
-database (349 ps and 160 ps on release 1.0's), so a chip that times against
-the models must add that margin or use the netlist and SPEF. Without derates
-they agree with the block's own STA within +2.5 ps of setup and +7.3 ps of
-hold in dev-9, inside the check's 10 ps for output hold (Runs, release, dev-9
-sign-off). The port budgets of the standalone SDC differ from the committed
-SDC's by 35 to 113 ps, uniformly per clock, because the committed SDC takes
-the reference register's derated arrival with its pessimism credit and the
-standalone one the mean arrival (Runs, hand-off views).
+applied they are optimistic by up to 474 ps of setup (APB, ``scan_shift``,
+slow) and 159 ps of hold (sample bus and APB, ``func_a`` and ``func_b``,
+slow) on release-8's database (349 ps and 160 ps on release 1.0's), so a chip
+that times against the models must add that margin or use the netlist and
+SPEF. Without derates they agreed with the block's own STA within +2.5 ps of
+setup and +7.3 ps of hold in dev-9, inside the check's 10 ps for output hold
+(Runs, release, dev-9 sign-off), and release-8's hand-off check passed the
+same comparison. The port budgets of the standalone SDC differ from the
+committed SDC's by 35 to 113 ps, uniformly per clock, because the committed
+SDC takes the reference register's derated arrival with its pessimism credit
+and the standalone one the mean arrival (Runs, hand-off views).
 
 ``make handoff`` keeps a content hash of what the views are made from (the
 final database and GDS, the hand-off scripts, the constraints and the kit's
@@ -1063,8 +1071,9 @@ zeros written out. The gate area is the kit's gate area summed over every
 cell input on the port's net inside the block. The diffusion area is that of
 the cell that drives an output, plus 2.0154 um2 for each ``sg13g2_antennanp``
 on the net. Every input pin has its own diode, ``input_diode_PORT``, placed
-within 50 um of the pin (Cowlitz-PNA specification, Antennas at the block's
-edge).
+within 40 um of the pin ahead of global routing and held there through
+detailed placement, and the final database is checked against a reach of
+50 um (Cowlitz-PNA specification, Antennas at the block's edge).
 
 The chip's antenna check can rely on these figures for the gates and
 diodes that its own wire meets at each pin. The abstract carries no metal
@@ -1108,41 +1117,46 @@ What was not checked at block level:
 
 Estimates and open items:
 
-- dev-9 gave SIGNOFF PASS with signoff's release bars and 7 of 7 own checks,
-  with its flow's stages and views reused, so it is not a release run. The
-  release run of 1.1, from a clean clone, is still to be made and must build
-  the same final database (``6_final.odb`` ``b1640337...``) (Runs, release).
-  Release 1.0's run, release-2, gave SIGNOFF PASS with the same bars from a
-  clean checkout.
-- dev-9's DRC at sign-off ran the kit's main deck (590 rules, 0 markers);
-  signoff leaves the kit's extra rule decks out of a release of over 10,000
-  cells, and checks no layer density. The kit's full DRC, every extra deck
-  included (862 rules), found 0 markers on release 1.0's GDS (Runs, release
-  1.1 layout) and on release-6's, a 1.1 layout of the same flow but for the
-  clock tree's step and the hold margin (Runs, release). Its result on
-  dev-9's GDS is still open.
+- release-8 gave SIGNOFF PASS with signoff's release bars and 7 of 7 own
+  checks. Its flow ran from an empty build folder at ``fe13d58``, and its
+  sign-off at ``af59907``, which changes only the sign-off record. Whether it
+  counts as the release run of 1.1 is still open. A clean run of ``af59907``
+  from the start would settle it, and these notes hold for 1.1 only if that
+  run builds the same final database (``6_final.odb`` ``432ae65a...``)
+  (Runs, release, release-8). Release 1.0's run, release-2, gave SIGNOFF PASS
+  with the same bars from a clean checkout.
+- release-8's DRC at sign-off ran the kit's main deck and passed. In dev-9
+  the same deck (590 rules) gave 0 markers. signoff leaves the kit's extra
+  rule decks out of a release of over 10,000 cells, and checks no layer
+  density. The kit's full DRC, every extra deck included (862 rules), found
+  0 markers on release 1.0's GDS (Runs, release 1.1 layout) and on
+  release-6's, a 1.1 layout of the same flow but for the clock tree's step
+  and the hold margin (Runs, release). Its result on release-8's GDS is
+  still open.
 - The flow gives identical netlists and placed databases at any checkout
   path since synthesis drops its source attributes (Runs, reproducibility).
 - The pin places inside their fields, the mean clock arrivals and the
-  insertion delays belong to the run. Those of dev-9 are the ones to balance
-  the chip's neighbours to for release 1.1, whose release run must build the
-  same final database. For release 1.0 they are those of release-2.
-- The power of 61.81 mW (dev-9) is one workload at the typical corner and
+  insertion delays belong to the run. Those of release-8 are the ones to
+  balance the chip's neighbours to for release 1.1, as long as its release
+  run builds the same final database. For release 1.0 they are those of
+  release-2.
+- The power of 63.82 mW (release-8) is one workload at the typical corner and
   comes from a zero-delay activity.
 - The duty-cycle budget of the clock mux (40 ps) assumes a 50% duty cycle at
   the sample clock pins. The chip's own distortion is not budgeted here.
-- The port slack table was timed with the committed SDC on the dev-9
+- The port slack table was timed with the committed SDC on the release-8
   database. The chip's real drivers and loads replace the ``sg13g2_buf_4`` and
   20 fF of the budgets.
-- The block's timing margin. In the 1.1 layout (dev-9) the worst hold slack
-  is +0.102 ns in ``func_a`` and ``func_b`` at the fast corner, on the path
-  from the APB input ``apb_addr[11]`` to ``u_apb_regs.access_gain``, and
-  +0.130 ns in ``scan_shift`` at the fast corner. The worst setup slack is
-  +0.224 ns, in ``func_a`` at the slow corner. In release 1.0 (release-2)
-  hold was small at two places: +0.059 ns at the twiddle SRAM's data input in
-  ``func_a`` at the fast corner, and +0.072 ns at ``u_record_b``'s data input
-  (``A_DIN[21]``) in ``scan_shift`` at the fast corner. 1.0's routed repair
-  inserted the SRAM taps' delay buffers and repaired hold in one step, before
-  the new clock nets had parasitics, so it misjudged the later SRAM clock
-  (Runs, routing). The 1.1 flow adds a hold round on the routed wires, with a
-  margin of 0.15 ns (Runs, release).
+- The block's timing margin. In dev-9, the layout of the RTL before the
+  repairs, the worst hold slack was +0.102 ns in ``func_a`` and ``func_b`` at
+  the fast corner, on the path from the APB input ``apb_addr[11]`` to
+  ``u_apb_regs.access_gain``, and +0.130 ns in ``scan_shift`` at the fast
+  corner. The worst setup slack was +0.224 ns, in ``func_a`` at the slow
+  corner. In release 1.0 (release-2) hold was small at two places: +0.059 ns
+  at the twiddle SRAM's data input in ``func_a`` at the fast corner, and
+  +0.072 ns at ``u_record_b``'s data input (``A_DIN[21]``) in ``scan_shift``
+  at the fast corner. 1.0's routed repair inserted the SRAM taps' delay
+  buffers and repaired hold in one step, before the new clock nets had
+  parasitics, so it misjudged the later SRAM clock (Runs, routing). The 1.1
+  flow adds a hold round on the routed wires, with a margin of 0.15 ns (Runs,
+  release).
