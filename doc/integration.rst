@@ -23,9 +23,7 @@ changes only the sign-off record, so no stage ran again and the views were
 reused. release-8 gave SIGNOFF PASS with the release bars and 7 of 7 own
 checks, and its final database is ``6_final.odb`` ``432ae65a...`` (Runs,
 release, release-8). Whether it counts as the release run of 1.1 is still
-open (Not checked, estimates and open items). A few figures that were not
-read from release-8 are still dev-9's, the layout of the RTL before the
-repairs, and say so. Where a figure of release 1.0 is given, it comes from
+open (Not checked, estimates and open items). Where a figure of release 1.0 is given, it comes from
 release-2, ``make signoff`` with signoff's release bars in a clean checkout
 of commit ``457862c`` (Runs, release). ``make integration-figures`` prints
 each table's figures from such a run, so they are kept in tables with a
@@ -324,7 +322,7 @@ stands is uneven, since the SRAM rows and the channels hold little of it.
 row of grid cells of the spare grid (Cowlitz-PNA specification, Spare cells;
 nine bands of 182.3 um):
 
-.. list-table:: Decap by row band, run release-6
+.. list-table:: Decap by row band, run release-8
    :header-rows: 1
 
    * - Band
@@ -338,28 +336,29 @@ nine bands of 182.3 um):
      - r07
      - r08
    * - Decap (pF)
-     - 12.8
-     - 263.6
-     - 372.8
-     - 119.6
-     - 172.7
-     - 165.2
-     - 238.2
-     - 257.1
-     - 48.1
+     - 0.0
+     - 233.2
+     - 339.7
+     - 117.5
+     - 223.2
+     - 211.1
+     - 303.1
+     - 187.4
+     - 34.7
    * - Per mm2 of the band's rows (pF/mm2)
-     - 104
-     - 704
-     - 898
-     - 401
-     - 402
-     - 554
-     - 574
-     - 671
-     - 439
+     - 0
+     - 622
+     - 818
+     - 394
+     - 520
+     - 708
+     - 730
+     - 490
+     - 318
 
-In dev-9, 44,418 ``sg13g2_decap_8`` and 4,157 ``sg13g2_decap_4`` hold
-1,650.0 pF in all (44,452 and 4,089 in release-6). The south and north bands
+In release-8, 44,343 ``sg13g2_decap_8`` and 4,305 ``sg13g2_decap_4`` hold
+1,650.0 pF in all (44,452 and 4,089 in release-6). The south band holds
+none in release-8. The south and north bands
 (r00 and r08) lie along the SRAM rows and have the least row area, about 0.12
 and 0.11 mm2.
 
@@ -499,8 +498,7 @@ hand-off) gives the rising arrival at every flop and SRAM clock pin from the
 clock pin, late, with the derates taken off and the ``sg13g2_buf_4`` at the
 pin included. It is timed on the hand-off's extraction of each corner, whose
 capacitance is scaled as sign-off scales its own. The copy kept as
-``doc/clock_latency.txt`` is still dev-10's report, not release-8's, whose
-report is the one in release-8's hand-off. The limits are 2.7 ns of
+``doc/clock_latency.txt`` is release-8's report. The limits are 2.7 ns of
 insertion delay at the slow corner, 0.6 ns of skew within ``core_clk``, 150 ps
 between modes A and B, and SRAM clock pins at most 0.3 ns ahead of the flops'
 mean (Cowlitz-PNA specification, Clock tree and insertion delay).
@@ -1049,10 +1047,9 @@ applied they are optimistic by up to 474 ps of setup (APB, ``scan_shift``,
 slow) and 159 ps of hold (sample bus and APB, ``func_a`` and ``func_b``,
 slow) on release-8's database (349 ps and 160 ps on release 1.0's), so a chip
 that times against the models must add that margin or use the netlist and
-SPEF. Without derates they agreed with the block's own STA within +2.5 ps of
-setup and +7.3 ps of hold in dev-9, inside the check's 10 ps for output hold
-(Runs, release, dev-9 sign-off), and release-8's hand-off check passed the
-same comparison. The port budgets of the standalone SDC differ from the
+SPEF. Without derates they agreed with the block's own STA within +2.3 ps of
+setup and +8.6 ps of hold in release-8, inside the check's 10 ps for output
+hold (Runs, release, release-8). The port budgets of the standalone SDC differ from the
 committed SDC's by 35 to 113 ps, uniformly per clock, because the committed
 SDC takes the reference register's derated arrival with its pessimism credit
 and the standalone one the mean arrival (Runs, hand-off views).
@@ -1125,8 +1122,8 @@ Estimates and open items:
   run builds the same final database (``6_final.odb`` ``432ae65a...``)
   (Runs, release, release-8). Release 1.0's run, release-2, gave SIGNOFF PASS
   with the same bars from a clean checkout.
-- release-8's DRC at sign-off ran the kit's main deck and passed. In dev-9
-  the same deck (590 rules) gave 0 markers. signoff leaves the kit's extra
+- release-8's DRC at sign-off ran the kit's main deck (590 rules) and found
+  0 markers. signoff leaves the kit's extra
   rule decks out of a release of over 10,000 cells, and checks no layer
   density. The kit's full DRC, every extra deck included (862 rules), found
   0 markers on release 1.0's GDS (Runs, release 1.1 layout) and on
@@ -1147,12 +1144,12 @@ Estimates and open items:
 - The port slack table was timed with the committed SDC on the release-8
   database. The chip's real drivers and loads replace the ``sg13g2_buf_4`` and
   20 fF of the budgets.
-- The block's timing margin. In dev-9, the layout of the RTL before the
-  repairs, the worst hold slack was +0.102 ns in ``func_a`` and ``func_b`` at
-  the fast corner, on the path from the APB input ``apb_addr[11]`` to
-  ``u_apb_regs.access_gain``, and +0.130 ns in ``scan_shift`` at the fast
-  corner. The worst setup slack was +0.224 ns, in ``func_a`` at the slow
-  corner. In release 1.0 (release-2) hold was small at two places: +0.059 ns
+- The block's timing margin. In release-8 the worst hold slack is +0.129 ns
+  in ``scan_shift`` at the fast corner, on the path from the input
+  ``sample_data[35]`` to ``u_pulse_gate_b.sample_i[3]``, and +0.143 ns in
+  ``func_a`` and ``func_b`` at the fast corner (``u_auto_spectrum.rdata[35]``
+  to ``u_averager.auto_total[4]``). The worst setup slack is +0.219 ns, in
+  ``func_a`` at the slow corner (``u_record_a`` read data to its register). In release 1.0 (release-2) hold was small at two places: +0.059 ns
   at the twiddle SRAM's data input in ``func_a`` at the fast corner, and
   +0.072 ns at ``u_record_b``'s data input (``A_DIN[21]``) in ``scan_shift``
   at the fast corner. 1.0's routed repair inserted the SRAM taps' delay
