@@ -838,8 +838,9 @@ source was dead is not written again.
 Scan
 ----
 
-Every flop of the block but 22 is in one of 8 chains, inserted after synthesis
-and stitched by placement. Chain i runs from ``scan_in[i]`` to
+Every flop of the block's logic but the 22 of the clock mux is in one of 8
+chains, inserted after synthesis and stitched by placement. The 170 spare
+flops are left out too. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The APB registers, on ``pclk``, come first in the chains that
 hold them, and a chain passes from them to the ``core_clk`` registers through a
 lockup latch.
