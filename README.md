@@ -98,8 +98,9 @@ layout what the base layers need before a metal-only ECO
   outputs, the spare flops clocked by the tree and left out of scan
   (specification, Spare cells);
 - an antenna diode `input_diode_PORT` within 50 um of every input pin, put
-  on a free site ahead of global routing and held there, and the gate and diffusion area behind every signal pin in the
-  LEF abstract (specification, Antennas at the block's edge);
+  on a free site ahead of global routing and held there, and the gate and
+  diffusion area behind every signal pin in the LEF abstract
+  (specification, Antennas at the block's edge);
 - 1.65 nF of decap, placed ahead of detailed routing where the IR analysis
   finds the most drop, with three sites kept clear beside every cell
   (specification, Decoupling);
