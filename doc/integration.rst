@@ -1129,8 +1129,7 @@ Estimates and open items:
   density. The kit's full DRC, every extra deck included (862 rules), found
   0 markers on release 1.0's GDS (Runs, release 1.1 layout) and on
   release-6's, a 1.1 layout of the same flow but for the clock tree's step
-  and the hold margin (Runs, release). Its result on release-8's GDS is
-  still open.
+  and the hold margin, and on release-8's layout (Runs, release, drc-16).
 - The flow gives identical netlists and placed databases at any checkout
   path since synthesis drops its source attributes (Runs, reproducibility).
 - The pin places inside their fields, the mean clock arrivals and the

@@ -418,7 +418,7 @@ Area is the standard-cell area, fill left out.
      - not run
      - not run
      - not run
-     - running when recorded
+     - 0 markers from 862 rules, every deck (82 minutes)
      - not run
      - release.rst
    * - setup-1

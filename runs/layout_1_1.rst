@@ -598,7 +598,7 @@ followed to a single source.
      - none
    * - DRC
      - 590 rules, 0 markers; full DRC 862 rules, 0 markers (drc-10)
-     - 590 rules, 0 markers; full DRC drc-16 running
+     - 590 rules, 0 markers; full DRC 862 rules, 0 markers (drc-16)
      - the extra decks now run on the 1.1 layout
    * - Own checks
      - 7 of 7

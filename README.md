@@ -50,7 +50,8 @@ written.
   handoff`. Release 1.1 is marked below once it ends with SIGNOFF PASS, every
   own check passing and release-8's final database.
 - drc-16, the kit's full DRC with its extra decks on dev-11's GDS (the same
-  layout as release-8's by KLayout's `strmcmp`), was running.
+  layout as release-8's by KLayout's `strmcmp`), found 0 markers from 862
+  rules in every deck.
 
 Earlier 1.1 candidates: release-6 (`f2ad0ae`) ended SIGNOFF FAIL on `clocks`
 (three scan lockup latches left on one wire buffer, fixed in `423e443`) and
@@ -126,8 +127,8 @@ decap (dev-10: one diode 50.3 um from its pin, a fail).
 The 1.0 and 1.1 figures side by side, with the cause of each change, are in
 runs/layout_1_1.rst (1.0 against 1.1), for release-8. Left for 1.1: the
 release run from a clean clone of the 1.1 commit (release-9) that builds the
-same final database, the full DRC's verdict on that layout (drc-16), and
-then the release table.
+same final database, and then the release table. The kit's full DRC on the
+layout found 0 markers (drc-16).
 
 ## Hand-off
 
@@ -207,7 +208,7 @@ is read from that run at commit `af59907`.
 | No control output unknown after reset | none | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples |
 | `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast |
 | signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars |
-| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks: drc-16 on dev-11's GDS (the same layout) running; density not checked |
+| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks, drc-16 on dev-11's GDS (the same layout): 0 markers from 862 rules; density not checked |
 | Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA |
 | Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) |
 | Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 built dev-11's final database from an empty build folder at another path; release-9 running |
@@ -256,11 +257,6 @@ Open:
   end with SIGNOFF PASS, every own check passing and release-8's final
   database (`432ae65a...`). release-8 passed but its flow began at
   `fe13d58`, an earlier commit with the same flow inputs.
-- The kit's full DRC with its extra decks on the 1.1 layout: drc-16 on
-  dev-11's GDS was running when this was written. drc-15 on dev-10's GDS and
-  drc-14 on dev-9's ended unfinished with the sessions that ran them. On
-  release-6's GDS it found 0 markers in every deck (drc-13, 862 rules), and on
-  release 1.0's likewise (drc-10).
 - The routed repair's setup round only resizes and swaps pins since dev-10:
   its buffering moves stopped on a net whose tree the resizer could not
   build from the global routes (RSZ-0074). Setup at sign-off is +0.219 ns in
