@@ -22,8 +22,10 @@ signoff`` with signoff's release bars and ``make handoff``. ``af59907``
 changes only the sign-off record, so no stage ran again and the views were
 reused. release-8 gave SIGNOFF PASS with the release bars and 7 of 7 own
 checks, and its final database is ``6_final.odb`` ``432ae65a...`` (Runs,
-release, release-8). Whether it counts as the release run of 1.1 is still
-open (Not checked, estimates and open items). Where a figure of release 1.0 is given, it comes from
+release, release-8). The release run of 1.1, release-9, a clean clone of
+``af59907`` run from the start, built the same final database and gave the
+same sign-off figures, so the figures here are those of release 1.1 (Runs,
+release, release-9). Where a figure of release 1.0 is given, it comes from
 release-2, ``make signoff`` with signoff's release bars in a clean checkout
 of commit ``457862c`` (Runs, release). ``make integration-figures`` prints
 each table's figures from such a run, so they are kept in tables with a
@@ -1117,25 +1119,23 @@ Estimates and open items:
 
 - release-8 gave SIGNOFF PASS with signoff's release bars and 7 of 7 own
   checks. Its flow ran from an empty build folder at ``fe13d58``, and its
-  sign-off at ``af59907``, which changes only the sign-off record. Whether it
-  counts as the release run of 1.1 is still open. A clean run of ``af59907``
-  from the start would settle it, and these notes hold for 1.1 only if that
-  run builds the same final database (``6_final.odb`` ``432ae65a...``)
-  (Runs, release, release-8). Release 1.0's run, release-2, gave SIGNOFF PASS
-  with the same bars from a clean checkout.
+  sign-off at ``af59907``, which changes only the sign-off record. release-9,
+  the release run of 1.1 from a clean clone of ``af59907``, gave the same
+  verdict on the same final database (``6_final.odb`` ``432ae65a...``)
+  (Runs, release, release-9). Release 1.0's run, release-2, gave SIGNOFF
+  PASS with the same bars from a clean checkout.
 - release-8's DRC at sign-off ran the kit's main deck (590 rules) and found
-  0 markers. signoff leaves the kit's extra
-  rule decks out of a release of over 10,000 cells, and checks no layer
-  density. The kit's full DRC, every extra deck included (862 rules), found
+  0 markers. signoff leaves the kit's extra rule decks out of a release of
+  over 10,000 cells, and checks no layer density. The kit's full DRC, every extra deck included (862 rules), found
   0 markers on release 1.0's GDS (Runs, release 1.1 layout) and on
   release-6's, a 1.1 layout of the same flow but for the clock tree's step
   and the hold margin, and on release-8's layout (Runs, release, drc-16).
 - The flow gives identical netlists and placed databases at any checkout
   path since synthesis drops its source attributes (Runs, reproducibility).
 - The pin places inside their fields, the mean clock arrivals and the
-  insertion delays belong to the run. Those of release-8 are the ones to
-  balance the chip's neighbours to for release 1.1, as long as its release
-  run builds the same final database. For release 1.0 they are those of
+  insertion delays belong to the run. Those of release-8, equal to
+  release-9's, are the ones to balance the chip's neighbours to for release
+  1.1. For release 1.0 they are those of
   release-2.
 - The power of 63.82 mW (release-8) is one workload at the typical corner and
   comes from a zero-delay activity.

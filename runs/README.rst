@@ -411,6 +411,16 @@ Area is the standard-cell area, fill left out.
      - 0 markers from 590 rules at sign-off; SIGNOFF PASS, own checks 7 of 7; dev-11's final database
      - 1.152
      - release.rst
+   * - release-9
+     - ``af59907`` (release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` in a clean clone, empty build and home folders
+     - +0.219
+     - 0
+     - +0.129 (``scan_shift``, fast)
+     - 0
+     - 0 markers from 590 rules at sign-off; SIGNOFF PASS, own checks 7 of 7; the final database of dev-11 and release-8
+     - 1.152
+     - release.rst
    * - drc-16
      - ``fe13d58`` (dev-11's GDS, the layout of release-8)
      - the kit's full DRC

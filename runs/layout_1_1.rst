@@ -503,7 +503,8 @@ routed repair has this round from commit ``a677219``
 ---------------
 
 Each figure of the README's table of targets for release 1.0 (release-2,
-runs/release.rst) and for the 1.1 layout (release-8, runs/release.rst), with
+runs/release.rst) and for release 1.1 (release-8, whose figures release-9,
+the release run, repeated on the same final database; runs/release.rst), with
 the cause of each change of more than a few picoseconds or a tenth of a
 percent. 1.1 carries the seven RTL repairs (runs/bench.rst) as well as the
 layout changes above. "Not traced" marks a change whose cause was not

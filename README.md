@@ -22,36 +22,30 @@ from an empty build folder.
 
 ## Status
 
-Cowlitz-PNA 1.0 is signed off. The layout of 1.1, which carries the seven
-RTL repairs (see RTL), passes sign-off with the release bars and every own
-check in run release-8. Release 1.1 is not yet marked in the release table:
-its release run, release-9, was still running when these figures were
-written.
+Cowlitz-PNA 1.0 and 1.1 are signed off. Release 1.1 is commit `af59907`,
+which carries the seven RTL repairs (see RTL) and the layout of 1.1. Its
+release run, release-9 (runs/release.rst), was a clean clone of `af59907`
+with an empty build folder and an empty home folder, `make signoff
+SIGNOFF_FLAGS=--release` and then `make handoff`. It ended with
 
-- release-8 (runs/release.rst): the flow of commit `fe13d58` in a clean
-  clone with an empty build folder and an empty home folder (`make all`),
-  then, in that clone checked out at commit `af59907`, whose one change is the
-  record `runs/signoff.csv` (no stage ran again), `make signoff
-  SIGNOFF_FLAGS=--release` and `make handoff`. It ended with
+    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    OWN CHECKS PASS: 7 run, 0 failing
 
-      SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-      OWN CHECKS PASS: 7 run, 0 failing
+and built the final database `6_final.odb` `432ae65a...`, the one that
+dev-11 built and from which the record `runs/signoff.csv` was written.
 
-  and its final database (`6_final.odb` `432ae65a...`) is the one dev-11
-  built from dev-10's tree database, from which the record was written.
-  Since the flow began at an earlier commit than the one signed off, it is
-  not counted as the release run.
-- The input-diode step now puts each diode on a free site within 40 um of
-  its pin and holds it there through detailed placement: the farthest diode
-  is 39.9 um from its pin, against 50 um at most. dev-10's diode of
+- release-8 built the same final database in another clean clone, from the
+  flow of commit `fe13d58` (the same flow inputs), and passed the same
+  sign-off at `af59907`. Every figure of the two sign-off reports is equal
+  but the bench's run time, so the figures below, read from release-8, are
+  release-9's too.
+- The input-diode step puts each diode on a free site within 40 um of its
+  pin and holds it there through detailed placement: the farthest diode is
+  39.9 um from its pin, against 50 um at most. dev-10's diode of
   `sample_data[26]` at 50.3 um was its one failing own check.
-- release-9 is the release run: a clean clone of `af59907`, empty build and
-  home folders, `make signoff SIGNOFF_FLAGS=--release` and then `make
-  handoff`. Release 1.1 is marked below once it ends with SIGNOFF PASS, every
-  own check passing and release-8's final database.
 - drc-16, the kit's full DRC with its extra decks on dev-11's GDS (the same
-  layout as release-8's by KLayout's `strmcmp`), found 0 markers from 862
-  rules in every deck.
+  layout as release-8's and release-9's by KLayout's `strmcmp`), found 0
+  markers from 862 rules in every deck.
 
 Earlier 1.1 candidates: release-6 (`f2ad0ae`) ended SIGNOFF FAIL on `clocks`
 (three scan lockup latches left on one wire buffer, fixed in `423e443`) and
@@ -65,7 +59,7 @@ one own check (the input diode above).
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | `457862c` | release-2 (runs/release.rst) | SIGNOFF PASS with the release bars, 7 of 7 own checks |
-| 1.1 | not yet released (candidate `af59907`) | release-9 running; release-8 (flow from `fe13d58`, signed off at `af59907`) | release-8: SIGNOFF PASS with the release bars, 7 of 7 own checks |
+| 1.1 | `af59907` | release-9 (runs/release.rst); full DRC drc-16 on the same layout | SIGNOFF PASS with the release bars, 7 of 7 own checks; drc-16 0 markers from 862 rules |
 
 Run release-2, `make signoff` with signoff's release bars from an empty build
 folder in a clean checkout of commit `457862c`, ended with
@@ -77,7 +71,7 @@ and its `record` check found every figure within 2% of the record of the
 time (16 of 16 items). Only SIGNOFF PASS of the installed `signoff` command
 counts as signed off; `signoff` is a tool that the project needs (see Use).
 The table of targets below gives release-2's figures at commit `457862c`
-beside release-8's at commit `af59907` for the 1.1 layout.
+beside release-8's at commit `af59907`, which release-9 repeated.
 
 ## Release 1.0
 
@@ -124,11 +118,12 @@ In release-8 it found 85 of 85 clusters, 1,105 spare cells and 425 ties
 diodes, the farthest 39.9 um from its pin (at most 50), and 1,650.0 pF of
 decap (dev-10: one diode 50.3 um from its pin, a fail).
 
-The 1.0 and 1.1 figures side by side, with the cause of each change, are in
-runs/layout_1_1.rst (1.0 against 1.1), for release-8. Left for 1.1: the
-release run from a clean clone of the 1.1 commit (release-9) that builds the
-same final database, and then the release table. The kit's full DRC on the
-layout found 0 markers (drc-16).
+Release 1.1 is commit `af59907`, and its release run is release-9
+(runs/release.rst): a clean clone checked out at that commit, an empty build
+folder and an empty home folder, `make signoff SIGNOFF_FLAGS=--release` and
+then `make handoff`. The 1.0 and 1.1 figures side by side, with the cause of
+each change, are in runs/layout_1_1.rst (1.0 against 1.1). The kit's full
+DRC on the layout found 0 markers (drc-16).
 
 ## Hand-off
 
@@ -145,7 +140,7 @@ described in doc/integration.rst, Hand-off views, and read back by
 | Netlist for simulation and STA, and with supply connections for LVS | `cowlitz_pna.v`, `cowlitz_pna.pg.v` |
 | SPEF | `cowlitz_pna_slow.spef`, `cowlitz_pna_typ.spef`, `cowlitz_pna_fast.spef` |
 | Standalone SDC for each mode and corner | `sdc/cowlitz_pna.MODE.CORNER.sdc` |
-| Latency report (a copy of release-8's is doc/clock_latency.txt) | `clock_latency.txt` |
+| Latency report (a copy of release-9's is doc/clock_latency.txt) | `clock_latency.txt` |
 
 ## RTL
 
@@ -182,7 +177,8 @@ release-8 is the 1.1 layout of the repaired RTL: the flow of commit `fe13d58`
 from an empty build folder and an empty home folder, then `make signoff
 SIGNOFF_FLAGS=--release` and `make handoff` in its clone at `af59907` with
 the stages reused (runs/release.rst, release-8). Every figure of its column
-is read from that run at commit `af59907`.
+is read from that run at commit `af59907`; release-9, the release run of
+1.1, gave the same figures on the same final database.
 
 | Target | Specification | release-2 (1.0) | release-8 (1.1 layout) |
 |---|---|---|---|
@@ -211,7 +207,7 @@ is read from that run at commit `af59907`.
 | DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks, drc-16 on dev-11's GDS (the same layout): 0 markers from 862 rules; density not checked |
 | Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA |
 | Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) |
-| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 built dev-11's final database from an empty build folder at another path; release-9 running |
+| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 and release-9 built dev-11's final database from empty build folders at two more paths, every stage's database equal |
 
 The latency figures are timed on the hand-off's extraction of each corner,
 with its capacitance scaled as sign-off scales its own. Before commit
@@ -246,17 +242,12 @@ the nine timing models, each held to the block's STA; the views' reuse by
 release-8, the worst of every mode and corner); the input diodes within
 50 um of their pins (the farthest at 39.9 um in release-8); the layout of the
 repaired RTL with SIGNOFF PASS under the release bars and 7 of 7 own checks
-(release-8); the switch-over check on a netlist with spare
+(release-8, and release-9 for release 1.1); the kit's full DRC on that
+layout (drc-16, 0 markers); the switch-over check on a netlist with spare
 cells (arcs into open outputs left out, seen to fail on `bad_arc.sdf`).
 
 Open:
 
-- Release 1.1 is not yet marked as released: its release run (release-9, a
-  clean clone of `af59907`, `make signoff SIGNOFF_FLAGS=--release`, then
-  `make handoff`) was running when these figures were written, and has to
-  end with SIGNOFF PASS, every own check passing and release-8's final
-  database (`432ae65a...`). release-8 passed but its flow began at
-  `fe13d58`, an earlier commit with the same flow inputs.
 - The routed repair's setup round only resizes and swaps pins since dev-10:
   its buffering moves stopped on a net whose tree the resizer could not
   build from the global routes (RSZ-0074). Setup at sign-off is +0.219 ns in
