@@ -274,6 +274,11 @@ Open:
   skew within 0.6 ns cost the `u_fft_bank1` read path. In 1.1 the routed
   repair's setup round repairs `func_a` up to 0.22 ns on the routed wires;
   dev-9 read +0.224 ns at sign-off, dev-10 +0.176 ns, release-8 +0.219 ns.
+- Margins that passed with little room in release-8 and release-9: skew
+  within `core_clk` 0.584 ns against 0.6; the APB input setup slack in
+  `func_a` 1.881 ns (4.226 ns in dev-9), on an address-decode path to
+  `u_apb_regs.gate[0]` built of weak cells (a `sg13g2_inv_1` driving
+  0.171 pF); `m_axis_tready` 0.480 ns. None was traced further.
 - The 12 x 9 spare grid passes its reach with little room: 150.4 um against
   160 in release-6 and dev-9, 149.9 um in dev-10 and release-8.
 - The extraction that signoff and the flow run splits the network of a few
