@@ -834,8 +834,10 @@ A ``rst_n`` during the sequence starts it again from step 1. After a
 may hold either value and must be written again, and a cut TABLES_LOADED is
 written again when STATUS.TABLES_VALID reads 0. Firmware writes the
 configuration registers only while collection is stopped, because the core
-reads them without a handshake. A CMD write refused while the acknowledged
-source was dead is not written again.
+reads them without a handshake. A CMD write that ends with ``apb_slverr``
+after wait states, because the acknowledged source stopped, is carried out
+once the source runs again and is not written again; one refused at once was
+not carried out.
 
 Scan
 ----

@@ -362,7 +362,7 @@ STATUS fields:
      - TABLES_LOADED was written since the last core reset
    * - 7
      - CLEARING
-     - the spectrum SRAMs are being cleared
+     - a clear runs or waits
    * - 8
      - ENGINE_BUSY
      - a record is being loaded, transformed or accumulated

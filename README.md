@@ -254,9 +254,6 @@ Open:
   release-8 (the round read +0.225 ns on its own extraction), +0.176 ns in
   dev-10 and +0.224 ns in dev-9: the round's target of 0.22 ns is not held at
   sign-off with sizing alone.
-- STATUS.CLEARING is 1 for a clear that waits as well as one that runs,
-  while the interface says the spectrum SRAMs are being cleared; the bench's
-  order sections therefore judge a clear by the readouts, not by that bit.
 - The interface does not say that the fields of one status snapshot are
   taken together and that a later read never returns an older snapshot,
   which the bench's snapshot-order section relies on.
