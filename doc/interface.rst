@@ -456,7 +456,7 @@ Collisions
      - Requests are carried out in the order in which they were written, and
        the accumulate step of a record in the order in which the record
        completed. A CLEAR written while a clear waits is merged with it unless
-       a record completed between the two.
+       a record completed or a READOUT was written between the two.
    * - CLEAR and READOUT in one write
      - The clear runs first, then the readout, which reads zeros.
    * - Record completes while the engine is busy

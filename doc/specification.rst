@@ -441,11 +441,13 @@ After every ``rst_n`` release and on CMD.CLEAR the averager writes zeros to all
 Clears, readouts and accumulate steps never overlap, and run in the order of
 their requests. The request of an accumulate step counts from the completion
 of its record, so a CLEAR or READOUT written while a record is in the engine
-comes after that record's accumulate step. Up to two clears can wait, one
-written before the record in the engine completed and one after, and a clear
-written while a clear waits on the same side is merged with it. Records that
-complete while a clear waits or runs are loaded and transformed and are
-accumulated after it.
+comes after that record's accumulate step. Clears wait on two sides, those
+written before the record in the engine completed and those written after. A
+clear written while a clear waits on the same side is merged with it unless a
+READOUT was written between the two, so up to two clears can wait on each
+side, one before and one after the waiting readout. Records that complete
+while a clear waits or runs are loaded and transformed and are accumulated
+after it.
 
 Readout (``pna_readout``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

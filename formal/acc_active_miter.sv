@@ -248,6 +248,8 @@ module acc_active_miter (
       assert (mutant_averager.acc_pending == original_averager.acc_pending);
       assert (mutant_averager.clear_pre == original_averager.clear_pre);
       assert (mutant_averager.clear_post == original_averager.clear_post);
+      assert (mutant_averager.clear_pre_next == original_averager.clear_pre_next);
+      assert (mutant_averager.clear_post_next == original_averager.clear_post_next);
       assert (mutant_averager.readout_post == original_averager.readout_post);
       assert (mutant_averager.readout_first_pre == original_averager.readout_first_pre);
       assert (mutant_averager.readout_first_post == original_averager.readout_first_post);

@@ -128,10 +128,10 @@ module pna_averager (
   // SCHEDULER
   // Clears, readouts and the accumulate step of the record in the engine run in the order of their
   // requests. A clear or readout requested while a record is in the engine comes after that record
-  // (post side), any other before it (pre side). Up to two clears can wait, one on each side. A
-  // second readout request joins the waiting one at its place. A waiting readout moves behind a
-  // record that enters the engine unless a later clear must follow it, so that a readout keeps
-  // the whole transform of the next record to finish in.
+  // (post side), any other before it (pre side). On each side a clear can wait before and after
+  // the waiting readout. A second readout request joins the waiting one at its place. A waiting
+  // readout moves behind a record that enters the engine unless a later clear must follow it, so
+  // that a readout keeps the whole transform of the next record to finish in.
   logic        fft_done_delayed;
   logic        acc_pending;
   logic        acc_active;
@@ -144,6 +144,8 @@ module pna_averager (
   logic        last_write;
   logic        clear_pre;        // clear waiting before the record in the engine
   logic        clear_post;       // clear waiting after it
+  logic        clear_pre_next;   // clear waiting behind the readout that waits behind clear_pre
+  logic        clear_post_next;  // the same behind clear_post
   logic        readout_post;     // the waiting readout comes after the record in the engine
   logic        readout_first_pre;
   logic        readout_first_post;
@@ -161,7 +163,7 @@ module pna_averager (
   assign post_side       = engine_busy & ~acc_done;
   assign record_entry    = engine_busy & ~engine_busy_delayed;
   assign readout_moves   = record_entry & ro_req & ~grant_rise & ~grant_start & ~readout_post &
-                           ~(clear_pre & readout_first_pre);
+                           ~(clear_pre & readout_first_pre) & ~clear_pre_next;
 
   assign acc_start   = acc_pending & ~acc_active & ~clearing & ~ro_grant & ~clear_pre & ~readout_pre;
   assign clear_start = clear_pre & ~clearing & ~ro_grant & ~acc_active & ~(readout_pre & readout_first_pre);
@@ -192,11 +194,15 @@ module pna_averager (
 
   // REQUEST ORDER
   // When the record leaves the engine, the post side becomes the pre side. In one CMD write the
-  // clear comes first.
+  // clear comes first. A clear is merged into the waiting clear of its side unless a readout was
+  // written between the two; it then waits as the next clear, behind that readout, and becomes
+  // the side's clear when the first one starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pre           <= 1'b0;
       clear_post          <= 1'b0;
+      clear_pre_next      <= 1'b0;
+      clear_post_next     <= 1'b0;
       readout_post        <= 1'b0;
       readout_first_pre   <= 1'b0;
       readout_first_post  <= 1'b0;
@@ -206,21 +212,32 @@ module pna_averager (
       if (acc_done) begin
         clear_pre         <= clear_post | cmd_clear;
         clear_post        <= 1'b0;
+        clear_pre_next    <= clear_post_next |
+                             (cmd_clear & clear_post & ~readout_first_post & ro_req & ~grant_rise & readout_post);
+        clear_post_next   <= 1'b0;
         readout_post      <= 1'b0;
         readout_first_pre <= clear_post ? readout_first_post : (ro_req & ~grant_rise);
       end else begin
         if (clear_start) begin
-          clear_pre <= 1'b0;
+          clear_pre      <= clear_pre_next;
+          clear_pre_next <= 1'b0;
+          if (clear_pre_next) begin
+            readout_first_pre <= 1'b1;
+          end
         end
         if (cmd_clear) begin
           if (post_side) begin
             if (!clear_post) begin
               clear_post         <= 1'b1;
               readout_first_post <= ro_req & ~grant_rise & (readout_post | readout_moves);
+            end else if (ro_req & ~grant_rise & readout_post & ~readout_first_post) begin
+              clear_post_next <= 1'b1;
             end
           end else if (!clear_pre || clear_start) begin
             clear_pre         <= 1'b1;
             readout_first_pre <= ro_req & ~grant_rise & ~readout_post;
+          end else if (ro_req & ~grant_rise & ~readout_post & ~readout_first_pre) begin
+            clear_pre_next <= 1'b1;
           end
         end
         if (readout_moves) begin
