@@ -294,15 +294,16 @@ with ``rtl_simulation_s`` 28.6 s for the twelve runs (machine loaded by a
 layout run), against about 25 s before the new sections.
 
 The order of clears, readouts and accumulate steps that the repair set has
-four more sections, each seen to fail on a copy of the RTL broken to the
-wrong order (outside the repository's history):
+five more sections. The first four were each seen to fail on a copy of the
+RTL broken to the wrong order (outside the repository's history), and the
+last on the RTL of ``2c20b10``, before the averager was mended:
 
 .. list-table::
    :header-rows: 1
 
    * - Order
      - Section (run)
-     - Printed by the broken copy
+     - Printed by the broken RTL
    * - CLEAR, then READOUT, both held behind a record: the record, the
        clear, a readout of zeros
      - ``test_clear_then_readout`` (``readout_random +seed=1``)
@@ -323,8 +324,15 @@ wrong order (outside the repository's history):
      - ``test_readout_clear_waiting`` (``start_offset``)
      - ``the clear did not wait for the waiting readout`` (a readout that
        moves past a later CLEAR, and a clear that always goes first)
+   * - CLEAR, READOUT and CLEAR behind a stalled readout, with a record
+       completing after them: the readout without the record, then the
+       second clear, then the record
+     - ``test_readout_between_clears`` (``readout_random +seed=1``)
+     - ``READOUT_RECORDS of the readout written between the two CLEARs:
+       register 01c reads 00000001, expected 00000000`` (the two clears
+       merged and the readout moved behind the record)
 
-Mutation testing on the repaired RTL with the sections above left survivor
+Mutation testing on the repaired RTL with the first four left survivor
 109 in control logic: the core's copy of READOUT_RECORDS taken every cycle
 instead of at each status snapshot. ``test_readout_snapshots`` at the end of
 ``apb_collide`` catches it. It holds a readout behind a clear or a record at

@@ -2608,6 +2608,76 @@ module cowlitz_pna_tb;
     check_readout("readout and clear waiting: record 1, accumulated after the clear");
   endtask
 
+  // READOUT BETWEEN TWO CLEARS
+  // CLEAR, READOUT and CLEAR are written behind a stalled readout of record 0, and record 1 completes after
+  // them. The requests run in the order written, so the middle readout reads zeros, the second clear is not
+  // merged with the first, and record 1 is accumulated after it (interface, Collisions).
+  task automatic test_readout_between_clears();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("workload_a");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    apply_regs();
+    reg_read(ADDR_DROPPED, dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "readout between clears: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // STALLED READOUT OF RECORD 0
+    wait_counter(ADDR_RECORDS, 1, 30000, "readout between clears: record 0 accumulated");
+    request_readout(READY_HOLD);
+    wait_status(READOUT_BUSY, 1'b1, 200, "readout between clears: stalled readout started");
+
+    // CLEAR, READOUT, CLEAR BEFORE RECORD 1
+    wait_core(200);
+    command(CMD_CLEAR);
+    command(CMD_READOUT);
+    command(CMD_CLEAR);
+    if (sample_next >= close_index[1]) begin
+      fail("bench: record 1 completed before the second CLEAR");
+    end
+    $display("readout between clears: CLEAR, READOUT and CLEAR written %0d samples before record 1 completes",
+             close_index[1] - sample_next);
+    wait_sample(close_index[1]);
+    wait_stream_end();
+    stop_collection();
+    wait_core(12500);
+    read_status(status);
+    if (status[READOUT_BUSY] !== 1'b1 || status[ENGINE_BUSY] !== 1'b1) begin
+      fail($sformatf("readout between clears: STATUS %h with record 1 transformed behind the stalled readout", status));
+    end
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "readout between clears: READOUT_RECORDS of the stalled readout");
+
+    // STALLED READOUT ENDS
+    // READOUT_RECORDS of the stalled readout was read above, because the middle readout may latch its own
+    // count soon after this one ends.
+    ready_mode = READY_ALWAYS;
+    wait_readout(4000, "readout between clears: stalled readout");
+    compare_readout(1, "readout between clears: the stalled readout, record 0");
+    beat_count = 0;
+    readout_requested = 1'b1;
+
+    // MIDDLE READOUT, THEN THE SECOND CLEAR
+    wait_readout(8000, "readout between clears: the readout written between the two CLEARs");
+    read_status(status);
+    if (status[CLEARING] !== 1'b1) begin
+      fail($sformatf("readout between clears: no clear followed the readout written between the two CLEARs (STATUS %h)", status));
+    end
+    expect_register(ADDR_READOUT_RECORDS, 32'd0, "readout between clears: READOUT_RECORDS of the readout written between the two CLEARs");
+    compare_readout(0, "readout between clears: the readout written between the two CLEARs");
+
+    // RECORD 1 AFTER THE SECOND CLEAR
+    wait_counter(ADDR_RECORDS, 1, 2000, "readout between clears: record 1 accumulated after the second CLEAR");
+    expect_register(ADDR_DROPPED, dropped, "readout between clears: DROPPED");
+    request_readout(READY_ALWAYS);
+    wait_readout(4000, "readout between clears: record 1");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "readout between clears: READOUT_RECORDS of the readout after the second CLEAR");
+    compare_readout(1, "readout between clears: record 1 alone, accumulated after the second CLEAR");
+    expect_register(ADDR_RECORDS, 32'd0, "readout between clears: RECORDS after the last readout");
+  endtask
+
   // SCALE OF A RECORD LEFT IN THE ENGINE
   // Collection stops as record 0 completes and restarts with SCALE 9 while the record is still in the
   // engine. The record keeps the SCALE of the case, with which it was collected (interface, Collection
@@ -4721,6 +4791,7 @@ module cowlitz_pna_tb;
       if (seed == 1) begin
         test_clear_then_readout();
         test_readout_merge();
+        test_readout_between_clears();
       end
     end else if (test_name == "resets") begin
       test_resets();
