@@ -294,9 +294,9 @@ with ``rtl_simulation_s`` 28.6 s for the twelve runs (machine loaded by a
 layout run), against about 25 s before the new sections.
 
 The order of clears, readouts and accumulate steps that the repair set has
-five more sections. The first four were each seen to fail on a copy of the
+six more sections. The first four were each seen to fail on a copy of the
 RTL broken to the wrong order (outside the repository's history), and the
-last on the RTL of ``2c20b10``, before the averager was mended:
+last two on the RTL of ``2c20b10``, before the averager was mended:
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +331,32 @@ last on the RTL of ``2c20b10``, before the averager was mended:
      - ``READOUT_RECORDS of the readout written between the two CLEARs:
        register 01c reads 00000001, expected 00000000`` (the two clears
        merged and the readout moved behind the record)
+   * - CLEAR, READOUT and CLEAR held behind a record that waits on a
+       stalled readout, with the next record entering the engine during the
+       first clear: the readout without that record, then the second clear,
+       then the record
+     - ``test_readout_between_held_clears`` (``readout_random +seed=1``)
+     - ``held clears and readout: READOUT_RECORDS of the readout written
+       between the two CLEARs: register 01c reads 00000001, expected
+       00000000`` (the same merge on the side after the record)
+
+On the RTL of ``2c20b10`` the run ends after six errors in
+``test_readout_between_clears``, before ``test_readout_between_held_clears``
+starts, so the message of the last row was taken from a copy of the bench
+without the earlier section. The present averager with only the merge after
+the record put back (outside the repository's history) printed the same
+message, and the earlier section passed on it. The new section releases the
+sink 2,300 samples before record 1 completes. On all three RTLs record 1
+entered the engine 262 core cycles after record 0 left it, 250 before the
+first clear ends, and the section adds about 0.37 ms of simulated time to
+the run.
+
+``signoff run`` with design and bench on the bench with this section::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        18 of 18 items passed, 70 s
+
+with ``rtl_simulation_s`` 24.6 s.
 
 Mutation testing on the repaired RTL with the first four left survivor
 109 in control logic: the core's copy of READOUT_RECORDS taken every cycle
@@ -375,3 +401,7 @@ Weaknesses left in these sections:
 - The merge and move sections cover one variant each (a merge behind a
   record, a move behind a running clear), and their margins to the record's
   completion are fixed by the generated cases.
+- ``test_readout_between_held_clears`` places the first clear from two
+  STATUS reads (record 0 leaving the engine) and the 512 cycles of a clear,
+  because CLEARING stays high while the second clear waits. Its timing rests
+  on a fixed release of the sink and the latency of the generated case.

@@ -2678,6 +2678,113 @@ module cowlitz_pna_tb;
     expect_register(ADDR_RECORDS, 32'd0, "readout between clears: RECORDS after the last readout");
   endtask
 
+  // READOUT BETWEEN TWO CLEARS BEHIND A RECORD
+  // CLEAR, READOUT and CLEAR are written while record 0 waits in the engine behind a stalled readout, so all
+  // three come after its accumulate step. Record 1 enters the engine while the first clear runs. The middle
+  // readout must not move behind record 1, because the second CLEAR was written after it, so it reads zeros
+  // and record 1 is accumulated after the second clear (interface, Collisions, and specification, Readout).
+  task automatic test_readout_between_held_clears();
+    localparam int CLEAR_CYCLES = 512;
+    localparam int ENTRY_MARGIN = 64;   // covers the age of two STATUS snapshots
+    localparam int RELEASE_LEAD = 2300;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    longint left;
+    longint entered;
+    longint start;
+    watchdog_ns = $realtime + 1.0e6;
+    load_case("workload_a");
+    synthetic_case = 1'b0;
+    load_table_words(1'b0);
+    apply_regs();
+    reg_read(ADDR_DROPPED, dropped);
+    expect_register(ADDR_RECORDS, 32'd0, "held clears and readout: RECORDS at the start");
+    record_queue.delete();
+    start_collection(case_samples, 0);
+
+    // STALLED READOUT AHEAD OF RECORD 0
+    request_readout(READY_HOLD);
+    wait_status(READOUT_BUSY, 1'b1, 200, "held clears and readout: stalled readout started");
+
+    // CLEAR, READOUT, CLEAR BEHIND RECORD 0
+    wait_sample(close_index[0]);
+    wait_status(ENGINE_BUSY, 1'b1, 200, "held clears and readout: record 0 in the engine");
+    command(CMD_CLEAR);
+    command(CMD_READOUT);
+    command(CMD_CLEAR);
+    read_status(status);
+    if (status[ENGINE_BUSY] !== 1'b1 || status[READOUT_BUSY] !== 1'b1 || status[READOUT_PENDING] !== 1'b1 ||
+        status[CLEARING] !== 1'b1) begin
+      fail($sformatf("held clears and readout: CLEAR, READOUT and CLEAR not all held behind record 0 (STATUS %h)", status));
+    end
+    expect_register(ADDR_READOUT_RECORDS, 32'd0, "held clears and readout: READOUT_RECORDS of the stalled readout");
+
+    // STALLED READOUT ENDS
+    // The sink is released 2,300 samples before record 1 completes, so that the rest of the stalled readout
+    // and the accumulate step of record 0 (about 1,030 cycles each) end about 260 cycles before record 1
+    // enters the engine, halfway through the first clear.
+    wait_sample(close_index[1] - RELEASE_LEAD);
+    ready_mode = READY_ALWAYS;
+    wait_readout(4000, "held clears and readout: stalled readout");
+    compare_readout(0, "held clears and readout: the stalled readout, ahead of record 0");
+    beat_count = 0;
+    readout_requested = 1'b1;
+
+    // RECORD 0 LEAVES, RECORD 1 ENTERS DURING THE FIRST CLEAR
+    left = 0;
+    entered = 0;
+    start = cycles_p;
+    forever begin
+      read_status(status);
+      if (left == 0 && status[ENGINE_BUSY] === 1'b0) begin
+        left = core_cycles();
+      end
+      if (left != 0 && status[ENGINE_BUSY] === 1'b1) begin
+        entered = core_cycles();
+        break;
+      end
+      if (cycles_p - start > 4000) begin
+        fail($sformatf("bench: record 0 %s the engine and record 1 did not enter it within 4000 pclk cycles (STATUS %h)",
+                       choose(left == 0, "did not leave", "left"), status));
+        break;
+      end
+    end
+    if (entered != 0) begin
+      $display("held clears and readout: record 1 entered the engine %0d core cycles after record 0 left it, %0d before the first clear ends",
+               entered - left, longint'(CLEAR_CYCLES) - (entered - left));
+      if (entered - left < ENTRY_MARGIN || entered - left > CLEAR_CYCLES - ENTRY_MARGIN) begin
+        fail($sformatf("bench: record 1 entered the engine %0d core cycles after record 0 left it, outside the first clear with a margin of %0d",
+                       entered - left, ENTRY_MARGIN));
+      end
+      if (status[READOUT_PENDING] !== 1'b1 || status[READOUT_BUSY] !== 1'b0 || status[CLEARING] !== 1'b1) begin
+        fail($sformatf("held clears and readout: STATUS %h as record 1 entered the engine, expected the first clear running and the readout waiting",
+                       status));
+      end
+    end
+    expect_register(ADDR_DROPPED, dropped, "held clears and readout: DROPPED after record 1 entered the engine");
+    void'(record_queue.pop_front());  // record 0, cleared by the first clear
+
+    // MIDDLE READOUT, THEN THE SECOND CLEAR
+    wait_readout(16000, "held clears and readout: the readout written between the two CLEARs");
+    read_status(status);
+    if (status[CLEARING] !== 1'b1) begin
+      fail($sformatf("held clears and readout: no clear followed the readout written between the two CLEARs (STATUS %h)", status));
+    end
+    expect_register(ADDR_READOUT_RECORDS, 32'd0, "held clears and readout: READOUT_RECORDS of the readout written between the two CLEARs");
+    compare_readout(0, "held clears and readout: the readout written between the two CLEARs");
+
+    // RECORD 1 AFTER THE SECOND CLEAR
+    wait_counter(ADDR_RECORDS, 1, 8000, "held clears and readout: record 1 accumulated after the second CLEAR");
+    wait_stream_end();
+    stop_collection();
+    expect_register(ADDR_DROPPED, dropped, "held clears and readout: DROPPED");
+    request_readout(READY_ALWAYS);
+    wait_readout(4000, "held clears and readout: record 1");
+    expect_register(ADDR_READOUT_RECORDS, 32'd1, "held clears and readout: READOUT_RECORDS of the readout after the second CLEAR");
+    compare_readout(1, "held clears and readout: record 1 alone, accumulated after the second CLEAR");
+    expect_register(ADDR_RECORDS, 32'd0, "held clears and readout: RECORDS after the last readout");
+  endtask
+
   // SCALE OF A RECORD LEFT IN THE ENGINE
   // Collection stops as record 0 completes and restarts with SCALE 9 while the record is still in the
   // engine. The record keeps the SCALE of the case, with which it was collected (interface, Collection
@@ -4792,6 +4899,7 @@ module cowlitz_pna_tb;
         test_clear_then_readout();
         test_readout_merge();
         test_readout_between_clears();
+        test_readout_between_held_clears();
       end
     end else if (test_name == "resets") begin
       test_resets();
