@@ -462,8 +462,8 @@ accumulate step waits until the readout is done. So a readout starts right
 after an accumulate step, after a clear or in idle time, and it has the load
 and transform of the next record (about 10,900 cycles, less the 512 of a
 clear) to finish; a DMA that accepts one beat in ten keeps up. Only a readout
-that waited behind another, with a CLEAR written after it, can start later in
-a transform.
+that waited behind another readout or a clear, with a CLEAR written after it,
+can start later in a transform.
 
 Each bin is streamed as two 64-bit beats: first {cross_im, cross_re}, then
 {auto_b, auto_a}, each field multiplied by the bin's gain ``g`` from
