@@ -371,3 +371,24 @@ more: 29 (``u_clock_mux.seen_a`` stuck at 1), caught by the section on
 ``presetn`` in mode B with ``smp_a`` dead, and 109 (the core's copy of
 READOUT_RECORDS taken every cycle), caught by the snapshot-order section
 (runs/bench.rst).
+
+mutants-9: the request order with a READOUT between two CLEARs
+--------------------------------------------------------------
+
+``make mutants SIGNOFF_CORES=5`` (the same checks as mutants-8) on the RTL of
+``5e40cd6``, whose averager keeps a CLEAR written after a waiting READOUT
+apart from the clear that waits before it, with the bench of ``c70f8da`` and
+its two sections for that order::
+
+    PASS  bench        18 of 18 items passed, 101 s
+    PASS  coverage     3 of 3 items passed, 123 s
+    PASS  mutants      2 of 2 items passed, 418 s
+
+The draws caught 28 of 30 (93.3%, one more proved equivalent) and 17 of 20
+(85%), with the same five survivors and their kept proofs. The proof of 90
+(``acc_active``) compares the scheduler's two new registers too and passes
+by k-induction, and ``make proof-variants`` gives the counterexample of
+every variant. Coverage is 97.4% of lines (1,591 of 1,633) and 93.7% of
+branches (623 of 665). The new RTL leaves one branch uncovered: a CLEAR
+merged into the waiting clear after the record with no READOUT between them.
+A first run before the two sections were merged read 97.1% and 93.2%.
