@@ -357,8 +357,9 @@ if {$step eq "func"} {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set pin [get_pins $pin_name]
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    # The net is mapped from the timer's object, since findNet wants the brackets of a bus bit escaped
+    # (u_apb_regs.snapshot_counts[21] in run dev-12).
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }

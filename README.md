@@ -163,6 +163,12 @@ as its reason:
   s(m) = -32768. Each fault has a directed section in the bench that failed
   before the repair and passes after it (runs/bench.rst, RTL repairs of
   release 1.1).
+- `5e40cd6`, after release 1.1: a CLEAR written while a clear waits, with a
+  READOUT written between the two, is no longer merged into that clear. It
+  had run ahead of the READOUT, which then moved behind the next record and
+  held a record that completed after the CLEAR written behind it. The two
+  bench sections on that order, before and after the record in the engine,
+  failed on the RTL of 1.1 and pass now (runs/bench.rst).
 
 The outline is fixed from the routed cell area of run route-1 (1.094 mm2) at
 52% utilization: core 2,460.96 x 1,640.52 um, die 2,480.16 x 1,663.20 um,
