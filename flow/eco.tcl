@@ -392,12 +392,48 @@ if {$step eq "func"} {
   # Setup in func_a first, on the same routed wires: the routed repair's delay buffers ahead of the SRAM
   # clock pins, placed among the decap, cost the u_fft_bank1 read path 24 ps in run dev-7 (+0.147 ns against
   # dev-6's +0.171), and resizing on this extraction took it to +0.228 in run setup-1.
-  # The round only resizes and swaps pins: a buffering move builds the net's tree from its global route, and
-  # in run dev-10 the tree of one routed net could not be built from its guides (RSZ-0074 on _107737_, the
-  # driver's net in the worst path), which stopped the stage at the round's first move.
+  # The round only resizes: a buffering move builds the net's tree from its global route, and in run dev-10
+  # the tree of one routed net could not be built from its guides (RSZ-0074 on _107737_, the driver's net in
+  # the worst path), which stopped the stage at the round's first move. A pin swap leaves the swapped nets
+  # without their extracted wires, so the round counted its gain on bare pins: in run dev-12 four swaps read
+  # u_carrier_tracker_b.phase_carry[0] from +0.130 to +0.258 ns, and a session of its own on the same
+  # database and extraction read +0.094 (sign-off +0.103).
   if {$step eq "hold_func"} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET_ROUTED) -sequence "sizeup,swap" -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET_ROUTED) -sequence "sizeup" -verbose
     report_state "after setup"
+
+    # Capacitance
+    # The func step reads the nominal extraction, where a net can sit just under its driver's limit that the
+    # slow corner's capacitance, 1.12 times as much, breaks (place17897, sg13g2_buf_1 on a 710 um net, 308 fF
+    # against 300 at sign-off in run dev-12). Such a driver takes the next drive strength whose limit, in
+    # proportion to the drive, covers the load with 10% to spare.
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 4
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit load]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+        error "eco: $pin_name over its capacitance limit, and $master has no stronger drive"
+      }
+      set chosen ""
+      foreach size {2 4 8 16} {
+        if {$size > $drive && $limit * $size / $drive > 1.1 * $load && [get_lib_cells -quiet $stem$size] ne ""} {
+          set chosen $stem$size
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        error "eco: $pin_name over its capacitance limit, and $master has no stronger drive"
+      }
+      replace_cell [$inst getName] $chosen
+      puts [format "eco %s: %s %.1f fF (at most %.1f), %s now %s" $step $pin_name [expr {$load * 1000}] \
+        [expr {$limit * 1000}] $master $chosen]
+    }
+    report_check_types -max_capacitance -violators
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_ROUTED) -setup_margin $::env(ECO_SETUP_MARGIN_ROUTED) -verbose
   report_state after
