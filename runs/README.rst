@@ -431,6 +431,46 @@ Area is the standard-cell area, fill left out.
      - 0 markers from 862 rules, every deck (82 minutes)
      - not run
      - release.rst
+   * - bench-7
+     - ``5e40cd6`` with the bench of ``c70f8da``
+     - bench; the two sections on a READOUT written between two CLEARs (before and after the record in the engine)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run; both sections fail on the RTL of 1.1 and pass on ``5e40cd6``; signoff bench 18 of 18
+     - not run
+     - bench.rst
+   * - mutants-9
+     - ``5e40cd6`` with the bench of ``c70f8da``
+     - mutants and coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run; 28 of 30 and 17 of 20 caught, lines 97.4%, branches 93.7%
+     - not run
+     - mutants.rst
+   * - dev-12
+     - ``5e40cd6`` (flow), ``465c996`` (routed repair), record ``c364889``
+     - final database; make signoff with the release bars
+     - +0.103
+     - 0
+     - +0.118 (``scan_shift``, fast)
+     - 0
+     - SIGNOFF FAIL on ``electrical`` (``place17897/X`` 308.1 fF against 300); own checks 7 of 7
+     - 1.145
+     - release.rst
+   * - dev-13
+     - ``e107ce5`` (routed repair: sizing only, capacitance repair), record ``c34848b``
+     - final database; make signoff with the release bars
+     - +0.291
+     - 0
+     - +0.119 (``scan_shift``, fast)
+     - 0
+     - 0 markers from 590 rules at sign-off; SIGNOFF PASS with the release bars, own checks 7 of 7
+     - 1.145
+     - release.rst
    * - setup-1
      - ``58670e0`` with the setup round, on dev-7's routed repair
      - the hold round with a setup repair in ``func_a`` ahead of it

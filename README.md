@@ -11,18 +11,34 @@ is one flat level, `cowlitz_pna`, with eight SRAMs and three timing modes
 
 ![Routed design](doc/figures/routed.png)
 
-The routed design of release 1.1 (die 2,480.2 x 1,663.2 um): macros in the
-north and south rows and the FFT-bank island at mid-height, the clock trunk in
-black from the mux at the west clock pins east through the butterfly channel,
-the rest of the clock tree in grey, the 85 spare clusters as red squares and
-the decap in pale green. Drawn by `scripts/draw_layout.py` from the final
-database of run dev-11 (flow of commit `fe13d58`, `6_final.odb`
-`432ae65a...`), the layout of the repaired RTL, which release-8 built again
-from an empty build folder.
+The routed design at commit `c34848b` (die 2,480.2 x 1,663.2 um): macros in
+the north and south rows and the FFT-bank island at mid-height, the clock
+trunk in black from the mux at the west clock pins east through the
+butterfly channel, the rest of the clock tree in grey, the 85 spare clusters
+as red squares and the decap in pale green. Drawn by `scripts/draw_layout.py`
+from the final database of run dev-13 (`6_final.odb` `34b2624d...`), the
+layout of the request-order mend.
 
 ## Status
 
-Cowlitz-PNA 1.0 and 1.1 are signed off. Release 1.1 is commit `af59907`,
+Cowlitz-PNA 1.0 and 1.1 are signed off. After release 1.1 the averager's
+request order was mended (commit `5e40cd6`, see RTL), and the head carries
+the layout of that RTL, run dev-13 (runs/release.rst): the flow of commit
+`e107ce5`, final database `6_final.odb` `34b2624d...`, record
+`runs/signoff.csv` written from it at `c34848b`. `make signoff
+SIGNOFF_FLAGS=--release` on it, in its clone at `c34848b`, ended with
+
+    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    OWN CHECKS PASS: 7 run, 0 failing
+
+That layout is a development run, not a release: it was built from dev-12's
+stages up to detailed routing (a clean clone and an empty build folder at
+`5e40cd6`), with the routed repair and the later stages run again at
+`e107ce5`, and no release run was made from an empty build folder. No ECO
+or metal-change script was written for the mend, since the layout is a new
+flow run. The dev-13 column of the targets table gives its figures.
+
+Release 1.1 is commit `af59907`,
 which carries the seven RTL repairs (see RTL) and the layout of 1.1. Its
 release run, release-9 (runs/release.rst), was a clean clone of `af59907`
 with an empty build folder and an empty home folder, `make signoff
@@ -140,7 +156,7 @@ described in doc/integration.rst, Hand-off views, and read back by
 | Netlist for simulation and STA, and with supply connections for LVS | `cowlitz_pna.v`, `cowlitz_pna.pg.v` |
 | SPEF | `cowlitz_pna_slow.spef`, `cowlitz_pna_typ.spef`, `cowlitz_pna_fast.spef` |
 | Standalone SDC for each mode and corner | `sdc/cowlitz_pna.MODE.CORNER.sdc` |
-| Latency report (a copy of release-9's is doc/clock_latency.txt) | `clock_latency.txt` |
+| Latency report (a copy of dev-13's is doc/clock_latency.txt) | `clock_latency.txt` |
 
 ## RTL
 
@@ -184,36 +200,38 @@ from an empty build folder and an empty home folder, then `make signoff
 SIGNOFF_FLAGS=--release` and `make handoff` in its clone at `af59907` with
 the stages reused (runs/release.rst, release-8). Every figure of its column
 is read from that run at commit `af59907`; release-9, the release run of
-1.1, gave the same figures on the same final database.
+1.1, gave the same figures on the same final database. dev-13 is the layout
+of the head's RTL (runs/release.rst, dev-12 and dev-13), and its column is
+read from `make signoff SIGNOFF_FLAGS=--release` in its clone at `c34848b`.
 
-| Target | Specification | release-2 (1.0) | release-8 (1.1 layout) |
-|---|---|---|---|
-| Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 cycles |
-| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | signoff bench 18 of 18 items, with the sections of the RTL repairs |
-| Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs |
-| Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) | 97.4% (1,580 of 1,622) / 93.6% (619 of 661) |
-| Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 62,074 |
-| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.219 ns in `func_a` (`u_record_a` read path); +1.484 ns in `func_b` |
-| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.129 ns in `scan_shift` at the fast corner (input `sample_data[35]` to `u_pulse_gate_b`); +0.143 ns in `func_a` and `func_b` at the fast corner (`u_auto_spectrum` read register to `u_averager`) |
-| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 53.2% (1.152 mm2 of cells, 0.997 mm2 of macros) |
-| Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 | 4,125,002 um2 |
-| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.968 / 2.552 ns, `func_b` 1.981 / 2.565 ns, `scan_shift` 2.057 / 2.642 ns |
-| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.868 / 1.170 ns, `func_b` 0.873 / 1.174 ns, `scan_shift` 0.895 / 1.197 ns |
-| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.584 ns |
-| Modes A and B at one sink | within 150 ps | 1 ps | 13 ps |
-| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.094 to 0.181 ns |
-| Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% | 1.50 mV, 0.125% |
-| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.60 mV, 0.134% |
-| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 63.82 mW (clock 29.19 mW, SRAMs 7.45 mW) |
-| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, the farthest 39.9 um from its pin (at most 50); 1,650.0 pF |
-| Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches | 8 chains of 842 or 843 flops, 0 mismatches |
-| No control output unknown after reset | none | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples |
-| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast |
-| signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars |
-| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks, drc-16 on dev-11's GDS (the same layout): 0 markers from 862 rules; density not checked |
-| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA |
-| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) |
-| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 and release-9 built dev-11's final database from empty build folders at two more paths, every stage's database equal |
+| Target | Specification | release-2 (1.0) | release-8 (1.1 layout) | dev-13 (head, not a release) |
+|---|---|---|---|---|
+| Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 cycles | 11,897 cycles |
+| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | signoff bench 18 of 18 items, with the sections of the RTL repairs | signoff bench 18 of 18 items, with the two sections of the request-order mend |
+| Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs |
+| Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) | 97.4% (1,580 of 1,622) / 93.6% (619 of 661) | 97.4% (1,591 of 1,633) / 93.7% (623 of 665) |
+| Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 62,074 | 61,622 |
+| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.219 ns in `func_a` (`u_record_a` read path); +1.484 ns in `func_b` | +0.291 ns in `func_a` (`u_record_a` read path); +1.556 ns in `func_b` |
+| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.129 ns in `scan_shift` at the fast corner (input `sample_data[35]` to `u_pulse_gate_b`); +0.143 ns in `func_a` and `func_b` at the fast corner (`u_auto_spectrum` read register to `u_averager`) | +0.119 ns in every mode at the fast corner (`u_apb_regs.cfg_nco_freq[30]` to `cfg_nco_freq[25]`, scan data input) |
+| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 53.2% (1.152 mm2 of cells, 0.997 mm2 of macros) | 53.0% (1.145 mm2 of cells, 0.997 mm2 of macros) |
+| Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 | 4,125,002 um2 | 4,125,002 um2 |
+| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.968 / 2.552 ns, `func_b` 1.981 / 2.565 ns, `scan_shift` 2.057 / 2.642 ns | `func_a` 1.987 / 2.536 ns, `func_b` 1.992 / 2.542 ns, `scan_shift` 2.004 / 2.553 ns |
+| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.868 / 1.170 ns, `func_b` 0.873 / 1.174 ns, `scan_shift` 0.895 / 1.197 ns | `func_a` 0.885 / 1.153 ns, `func_b` 0.887 / 1.155 ns, `scan_shift` 0.884 / 1.151 ns |
+| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.584 ns | 0.549 ns |
+| Modes A and B at one sink | within 150 ps | 1 ps | 13 ps | 6 ps |
+| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.094 to 0.181 ns | 0.062 to 0.230 ns |
+| Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% | 1.50 mV, 0.125% | 1.55 mV, 0.129% |
+| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.60 mV, 0.134% | 1.48 mV, 0.124% |
+| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 63.82 mW (clock 29.19 mW, SRAMs 7.45 mW) | 63.21 mW (clock 28.65 mW, SRAMs 7.45 mW) |
+| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, the farthest 39.9 um from its pin (at most 50); 1,650.0 pF | 85 of 85 clusters, 1,105 spares and 425 ties (2.02%), reach 150.5 um; 129 of 129 diodes, the farthest 39.9 um from its pin; 1,650.0 pF |
+| Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches | 8 chains of 842 or 843 flops, 0 mismatches | 8 chains of 843 flops, 0 mismatches |
+| No control output unknown after reset | none | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples |
+| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast | netlist with SDF 4.333 / 4.362 ns slow, 4.341 / 4.354 ns fast |
+| signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars |
+| DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks, drc-16 on dev-11's GDS (the same layout): 0 markers from 862 rules; density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks not run on this layout; density not checked |
+| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +6.7 ps of output hold |
+| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) | 16 of 16 items (the record was written from dev-13 itself) |
+| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 and release-9 built dev-11's final database from empty build folders at two more paths, every stage's database equal | not repeated: built from dev-12's stages, with the routed repair and later stages run again |
 
 The latency figures are timed on the hand-off's extraction of each corner,
 with its capacitance scaled as sign-off scales its own. Before commit
@@ -225,8 +243,8 @@ flops' mean arrival 51 ps early at the slow corner and passed a skew of
 
 Closed: the specification, interface document and review table; the
 bit-accurate model and its cases; the RTL with its changes after freeze, the
-seven repairs of 1.1 among them, each with a directed bench section that
-failed before it; the crossing list, whose handshake-reset entry names its
+seven repairs of 1.1 and the request-order mend after it among them, each
+with a directed bench section that failed before it; the crossing list, whose handshake-reset entry names its
 targets (`crossings` 30 of 30 in release-8);
 the top-level bench with mutants and coverage, including resets during table
 accesses and the restart of `core_clk` after a source returns; the
@@ -248,18 +266,36 @@ the nine timing models, each held to the block's STA; the views' reuse by
 release-8, the worst of every mode and corner); the input diodes within
 50 um of their pins (the farthest at 39.9 um in release-8); the layout of the
 repaired RTL with SIGNOFF PASS under the release bars and 7 of 7 own checks
-(release-8, and release-9 for release 1.1); the kit's full DRC on that
+(release-8, and release-9 for release 1.1); the layout of the head's RTL,
+dev-13, with SIGNOFF PASS under the release bars and 7 of 7 own checks; the kit's full DRC on that
 layout (drc-16, 0 markers); the switch-over check on a netlist with spare
 cells (arcs into open outputs left out, seen to fail on `bad_arc.sdf`).
 
 Open:
 
-- The routed repair's setup round only resizes and swaps pins since dev-10:
-  its buffering moves stopped on a net whose tree the resizer could not
-  build from the global routes (RSZ-0074). Setup at sign-off is +0.219 ns in
-  release-8 (the round read +0.225 ns on its own extraction), +0.176 ns in
-  dev-10 and +0.224 ns in dev-9: the round's target of 0.22 ns is not held at
-  sign-off with sizing alone.
+- The routed repair's setup round only resizes: its buffering moves stopped
+  on a net whose tree the resizer could not build from the global routes
+  (RSZ-0074, dev-10), and its pin swaps were timed without the swapped nets'
+  extracted wires (dev-12: the round read +0.258 ns, sign-off +0.103 ns).
+  Sizing alone gave +0.291 ns at sign-off in dev-13, equal to the round's
+  own reading, and +0.219 ns in release-8; a path that needs a buffer is
+  left to the round's target of 0.22 ns without one.
+- The head's layout, dev-13, is not a release: no run built it from an empty
+  build folder in one go, and the kit's full DRC with its extra decks was
+  not run on its GDS (signoff's 590 rules found 0 markers). The integration
+  notes and their tables give release 1.1's figures (release-8), not
+  dev-13's.
+- The routed repair judges capacitance only in its hold round, on the slow
+  corner's scaled extraction, and repairs it by drive strength alone; a net
+  that no drive of its cell covers stops the stage.
+- A readout that waits behind a clear, with a CLEAR written after it, can
+  start up to 512 cycles into the next record's transform and is followed by
+  that clear before the record is accumulated, so its DMA has less than the
+  transform's time; no test runs that order at a slow DMA.
+- The bench's section on that order after the record in the engine places
+  the first clear from two STATUS reads and the length of a clear, since
+  STATUS.CLEARING also shows a waiting clear; its timing rests on a fixed
+  release of the sink and the latency of the generated case.
 - The interface does not say that the fields of one status snapshot are
   taken together and that a later read never returns an older snapshot,
   which the bench's snapshot-order section relies on.
@@ -267,23 +303,26 @@ Open:
   0.13 ns left +0.0994 ns in release-6, on the port path `apb_addr[11]` to
   `u_apb_regs.access_gain`, since the repair's two-corner session can time an
   input's budget from another register than sign-off's one-corner sessions;
-  at 0.15 ns dev-9 read +0.102 ns, dev-10 +0.139 ns and release-8 +0.129 ns
+  at 0.15 ns dev-9 read +0.102 ns, dev-10 +0.139 ns, release-8 +0.129 ns
   (`scan_shift`, the input `sample_data[35]`; the round itself read
-  +0.150 ns).
+  +0.150 ns) and dev-13 +0.119 ns (a scan data input in `u_apb_regs`).
   The margin covers the difference; the difference itself stays
   (runs/release.rst, Hold: the second attempt). Release 1.0 is +0.059 ns in
   `func_a` and +0.072 ns in `scan_shift`.
 - Setup of release 1.0 is +0.174 ns: the SRAM taps that are delayed to hold
   skew within 0.6 ns cost the `u_fft_bank1` read path. In 1.1 the routed
   repair's setup round repairs `func_a` up to 0.22 ns on the routed wires;
-  dev-9 read +0.224 ns at sign-off, dev-10 +0.176 ns, release-8 +0.219 ns.
+  dev-9 read +0.224 ns at sign-off, dev-10 +0.176 ns, release-8 +0.219 ns,
+  dev-13 +0.291 ns.
 - Margins that passed with little room in release-8 and release-9: skew
   within `core_clk` 0.584 ns against 0.6; the APB input setup slack in
   `func_a` 1.881 ns (4.226 ns in dev-9), on an address-decode path to
   `u_apb_regs.gate[0]` built of weak cells (a `sg13g2_inv_1` driving
-  0.171 pF); `m_axis_tready` 0.480 ns. None was traced further.
+  0.171 pF); `m_axis_tready` 0.480 ns. None was traced further. In dev-13
+  the skew is 0.549 ns; its port slacks were not read out.
 - The 12 x 9 spare grid passes its reach with little room: 150.4 um against
-  160 in release-6 and dev-9, 149.9 um in dev-10 and release-8.
+  160 in release-6 and dev-9, 149.9 um in dev-10 and release-8, 150.5 um in
+  dev-13.
 - The extraction that signoff and the flow run splits the network of a few
   connected nets, depending on the order of their wires (one net in dev-6
   and dev-7). The routed repair writes such wires again in another order;
