@@ -500,7 +500,9 @@ hand-off) gives the rising arrival at every flop and SRAM clock pin from the
 clock pin, late, with the derates taken off and the ``sg13g2_buf_4`` at the
 pin included. It is timed on the hand-off's extraction of each corner, whose
 capacitance is scaled as sign-off scales its own. The copy kept as
-``doc/clock_latency.txt`` is release-8's report. The limits are 2.7 ns of
+``doc/clock_latency.txt`` is that of dev-13, the layout of the mended
+request order after release 1.1, while the tables below are release-8's, the
+layout of release 1.1. The limits are 2.7 ns of
 insertion delay at the slow corner, 0.6 ns of skew within ``core_clk``, 150 ps
 between modes A and B, and SRAM clock pins at most 0.3 ns ahead of the flops'
 mean (Cowlitz-PNA specification, Clock tree and insertion delay).
