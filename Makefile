@@ -39,7 +39,8 @@ PLACE_INPUTS     := flow/config.mk flow/floorplan/pins.tcl flow/hooks/post_globa
                     flow/hooks/connect_supplies.tcl
 CTS_INPUTS       := flow/config.mk $(wildcard constraints/*.sdc) \
                     $(addprefix flow/hooks/,clock_trunk.tcl clock_balance.tcl clock_ports.tcl post_cts.tcl)
-GRT_INPUTS       := flow/config.mk flow/hooks/pre_global_route.tcl flow/hooks/grt_layers.tcl flow/hooks/input_diodes.tcl
+GRT_INPUTS       := flow/config.mk flow/hooks/pre_global_route.tcl flow/hooks/grt_layers.tcl flow/hooks/input_diodes.tcl \
+                    flow/hooks/macro_diodes.tcl
 ROUTE_INPUTS     := flow/config.mk flow/hooks/decap.tcl
 ECO_INPUTS       := flow/config.mk flow/eco.tcl flow/eco.sh flow/hooks/grt_layers.tcl scripts/spef_split_nets.py scripts/reorder_wires.py $(wildcard constraints/*.sdc)
 FINISH_INPUTS    := flow/config.mk
@@ -216,6 +217,17 @@ latency-report:
 check-final:
 	$(OPENROAD) -python scripts/check_floorplan.py --final $(ODB) $(REPORTS)/outline.json $(REPORTS)/scan_excluded.txt
 
+# Antenna ratios on the GDS with the SRAMs' own metal and gates, a diffusion counted only from the metal
+# that joins it (specification, Antennas at the SRAMs). Takes about half an hour or more.
+GDS ?= $(RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-gds
+antenna-gds:
+	mkdir -p $(REPORTS)
+	$(OPENROAD) -python scripts/antenna_gds.py $(GDS) $(ODB) $(WORK_DIR)/antenna_gds $(ANTENNA_THREADS) \
+	  > $(REPORTS)/antenna_gds.txt 2>&1; status=$$?; grep '^MARKER' $(REPORTS)/antenna_gds.txt | head -20; \
+	  grep -v '^MARKER' $(REPORTS)/antenna_gds.txt | tail -5; exit $$status
+
 # Paths from the twiddle and gain SRAM outputs in shift, the ground of the shift hold exception on their inputs.
 TABLE_MODE ?= scan_shift
 .PHONY: shift-table-paths
@@ -351,7 +363,8 @@ signoff: finish handoff views
 	test "$$(cat build/signoff_full.status)" = 0 && test $$own = 0
 
 OWN_CHECKS = latency=latency-report final_database=check-final scan_shift=scan-sim four_state=four-state \
-             switch_over=switch-sim shift_table_paths=shift-table-paths handoff=handoff-check
+             switch_over=switch-sim shift_table_paths=shift-table-paths handoff=handoff-check \
+             antenna_gds=antenna-gds
 own-checks:
 	mkdir -p build/own_checks
 	python3 scripts/own_checks.py build/own_checks/summary.txt $(OWN_CHECKS)

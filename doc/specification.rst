@@ -873,6 +873,33 @@ signal pin the gate area that the pin reaches inside the block and the
 diffusion behind it (``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, in the form
 of the kit's own cell LEFs), so that the chip's antenna check counts both.
 
+Antennas at the SRAMs
+---------------------
+
+Global routing's antenna repair and signoff's ``antenna`` check read the
+SRAMs' LEF abstracts, which show neither the metal and gates inside an SRAM
+nor the metal on which an SRAM output's driver joins its pin. On the GDS an
+SRAM input whose wire reaches it over a higher metal than the one that joins
+its driver, and a gate that an SRAM output drives, can carry more metal
+while that metal is etched than the technology LEF allows (a cumulative ratio
+of 200 for a gate without a diode). An SRAM's own wire takes up to 41% of that
+limit. So, ahead of global routing and after the input ports' diodes:
+
+- every input pin of an SRAM that is on a signal net gets one
+  ``sg13g2_antennanp``, named ``macro_diode_N``;
+- every standard-cell input that an SRAM output drives gets one, named
+  ``load_diode_N``.
+
+Each takes the free row site nearest its pin within 40 um, or else the
+nearest one there that no fixed cell or other diode covers, and is held there
+(FIRM) through detailed placement, as at the block's edge. The nearest rows
+lie a halo (20 um) from an SRAM pin. The final-database check holds every
+such pin to a diode on its net within 50 um, and the antenna check of the GDS
+(``make antenna-gds``) runs the kit's antenna deck with the SRAMs' metal and
+gates and with a diffusion counted on a metal only where the metal up to that
+one joins it, holding every gate to the ratio for a gate without a diode.
+
+
 Size
 ----
 

@@ -3,7 +3,8 @@
 check_floorplan.py ODB OUTLINE_JSON judges the placed database and the settings, as in CI.
 check_floorplan.py --final ODB OUTLINE_JSON SCAN_EXCLUDED judges any later database by itself. It leaves the settings
 to CI, counts utilization from the cells in the database and holds the non-scan flops to the list. It takes the spare
-grid and mix and the decap target from flow/config.mk and holds the spare cells, input diodes and decaps to them.
+grid and mix and the decap target from flow/config.mk and holds the spare cells, input diodes, SRAM diodes and decaps
+to them.
 """
 
 import collections
@@ -582,6 +583,46 @@ if final:
           f"{len(ports) - len([line for line in wrong if 'no placed' in line])} of {len(ports)} input ports with their diode"
           + (f", farthest {farthest[0]:.1f} um from its pin ({farthest[1]}, at most {DIODE_REACH:g})" if farthest[1] else "")
           + (f"; {len(wrong)} wrong: {wrong[:3]}" if wrong else ""))
+
+    # SRAM DIODES
+    # Every SRAM input pin, and every standard-cell input that an SRAM output drives, has a diode on its net
+    # within the reach of the pin (specification, Antennas at the SRAMs).
+    macro_pins, load_pins = [], []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            if iterm.getIoType() == "INPUT":
+                macro_pins.append(iterm)
+            elif iterm.getIoType() == "OUTPUT":
+                load_pins += [other for other in net.getITerms() if other.getIoType() == "INPUT"
+                              and not other.getInst().getMaster().isBlock()
+                              and other.getInst().getMaster().getName() != "sg13g2_antennanp"]
+    sram_wrong, sram_far = [], {"SRAM input": (0.0, None), "load": (0.0, None)}
+    for kind, pins in (("SRAM input", macro_pins), ("load", load_pins)):
+        for iterm in pins:
+            label = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+            pin = um(iterm.getBBox())
+            px, py = (pin[0] + pin[2]) / 2, (pin[1] + pin[3]) / 2
+            diodes = [centre(other.getInst()) for other in iterm.getNet().getITerms()
+                      if other.getInst().getMaster().getName() == "sg13g2_antennanp" and other.getInst().isPlaced()]
+            if not diodes:
+                sram_wrong.append(f"{label} has no diode on its net")
+                continue
+            distance = min(math.hypot(x - px, y - py) for x, y in diodes)
+            if distance > DIODE_REACH:
+                sram_wrong.append(f"{label}'s nearest diode {distance:.1f} um away")
+            sram_far[kind] = max(sram_far[kind], (distance, label))
+    named = sum(inst.getName().startswith(("macro_diode_", "load_diode_")) for inst in block.getInsts())
+    check(bool(macro_pins) and not sram_wrong, "sram_diodes",
+          f"{len(macro_pins)} SRAM input pins and {len(load_pins)} loads of SRAM outputs, "
+          f"{len(macro_pins) + len(load_pins) - len(sram_wrong)} with a diode within {DIODE_REACH:g} um "
+          f"({named} macro_diode/load_diode cells); farthest "
+          + ", ".join(f"{kind} {far[0]:.1f} um ({far[1]})" for kind, far in sram_far.items() if far[1])
+          + (f"; {len(sram_wrong)} wrong: {sram_wrong[:3]}" if sram_wrong else ""))
 
     # DECOUPLING
     if decap_lacking:

@@ -4,7 +4,7 @@ import odb
 from openroad import Design, Tech
 
 if len(sys.argv) != 4:
-    raise SystemExit("usage: break_database.py cells|chain|sync_end|spare|spare_tie|diode|decap IN.odb OUT.odb")
+    raise SystemExit("usage: break_database.py cells|chain|sync_end|spare|spare_tie|diode|sram_diode|decap IN.odb OUT.odb")
 defect, source, target = sys.argv[1:4]
 tech = Tech()
 design = Design(tech)
@@ -88,6 +88,20 @@ elif defect == "diode":
         raise SystemExit("no input diode input_diode_sample_data_3")
     odb.dbInst.destroy(inst)
     print("removed input_diode_sample_data_3")
+
+elif defect == "sram_diode":
+    # Every diode on the net of one SRAM address pin, the router's too
+    inst = block.findInst("u_fft_bank1.u_macro")
+    if inst is None:
+        raise SystemExit("no SRAM u_fft_bank1.u_macro")
+    net = inst.findITerm("A_ADDR[4]").getNet()
+    diodes = [it.getInst() for it in net.getITerms() if it.getInst().getMaster().getName() == "sg13g2_antennanp"]
+    if not diodes:
+        raise SystemExit(f"no diode on {net.getName()}")
+    names = [diode.getName() for diode in diodes]
+    for diode in diodes:
+        odb.dbInst.destroy(diode)
+    print(f"removed {', '.join(names)} from {net.getName()}")
 
 elif defect == "decap":
     decaps = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_decap_")]

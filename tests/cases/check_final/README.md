@@ -13,12 +13,13 @@ These inputs must make `scripts/check_floorplan.py --final` fail. The databases 
 | `break_database.py spare` | the 18 cells of spare cluster `spare_c02_r04`, in open logic west of the FFT island, and its tie nets are removed | `FAIL spare_clusters`, `spare_mix`, `spare_reach` |
 | `break_database.py spare_tie` | `spare_c02_r04_nand2_1_0/A` is moved off its tie onto a net of its own | `FAIL spare_ties` |
 | `break_database.py diode` | `input_diode_sample_data_3` is removed | `FAIL input_diodes` |
+| `break_database.py sram_diode` | every `sg13g2_antennanp` on the net of `u_fft_bank1.u_macro/A_ADDR[4]` is removed | `FAIL sram_diodes` |
 | `break_database.py decap` | every third decap cell is removed | `FAIL decap` |
 | `scan_excluded.txt` | `divider_b[2]` is missing and a scanned synchronizer stage is listed | `FAIL scan_excluded` |
 | `outline.json` | core and die one row taller than the floorplan | `FAIL outline_kept` |
 
 The two files take the place of the report of the same name in the command of `make check-final`.
 
-The spare defects need a database from global placement on, the diode defect one from global routing on and the
+The spare defects need a database from global placement on, the two diode defects one from global routing on and the
 decap defect one from detailed routing on; the script stops with an error when the part it breaks is not there.
 Release 1.0's final database has none of the three and fails those checks as it stands.
