@@ -1079,6 +1079,18 @@ within 40 um of the pin ahead of global routing and held there through
 detailed placement, and the final database is checked against a reach of
 50 um (Cowlitz-PNA specification, Antennas at the block's edge).
 
+Inside the block, every SRAM input pin and every cell input that an SRAM
+output drives has a diode of its own beside it (``macro_diode_N``,
+``load_diode_N``), since the SRAMs' abstracts show neither their own metal
+and gates nor the metal on which an output's driver joins its pin
+(Cowlitz-PNA specification, Antennas at the SRAMs). The block's GDS is
+checked with the kit's antenna deck changed to count a diffusion on a metal
+only where the metal up to that one joins it (``make antenna-gds``). The
+kit's deck as installed counts a net as protected on every metal once a
+diffusion joins it on any metal, so it passes a gate whose wire reaches its
+driver only over a higher metal; a chip-level check that relies on it does
+not see such faults either.
+
 The chip's antenna check can rely on these figures for the gates and
 diodes that its own wire meets at each pin. The abstract carries no metal
 or cut area of the block's wires between pin and gate, so a cumulative check

@@ -438,6 +438,68 @@ if {$step eq "func"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_ROUTED) -setup_margin $::env(ECO_SETUP_MARGIN_ROUTED) -verbose
   report_state after
 }
+# SRAM DIODES
+# A buffer that the repair puts at an SRAM input (the macro pins above, hold buffers) takes the pin onto a net
+# of its own, and one at an SRAM output leaves the output driving the buffer alone, so the diodes placed ahead
+# of global routing (specification, Antennas at the SRAMs) stay behind on the other net: in run dev-14, 20
+# SRAM inputs ended without a diode on their net. After each step, every SRAM input pin and every cell input
+# that an SRAM output drives with no sg13g2_antennanp on its net within the reach gets a new one at the pin,
+# which the legalization below moves to the nearest free site; a diode left behind protects the buffer's input.
+set sram_diodes 0
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+proc needs_diode {iterm} {
+  lassign [pin_center $iterm] x y
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {hypot(([$box xMin] + [$box xMax]) / 2.0 / $::unit - $x, ([$box yMin] + [$box yMax]) / 2.0 / $::unit - $y) <= 50.0} {
+      return 0
+    }
+  }
+  return 1
+}
+set diode_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend diode_pins [list macro $iterm]
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "INPUT" && ![[[$other getInst] getMaster] isBlock]
+            && [[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend diode_pins [list load $other]
+        }
+      }
+    }
+  }
+}
+foreach entry $diode_pins {
+  lassign $entry kind iterm
+  if {![needs_diode $iterm]} {
+    continue
+  }
+  lassign [pin_center $iterm] x y
+  set diode [odb::dbInst_create $block $diode_master ${kind}_diode_eco_${step}_$sram_diodes]
+  $diode setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  $diode setPlacementStatus PLACED
+  odb::dbITerm_connect [$diode findITerm A] [$iterm getNet]
+  incr sram_diodes
+}
+if {$sram_diodes > 0} {
+  global_connect
+}
+puts "eco $step: $sram_diodes diodes added at SRAM pins and loads of SRAM outputs"
+
 # LEGALIZATION
 # Cells that the repair did not change are locked, so that only new, moved and resized cells move and the
 # wires of every other net stay as routed.
