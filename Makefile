@@ -220,7 +220,7 @@ check-final:
 # Antenna ratios on the GDS with the SRAMs' own metal and gates, a diffusion counted only from the metal
 # that joins it (specification, Antennas at the SRAMs). Takes about half an hour or more.
 GDS ?= $(RESULTS)/6_final.gds
-ANTENNA_THREADS ?= 4
+ANTENNA_THREADS ?= 6
 .PHONY: antenna-gds
 antenna-gds:
 	mkdir -p $(REPORTS)
@@ -362,9 +362,8 @@ signoff: finish handoff views
 	cat build/signoff_full.log build/own_checks/summary.txt; \
 	test "$$(cat build/signoff_full.status)" = 0 && test $$own = 0
 
-OWN_CHECKS = latency=latency-report final_database=check-final scan_shift=scan-sim four_state=four-state \
-             switch_over=switch-sim shift_table_paths=shift-table-paths handoff=handoff-check \
-             antenna_gds=antenna-gds
+OWN_CHECKS = antenna_gds=antenna-gds latency=latency-report final_database=check-final scan_shift=scan-sim four_state=four-state \
+             switch_over=switch-sim shift_table_paths=shift-table-paths handoff=handoff-check
 own-checks:
 	mkdir -p build/own_checks
 	python3 scripts/own_checks.py build/own_checks/summary.txt $(OWN_CHECKS)

@@ -3,8 +3,11 @@
 
 Usage: own_checks.py SUMMARY NAME=TARGET...  A check fails when its target exits non-zero or runs past its
 time limit. A failing check must stand in signoff/pending as own:NAME, and a row whose check passes must go.
+The first check runs beside the others, which run one after another: it is the longest (the GDS antenna
+check, about 50 minutes), and the others share no files with it.
 """
 
+import concurrent.futures
 import os
 import subprocess
 import sys
@@ -24,11 +27,8 @@ if os.path.exists("signoff/pending"):
             if words and words[0].startswith("own:"):
                 pending[words[0][4:]] = words[1].strip() if len(words) > 1 else ""
 
-rows = []
-for pair in pairs:
+def run_check(pair):
     name, _, target = pair.partition("=")
-    if not target:
-        sys.exit(f"own_checks: '{pair}' is not NAME=TARGET")
     start = time.time()
     log_name = os.path.join(os.path.dirname(summary_file), f"{name}.log")
     with open(log_name, "w") as log:
@@ -40,7 +40,16 @@ for pair in pairs:
     passed = code == 0
     with open(log_name) as log:
         verdicts = [line.rstrip() for line in log if line.startswith(("PASS ", "FAIL "))]
-    rows.append((name, target, passed, code, round(time.time() - start), verdicts))
+    return (name, target, passed, code, round(time.time() - start), verdicts)
+
+
+for pair in pairs:
+    if not pair.partition("=")[2]:
+        sys.exit(f"own_checks: '{pair}' is not NAME=TARGET")
+with concurrent.futures.ThreadPoolExecutor(max_workers=1) as beside:
+    first = beside.submit(run_check, pairs[0])
+    rest = [run_check(pair) for pair in pairs[1:]]
+    rows = [first.result()] + rest
 
 failures = 0
 lines = []
