@@ -407,6 +407,7 @@ if {$step eq "func"} {
     # slow corner's capacitance, 1.12 times as much, breaks (place17897, sg13g2_buf_1 on a 710 um net, 308 fF
     # against 300 at sign-off in run dev-12). Such a driver takes the next drive strength whose limit, in
     # proportion to the drive, covers the load with 10% to spare.
+    set routed_macro_buffers 0
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators -digits 4
     set text [sta::redirect_string_end]
@@ -416,7 +417,19 @@ if {$step eq "func"} {
       }
       set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
       set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+      # An SRAM output gets a buffer beside its pin, as in the func step: in run dev-15 the routed wires put
+      # u_fft_bank1.u_macro/A_DOUT[47] just over its 64 fF here (the same net and loads as in run dev-14,
+      # which read no violator), and the stage stopped.
+      if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm [lindex [split $pin_name /] end]]
+        set label macro_buffer_${step}_[incr routed_macro_buffers]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin_name]] \
+          -location [pin_center $iterm] -buffer_name $label -net_name ${label}_net
+        puts [format "eco %s: %s %.1f fF (at most %.1f), buffered by %s" $step $pin_name [expr {$load * 1000}] \
+          [expr {$limit * 1000}] $label]
+        continue
+      }
+      if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
         error "eco: $pin_name over its capacitance limit, and $master has no stronger drive"
       }
       set chosen ""

@@ -21,7 +21,7 @@ settings = [flow_home]
 for word in shlex.split(os.environ.get("STAMP_SETTINGS", "")):
     name = word.split("=", 1)[0]
     if name in ("WORK", "STAGE", "MODE", "ODB", "SPEF", "NETLIST", "SDF_SLOW", "SDF_FAST", "REPORTS",
-                "SIGNOFF_CORES", "SIGNOFF_FLAGS", "HANDOFF_JOBS", "HANDOFF_THREADS"):
+                "SIGNOFF_CORES", "SIGNOFF_FLAGS", "HANDOFF_JOBS", "HANDOFF_THREADS", "GDS", "ANTENNA_THREADS"):
         continue  # where results go, what a report or a check looks at, how it is judged, or how many run at once
     stages = (known.get(name) or {}).get("stages") or [stage]
     if stage in stages or "All stages" in stages:
