@@ -110,9 +110,25 @@ def under(x, y):
     return [f"{name} ({master})" for x0, y0, x1, y1, name, master in boxes if x0 <= x <= x1 and y0 <= y <= y1]
 
 
+# The cumulative ratio that each rule holds, among the values that the deck gives a marker
+CUMULATIVE = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+              "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
+
+
+def summary(category, notes):
+    values = dict(re.findall(r"\[#(\w+)\] float: (-?[0-9.e+-]+)", "; ".join(notes)))
+    layer = category.split("_", 1)[1] if "_" in category else ""
+    ratio = values.get(CUMULATIVE.get(layer, ""))
+    layers = ", ".join(f"{name[:-6]} {float(value):.1f}" for name, value in sorted(values.items())
+                       if name.endswith("_ratio") and float(value) >= 1.0)
+    if ratio is not None:
+        return f"cumulative ratio {float(ratio):.1f} (by layer: {layers})"
+    return "; ".join(notes)
+
+
 for category, x, y, notes in sorted(markers):
     print(f"MARKER {category} at ({x:.2f}, {y:.2f}) um in {', '.join(under(x, y)) or 'no cell'}"
-          + (f": {'; '.join(notes)}" if notes else ""))
+          + (f": {summary(category, notes)}" if notes else ""))
 by_rule = {}
 for category, *_ in markers:
     by_rule[category] = by_rule.get(category, 0) + 1
