@@ -1079,8 +1079,8 @@ within 40 um of the pin ahead of global routing and held there through
 detailed placement, and the final database is checked against a reach of
 50 um (Cowlitz-PNA specification, Antennas at the block's edge).
 
-Inside the block, every SRAM input pin and every cell input that an SRAM
-output drives has a diode of its own beside it (``macro_diode_N``,
+In the layouts after release 1.1 (run dev-15 on), every SRAM input pin and
+every cell input that an SRAM output drives has a diode of its own beside it (``macro_diode_N``,
 ``load_diode_N``), since the SRAMs' abstracts show neither their own metal
 and gates nor the metal on which an output's driver joins its pin
 (Cowlitz-PNA specification, Antennas at the SRAMs). The block's GDS is

@@ -893,7 +893,11 @@ limit. So, ahead of global routing and after the input ports' diodes:
 Each takes the free row site nearest its pin within 40 um, or else the
 nearest one there that no fixed cell or other diode covers, and is held there
 (FIRM) through detailed placement, as at the block's edge. The nearest rows
-lie a halo (20 um) from an SRAM pin. The final-database check holds every
+lie a halo (20 um) from an SRAM pin. A buffer that the routed repair puts at
+an SRAM pin takes the pin onto a net of its own, so after each repair step a
+pin of either kind with no diode on its net within 50 um gets a new one at
+the pin (``macro_diode_eco_STEP_N``, ``load_diode_eco_STEP_N``), which the
+step's legalization places. The final-database check holds every
 such pin to a diode on its net within 50 um, and the antenna check of the GDS
 (``make antenna-gds``) runs the kit's antenna deck with the SRAMs' metal and
 gates and with a diffusion counted on a metal only where the metal up to that
