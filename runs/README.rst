@@ -471,6 +471,36 @@ Area is the standard-cell area, fill left out.
      - 0 markers from 590 rules at sign-off; SIGNOFF PASS with the release bars, own checks 7 of 7
      - 1.145
      - release.rst
+   * - antenna-1
+     - ``05dc54c`` (dev-13's flow, rebuilt), checked by ``2eee12a``
+     - final database; the GDS antenna check
+     - not read
+     - not read
+     - not read
+     - 0
+     - GDS antenna check FAIL: 8 markers, two gates in ``u_fft_bank1.u_macro`` at ``A_ADDR[4]``, cumulative ratio 244.4 on Metal4 (at most 200)
+     - not read
+     - release.rst
+   * - dev-14
+     - ``68561c1`` (diodes at the SRAMs)
+     - final database; check-final; the GDS antenna check (antenna-2)
+     - not read (+0.321 in the repair's check)
+     - not read
+     - not read (+0.121 in the repair's check)
+     - 0
+     - check-final FAIL on ``sram_diodes`` (20 SRAM pins left without their diode by the routed repair's buffers); GDS antenna check 0 markers of 31 rules
+     - 1.158
+     - release.rst
+   * - dev-15
+     - ``e5928bc`` (diodes restored after each repair step; SRAM outputs over their capacitance buffered), record ``f36a9ba``
+     - final database; make signoff with the release bars
+     - +0.080
+     - 0
+     - +0.126
+     - 0
+     - 0 markers from 590 rules at sign-off; SIGNOFF PASS with the release bars; own checks: GDS antenna check FAIL (12 markers, ``hold21223`` on ``apb_addr[6]`` at 202.3 on Metal2, at most 200), the other seven pass
+     - 1.158
+     - release.rst
    * - setup-1
      - ``58670e0`` with the setup round, on dev-7's routed repair
      - the hold round with a setup repair in ``func_a`` ahead of it

@@ -11,32 +11,57 @@ is one flat level, `cowlitz_pna`, with eight SRAMs and three timing modes
 
 ![Routed design](doc/figures/routed.png)
 
-The routed design at commit `c34848b` (die 2,480.2 x 1,663.2 um): macros in
+The routed design at commit `f36a9ba` (die 2,480.2 x 1,663.2 um): macros in
 the north and south rows and the FFT-bank island at mid-height, the clock
 trunk in black from the mux at the west clock pins east through the
 butterfly channel, the rest of the clock tree in grey, the 85 spare clusters
-as red squares and the decap in pale green. Drawn by `scripts/draw_layout.py`
-from the final database of run dev-13 (`6_final.odb` `34b2624d...`), the
-layout of the request-order mend.
+as red squares, the decap in pale green and the halos in yellow. Drawn by
+`scripts/draw_layout.py` from the final database of run dev-15 (`6_final.odb`
+`9e74b853...`), the layout with diodes at the SRAMs.
 
 ## Status
 
 Cowlitz-PNA 1.0 and 1.1 are signed off. After release 1.1 the averager's
-request order was mended (commit `5e40cd6`, see RTL), and the head carries
-the layout of that RTL, run dev-13 (runs/release.rst): the flow of commit
-`e107ce5`, final database `6_final.odb` `34b2624d...`, record
-`runs/signoff.csv` written from it at `c34848b`. `make signoff
-SIGNOFF_FLAGS=--release` on it, in its clone at `c34848b`, ended with
+request order was mended (commit `5e40cd6`, see RTL), and the layout was
+given an antenna diode beside every SRAM input pin and every cell input that
+an SRAM output drives (specification, Antennas at the SRAMs): the GDS of
+commit `05dc54c`, checked with the SRAMs' own metal and gates and with a
+diffusion counted on a metal only where the metal up to that one joins it,
+held two gates inside `u_fft_bank1.u_macro` beside its pin `A_ADDR[4]` at a
+cumulative ratio of 244.4 on Metal4 against the technology LEF's 200 (run
+antenna-1, runs/release.rst). Neither signoff's `antenna` check, which reads
+the SRAMs' LEF abstracts, nor the kit's antenna deck as installed, which
+counts a net as protected on every metal once any diffusion joins it, shows
+such a fault. `make antenna-gds` runs that check on the GDS and is now one
+of the own checks; it failed on the GDS of `05dc54c` with 8 markers (the two
+gates on Metal4 and every metal above).
 
-    SIGNOFF PASS cowlitz_pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    OWN CHECKS PASS: 7 run, 0 failing
+The head carries that layout, run dev-15 (runs/release.rst): the flow of
+commit `e5928bc`, final database `6_final.odb` `9e74b853...`, record
+`runs/signoff.csv` written from it at `f36a9ba`. `make signoff
+SIGNOFF_FLAGS=--release` on it at `f36a9ba` (02:34 to 04:04) ended with
 
-That layout is a development run, not a release: it was built from dev-12's
-stages up to detailed routing (a clean clone and an empty build folder at
-`5e40cd6`), with the routed repair and the later stages run again at
-`e107ce5`, and no release run was made from an empty build folder. No ECO
-or metal-change script was written for the mend, since the layout is a new
-flow run. The dev-13 column of the targets table gives its figures.
+    SIGNOFF PASS cowlitz_pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS FAIL: 8 run, 1 failing
+
+The failing own check is the GDS antenna check, which dev-15 does not meet:
+
+    FAIL antenna_gds: 12 markers of 31 antenna rules on 6_final.gds (Ant.b_Metal2 2, Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2), 61 min
+
+Two gates of `hold21223` (`sg13g2_dlygate4sd3_1`), the hold delay cell that
+is the first cell on the input port `apb_addr[6]`, 102 um from that port's
+diode, reach a cumulative ratio of 202.3 on Metal2 (and on every metal
+above) against 200: the port's wire joins the diode over a higher metal than
+the gate's Metal2. That is a net with no SRAM on it, which the SRAM diodes
+do not cover; the SRAM net of `05dc54c` (ratio 244.4) and every other SRAM
+net pass. The miss stands in `signoff/pending` as `own:antenna_gds` (the
+row was written after this run, which read an empty list).
+
+It is a development run, not a release: its stages up to the clock tree
+come from a clean checkout's `make cts` at the same inputs, the routed repair ran in two parts (its
+hold round resumed at `e5928bc` after it had stopped), and no release run
+was made from an empty build folder. The dev-15 column of the targets table
+gives its figures; dev-13's, the layout of `05dc54c`, are in runs/release.rst.
 
 Release 1.1 is commit `af59907`,
 which carries the seven RTL repairs (see RTL) and the layout of 1.1. Its
@@ -200,38 +225,40 @@ from an empty build folder and an empty home folder, then `make signoff
 SIGNOFF_FLAGS=--release` and `make handoff` in its clone at `af59907` with
 the stages reused (runs/release.rst, release-8). Every figure of its column
 is read from that run at commit `af59907`; release-9, the release run of
-1.1, gave the same figures on the same final database. dev-13 is the layout
-of the head's RTL (runs/release.rst, dev-12 and dev-13), and its column is
-read from `make signoff SIGNOFF_FLAGS=--release` in its clone at `c34848b`.
+1.1, gave the same figures on the same final database. dev-15 is the head's
+layout, with the diodes at the SRAMs (runs/release.rst, antenna-1, dev-14 and
+dev-15), and its column is read from `make signoff SIGNOFF_FLAGS=--release`
+at `f36a9ba`.
 
-| Target | Specification | release-2 (1.0) | release-8 (1.1 layout) | dev-13 (head, not a release) |
+| Target | Specification | release-2 (1.0) | release-8 (1.1 layout) | dev-15 (head, not a release) |
 |---|---|---|---|---|
 | Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 cycles | 11,897 cycles |
-| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | signoff bench 18 of 18 items, with the sections of the RTL repairs | signoff bench 18 of 18 items, with the two sections of the request-order mend |
+| Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | signoff bench 18 of 18 items, with the sections of the RTL repairs | signoff bench 18 of 18 items |
 | Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs |
-| Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) | 97.4% (1,580 of 1,622) / 93.6% (619 of 661) | 97.4% (1,591 of 1,633) / 93.7% (623 of 665) |
+| Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) | 97.4% (1,580 of 1,622) / 93.6% (619 of 661) | 97.4% / 93.7% (signoff's coverage check) |
 | Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 62,074 | 61,622 |
-| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.219 ns in `func_a` (`u_record_a` read path); +1.484 ns in `func_b` | +0.291 ns in `func_a` (`u_record_a` read path); +1.556 ns in `func_b` |
-| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.129 ns in `scan_shift` at the fast corner (input `sample_data[35]` to `u_pulse_gate_b`); +0.143 ns in `func_a` and `func_b` at the fast corner (`u_auto_spectrum` read register to `u_averager`) | +0.119 ns in every mode at the fast corner (`u_apb_regs.cfg_nco_freq[30]` to `cfg_nco_freq[25]`, scan data input) |
-| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 53.2% (1.152 mm2 of cells, 0.997 mm2 of macros) | 53.0% (1.145 mm2 of cells, 0.997 mm2 of macros) |
+| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.219 ns in `func_a` (`u_record_a` read path); +1.484 ns in `func_b` | +0.080 ns in `func_a` (`u_fft_bank1` read path through the routed repair's buffer at `A_DOUT[47]`); +1.345 ns in `func_b` |
+| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.129 ns in `scan_shift` at the fast corner (input `sample_data[35]` to `u_pulse_gate_b`); +0.143 ns in `func_a` and `func_b` at the fast corner (`u_auto_spectrum` read register to `u_averager`) | +0.126 ns in every mode at the fast corner (`u_apb_regs.snapshot_counts[2]` to `snapshot_flags[5]`, scan data input) |
+| Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 53.2% (1.152 mm2 of cells, 0.997 mm2 of macros) | 53.4% (1.158 mm2 of cells, 0.997 mm2 of macros) |
 | Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 | 4,125,002 um2 | 4,125,002 um2 |
-| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.968 / 2.552 ns, `func_b` 1.981 / 2.565 ns, `scan_shift` 2.057 / 2.642 ns | `func_a` 1.987 / 2.536 ns, `func_b` 1.992 / 2.542 ns, `scan_shift` 2.004 / 2.553 ns |
-| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.868 / 1.170 ns, `func_b` 0.873 / 1.174 ns, `scan_shift` 0.895 / 1.197 ns | `func_a` 0.885 / 1.153 ns, `func_b` 0.887 / 1.155 ns, `scan_shift` 0.884 / 1.151 ns |
-| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.584 ns | 0.549 ns |
-| Modes A and B at one sink | within 150 ps | 1 ps | 13 ps | 6 ps |
-| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.094 to 0.181 ns | 0.062 to 0.230 ns |
+| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.968 / 2.552 ns, `func_b` 1.981 / 2.565 ns, `scan_shift` 2.057 / 2.642 ns | `func_a` 1.980 / 2.557 ns, `func_b` 1.986 / 2.563 ns, `scan_shift` 2.098 / 2.676 ns |
+| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.868 / 1.170 ns, `func_b` 0.873 / 1.174 ns, `scan_shift` 0.895 / 1.197 ns | `func_a` 0.870 / 1.169 ns, `func_b` 0.872 / 1.172 ns, `scan_shift` 0.906 / 1.205 ns |
+| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.584 ns | 0.577 ns |
+| Modes A and B at one sink | within 150 ps | 1 ps | 13 ps | 7 ps |
+| SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.094 to 0.181 ns | 0.089 to 0.228 ns |
 | Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% | 1.50 mV, 0.125% | 1.55 mV, 0.129% |
-| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.60 mV, 0.134% | 1.48 mV, 0.124% |
-| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 63.82 mW (clock 29.19 mW, SRAMs 7.45 mW) | 63.21 mW (clock 28.65 mW, SRAMs 7.45 mW) |
-| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, the farthest 39.9 um from its pin (at most 50); 1,650.0 pF | 85 of 85 clusters, 1,105 spares and 425 ties (2.02%), reach 150.5 um; 129 of 129 diodes, the farthest 39.9 um from its pin; 1,650.0 pF |
+| Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.60 mV, 0.134% | 1.48 mV, 0.123% |
+| Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 63.82 mW (clock 29.19 mW, SRAMs 7.45 mW) | 63.25 mW (clock 28.67 mW, SRAMs 7.45 mW) |
+| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, the farthest 39.9 um from its pin (at most 50); 1,650.0 pF | 85 of 85 clusters, 1,105 spares and 425 ties (2.00%), reach 150.5 um; 129 of 129 diodes, the farthest 39.9 um from its pin; 2,006 SRAM input pins and 348 loads of SRAM outputs with a diode within 50 um (the farthest 49.1 and 29.1 um); 1,650.0 pF |
 | Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches | 8 chains of 842 or 843 flops, 0 mismatches | 8 chains of 843 flops, 0 mismatches |
 | No control output unknown after reset | none | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples |
-| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast | netlist with SDF 4.333 / 4.362 ns slow, 4.341 / 4.354 ns fast |
-| signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars |
+| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.332 / 4.363 ns slow, 4.341 / 4.354 ns fast |
+| signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars | 30 passed, 4 not applicable (frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars |
 | DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks, drc-16 on dev-11's GDS (the same layout): 0 markers from 862 rules; density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks not run on this layout; density not checked |
-| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +6.7 ps of output hold |
-| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) | 16 of 16 items (the record was written from dev-13 itself) |
-| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 and release-9 built dev-11's final database from empty build folders at two more paths, every stage's database equal | not repeated: built from dev-12's stages, with the routed repair and later stages run again |
+| Antenna ratios on the GDS with the SRAMs' metal and gates, a diffusion counted from the metal that joins it (`make antenna-gds`) | the technology LEF's limits | not run | not run | 12 markers: two gates of `hold21223` on input `apb_addr[6]` at 202.3 on Metal2 and above, against 200 (a miss); every SRAM net passes (the layout of `05dc54c`: 244.4 at `u_fft_bank1.u_macro/A_ADDR[4]`) |
+| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA | 7 of 8 pass (latency, final database with the SRAM diodes, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back with the timing models); the GDS antenna check fails (see Open) |
+| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) | 16 of 16 items (the record was written from dev-15 itself) |
+| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 and release-9 built dev-11's final database from empty build folders at two more paths, every stage's database equal | not repeated: the routed repair ran in two parts |
 
 The latency figures are timed on the hand-off's extraction of each corner,
 with its capacitance scaled as sign-off scales its own. Before commit
@@ -266,28 +293,60 @@ the nine timing models, each held to the block's STA; the views' reuse by
 release-8, the worst of every mode and corner); the input diodes within
 50 um of their pins (the farthest at 39.9 um in release-8); the layout of the
 repaired RTL with SIGNOFF PASS under the release bars and 7 of 7 own checks
-(release-8, and release-9 for release 1.1); the layout of the head's RTL,
-dev-13, with SIGNOFF PASS under the release bars and 7 of 7 own checks; the kit's full DRC on that
+(release-8, and release-9 for release 1.1), and the kit's full DRC on that
 layout (drc-16, 0 markers); the switch-over check on a netlist with spare
 cells (arcs into open outputs left out, seen to fail on `bad_arc.sdf`).
+After 1.1: the diodes at the SRAMs (a diode beside each of the 2,006 SRAM
+input pins and 348 cell inputs that SRAM outputs drive, kept through the
+routed repair), their count in `make check-final` (`sram_diodes`, seen to
+fail with the diodes of one SRAM pin's net removed), and the GDS antenna
+check `make antenna-gds`, an own check, seen to fail on the GDS of
+`05dc54c` (antenna-1); on dev-15 it passes every SRAM net.
 
 Open:
 
+- The GDS antenna check fails on dev-15 (a miss, listed in
+  `signoff/pending` as `own:antenna_gds`): two gates of `hold21223`, the hold
+  delay cell on the input port `apb_addr[6]`, 102 um from the port's diode,
+  at a cumulative ratio of 202.3 on Metal2 against the technology LEF's 200.
+  signoff's `antenna` check, on the LEF abstracts, passes it. A diode beside
+  the first gate of each input port's net, or a port diode that joins the
+  net on Metal2, would cover it; neither is built, and no other net with no
+  SRAM on it was looked at beyond this check's result.
 - The routed repair's setup round only resizes: its buffering moves stopped
   on a net whose tree the resizer could not build from the global routes
   (RSZ-0074, dev-10), and its pin swaps were timed without the swapped nets'
   extracted wires (dev-12: the round read +0.258 ns, sign-off +0.103 ns).
   Sizing alone gave +0.291 ns at sign-off in dev-13, equal to the round's
   own reading, and +0.219 ns in release-8; a path that needs a buffer is
-  left to the round's target of 0.22 ns without one.
-- The head's layout, dev-13, is not a release: no run built it from an empty
-  build folder in one go, and the kit's full DRC with its extra decks was
-  not run on its GDS (signoff's 590 rules found 0 markers). The integration
-  notes and their tables give release 1.1's figures (release-8), not
-  dev-13's.
+  left to the round's target of 0.22 ns without one. In dev-15 the round
+  reached +0.166 ns only.
+- Setup in dev-15 is +0.080 ns at sign-off (dev-13: +0.291 ns), on
+  `u_fft_bank1.u_macro/A_DOUT[47]` to `u_fft_bank1.rdata[47]`, through the
+  buffer that the hold round put at that SRAM output when the routed wires
+  took it to 65.8 fF against its 64 fF. The round read +0.140 ns before that
+  buffer's nets were routed. Met, with the least room of any layout since
+  1.0; not repaired.
+- The head's layout, dev-15, is not a release: no run built it from an empty
+  build folder in one go (its routed repair resumed from the hold round), and
+  the kit's full DRC with its extra decks was not run on its GDS. The
+  integration notes and their tables give release 1.1's figures (release-8),
+  not dev-15's, and their antenna paragraph describes the SRAM diodes that
+  release 1.1 lacks.
+- The SRAM diodes: the farthest SRAM-input diode in dev-15 is 49.1 um from
+  its pin against the reach of 50 (`u_fft_bank1.u_macro/A_ADDR[8]`, a diode
+  the routed repair added and legalization placed); the placement step
+  moved cells by up to 35.5 um where no free site lay within 40 um of a pin.
+  Release 1.1's layout has no such diodes, and its GDS was not put through
+  the GDS antenna check.
+- The GDS antenna check counts a metal as adding nothing once the net up to
+  it holds more than 0.16 um2 of diffusion, and holds every gate to the
+  ratio for a gate without a diode; it takes about 50 minutes, and runs
+  beside the other own checks.
 - The routed repair judges capacitance only in its hold round, on the slow
-  corner's scaled extraction, and repairs it by drive strength alone; a net
-  that no drive of its cell covers stops the stage.
+  corner's scaled extraction, and repairs it by drive strength alone, or by a
+  buffer at an SRAM output; a net that no drive of its cell covers stops the
+  stage.
 - A readout that waits behind a clear, with a CLEAR written after it, can
   start up to 512 cycles into the next record's transform and is followed by
   that clear before the record is accumulated, so its DMA has less than the
@@ -394,6 +453,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make bench`, `make mutants` | signoff's bench checks, and with coverage and mutants |
 | `make synth` ... `make route`, `make eco`, `make finish`, `make views` | the flow stages; each runs again only when the content of its inputs changed |
 | `make latency-report`, `make check-final` | clock latency report; floorplan, utilization and scan checks on the final database |
+| `make antenna-gds` | antenna ratios on the GDS with the SRAMs' metal and gates, a diffusion counted only from the metal that joins it (about 50 minutes) |
 | `make scan-sim`, `make four-state`, `make switch-sim` | gate-level scan flush, four-state run after reset, switch-over on RTL and netlist with SDF |
 | `make handoff`, `make handoff-check` | every hand-off view of the final database in build/handoff, and their read-back |
 | `make shift-table-paths` | paths from the table SRAM outputs in scan_shift |
