@@ -873,6 +873,16 @@ signal pin the gate area that the pin reaches inside the block and the
 diffusion behind it (``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, in the form
 of the kit's own cell LEFs), so that the chip's antenna check counts both.
 
+The port's diode guards the gates near the pin. A gate farther along the
+port's net, such as a port buffer placed by the logic it feeds or a hold
+delay cell of the routed repair, can carry more metal while that metal is
+etched than the technology LEF allows, where its wire reaches the diode only
+over a higher metal. So after each step of the routed repair, every
+standard-cell input on an input port's net with no diode on that net within
+50 um gets one at its pin (``port_diode_eco_STEP_N``), which the step's
+legalization places. The final-database check holds every such input to a
+diode on its net within 50 um.
+
 Antennas at the SRAMs
 ---------------------
 

@@ -451,14 +451,18 @@ if {$step eq "func"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_ROUTED) -setup_margin $::env(ECO_SETUP_MARGIN_ROUTED) -verbose
   report_state after
 }
-# SRAM DIODES
+# DIODES AT SRAM PINS AND AT INPUT PORTS' LOADS
 # A buffer that the repair puts at an SRAM input (the macro pins above, hold buffers) takes the pin onto a net
 # of its own, and one at an SRAM output leaves the output driving the buffer alone, so the diodes placed ahead
 # of global routing (specification, Antennas at the SRAMs) stay behind on the other net: in run dev-14, 20
 # SRAM inputs ended without a diode on their net. After each step, every SRAM input pin and every cell input
 # that an SRAM output drives with no sg13g2_antennanp on its net within the reach gets a new one at the pin,
 # which the legalization below moves to the nearest free site; a diode left behind protects the buffer's input.
-set sram_diodes 0
+# Every cell input on an input port's net is held to the same reach (specification, Antennas at the block's
+# edge): the port's own diode stands beside the pin, and a load far from it can carry more metal than the
+# limit where the wire reaches the diode only over a higher metal (in run dev-15, the hold delay cell on
+# apb_addr[6], 102 um from the port's diode, at 202.3 on Metal2 in the GDS antenna check).
+set added_diodes 0
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 proc needs_diode {iterm} {
   lassign [pin_center $iterm] x y
@@ -475,6 +479,18 @@ proc needs_diode {iterm} {
   return 1
 }
 set diode_pins {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]
+        && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend diode_pins [list port $iterm]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -502,16 +518,16 @@ foreach entry $diode_pins {
     continue
   }
   lassign [pin_center $iterm] x y
-  set diode [odb::dbInst_create $block $diode_master ${kind}_diode_eco_${step}_$sram_diodes]
+  set diode [odb::dbInst_create $block $diode_master ${kind}_diode_eco_${step}_$added_diodes]
   $diode setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
   $diode setPlacementStatus PLACED
   odb::dbITerm_connect [$diode findITerm A] [$iterm getNet]
-  incr sram_diodes
+  incr added_diodes
 }
-if {$sram_diodes > 0} {
+if {$added_diodes > 0} {
   global_connect
 }
-puts "eco $step: $sram_diodes diodes added at SRAM pins and loads of SRAM outputs"
+puts "eco $step: $added_diodes diodes added at SRAM pins, loads of SRAM outputs and loads of input ports"
 
 # LEGALIZATION
 # Cells that the repair did not change are locked, so that only new, moved and resized cells move and the

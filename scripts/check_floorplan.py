@@ -624,6 +624,37 @@ if final:
           + ", ".join(f"{kind} {far[0]:.1f} um ({far[1]})" for kind, far in sram_far.items() if far[1])
           + (f"; {len(sram_wrong)} wrong: {sram_wrong[:3]}" if sram_wrong else ""))
 
+    # DIODES AT INPUT PORTS' LOADS
+    # Every standard-cell input on an input port's net has a diode on that net within the reach of its pin, the
+    # port's own or one of its own (specification, Antennas at the block's edge).
+    port_loads = []
+    for port in ports:
+        if port.getNet() is None:
+            continue
+        port_loads += [(port.getName(), iterm) for iterm in port.getNet().getITerms() if iterm.getIoType() == "INPUT"
+                       and not iterm.getInst().getMaster().isBlock()
+                       and iterm.getInst().getMaster().getName() != "sg13g2_antennanp"]
+    load_wrong, load_far = [], (0.0, None)
+    for port_name, iterm in port_loads:
+        label = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()} on {port_name}"
+        pin = um(iterm.getBBox())
+        px, py = (pin[0] + pin[2]) / 2, (pin[1] + pin[3]) / 2
+        diodes = [centre(other.getInst()) for other in iterm.getNet().getITerms()
+                  if other.getInst().getMaster().getName() == "sg13g2_antennanp" and other.getInst().isPlaced()]
+        if not diodes:
+            load_wrong.append(f"{label} has no diode on its net")
+            continue
+        distance = min(math.hypot(x - px, y - py) for x, y in diodes)
+        if distance > DIODE_REACH:
+            load_wrong.append(f"{label}'s nearest diode {distance:.1f} um away")
+        load_far = max(load_far, (distance, label))
+    named = sum(inst.getName().startswith("port_diode_") for inst in block.getInsts())
+    check(bool(port_loads) and not load_wrong, "port_load_diodes",
+          f"{len(port_loads)} cell inputs on input ports' nets, {len(port_loads) - len(load_wrong)} with a diode "
+          f"within {DIODE_REACH:g} um ({named} port_diode cells)"
+          + (f"; farthest {load_far[0]:.1f} um ({load_far[1]})" if load_far[1] else "")
+          + (f"; {len(load_wrong)} wrong: {load_wrong[:3]}" if load_wrong else ""))
+
     # DECOUPLING
     if decap_lacking:
         check(False, "decap", "no decap target: " + ", ".join(decap_lacking))

@@ -4,7 +4,7 @@ import odb
 from openroad import Design, Tech
 
 if len(sys.argv) != 4:
-    raise SystemExit("usage: break_database.py cells|chain|sync_end|spare|spare_tie|diode|sram_diode|decap IN.odb OUT.odb")
+    raise SystemExit("usage: break_database.py cells|chain|sync_end|spare|spare_tie|diode|sram_diode|port_diode|decap IN.odb OUT.odb")
 defect, source, target = sys.argv[1:4]
 tech = Tech()
 design = Design(tech)
@@ -98,6 +98,18 @@ elif defect == "sram_diode":
     diodes = [it.getInst() for it in net.getITerms() if it.getInst().getMaster().getName() == "sg13g2_antennanp"]
     if not diodes:
         raise SystemExit(f"no diode on {net.getName()}")
+    names = [diode.getName() for diode in diodes]
+    for diode in diodes:
+        odb.dbInst.destroy(diode)
+    print(f"removed {', '.join(names)} from {net.getName()}")
+
+elif defect == "port_diode":
+    # Every diode on input port apb_addr[6]'s net but the port's own, so that a load far from the port has none
+    net = block.findBTerm("apb_addr[6]").getNet()
+    diodes = [it.getInst() for it in net.getITerms() if it.getInst().getMaster().getName() == "sg13g2_antennanp"
+              and it.getInst().getName() != "input_diode_apb_addr_6"]
+    if not diodes:
+        raise SystemExit(f"no diode but the port's own on {net.getName()}")
     names = [diode.getName() for diode in diodes]
     for diode in diodes:
         odb.dbInst.destroy(diode)

@@ -14,12 +14,16 @@ These inputs must make `scripts/check_floorplan.py --final` fail. The databases 
 | `break_database.py spare_tie` | `spare_c02_r04_nand2_1_0/A` is moved off its tie onto a net of its own | `FAIL spare_ties` |
 | `break_database.py diode` | `input_diode_sample_data_3` is removed | `FAIL input_diodes` |
 | `break_database.py sram_diode` | every `sg13g2_antennanp` on the net of `u_fft_bank1.u_macro/A_ADDR[4]` is removed | `FAIL sram_diodes` |
+| `break_database.py port_diode` | every `sg13g2_antennanp` on input port `apb_addr[6]`'s net but `input_diode_apb_addr_6` is removed | `FAIL port_load_diodes` |
 | `break_database.py decap` | every third decap cell is removed | `FAIL decap` |
 | `scan_excluded.txt` | `divider_b[2]` is missing and a scanned synchronizer stage is listed | `FAIL scan_excluded` |
 | `outline.json` | core and die one row taller than the floorplan | `FAIL outline_kept` |
 
 The two files take the place of the report of the same name in the command of `make check-final`.
 
-The spare defects need a database from global placement on, the two diode defects one from global routing on and the
-decap defect one from detailed routing on; the script stops with an error when the part it breaks is not there.
-Release 1.0's final database has none of the three and fails those checks as it stands.
+The spare defects need a database from global placement on, the `diode` and `sram_diode` defects one from global
+routing on, the decap defect one from detailed routing on, and the `port_diode` defect one from the routed repair on,
+which adds the diodes at input ports' loads; the script stops with an error when the part it breaks is not there.
+Release 1.0's final database has no spares, diodes or decap cells and fails those checks as it stands. Run dev-15's
+final database, made before the routed repair added diodes at input ports' loads, fails `port_load_diodes` as it
+stands: 57 of 139 loads have no diode within 50 um.
