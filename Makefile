@@ -218,7 +218,7 @@ check-final:
 	$(OPENROAD) -python scripts/check_floorplan.py --final $(ODB) $(REPORTS)/outline.json $(REPORTS)/scan_excluded.txt
 
 # Antenna ratios on the GDS with the SRAMs' own metal and gates, a diffusion counted only from the metal
-# that joins it (specification, Antennas at the SRAMs). Takes about half an hour or more.
+# that joins it (specification, Antennas at the SRAMs). Takes about an hour.
 GDS ?= $(RESULTS)/6_final.gds
 ANTENNA_THREADS ?= 6
 .PHONY: antenna-gds

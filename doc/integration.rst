@@ -1083,9 +1083,15 @@ In the layouts after release 1.1 (run dev-15 on), every SRAM input pin and
 every cell input that an SRAM output drives has a diode of its own beside it (``macro_diode_N``,
 ``load_diode_N``), since the SRAMs' abstracts show neither their own metal
 and gates nor the metal on which an output's driver joins its pin
-(Cowlitz-PNA specification, Antennas at the SRAMs). The block's GDS is
+(Cowlitz-PNA specification, Antennas at the SRAMs). From run dev-16 on,
+every cell input on an input port's net also has a diode on that net within
+50 um, the port's own or one that the routed repair adds at the input
+(``port_diode_eco_STEP_N``), since the port's diode alone left a hold delay
+cell 102 um along ``apb_addr[6]`` over the limit in dev-15 (Cowlitz-PNA
+specification, Antennas at the block's edge). The block's GDS is
 checked with the kit's antenna deck changed to count a diffusion on a metal
-only where the metal up to that one joins it (``make antenna-gds``). The
+only where the metal up to that one joins it (``make antenna-gds``), which
+found no marker on dev-16's GDS (Runs, release, dev-16). The
 kit's deck as installed counts a net as protected on every metal once a
 diffusion joins it on any metal, so it passes a gate whose wire reaches its
 driver only over a higher metal; a chip-level check that relies on it does

@@ -501,6 +501,16 @@ Area is the standard-cell area, fill left out.
      - 0 markers from 590 rules at sign-off; SIGNOFF PASS with the release bars; own checks: GDS antenna check FAIL (12 markers, ``hold21223`` on ``apb_addr[6]`` at 202.3 on Metal2, at most 200), the other seven pass
      - 1.158
      - release.rst
+   * - dev-16
+     - ``4194fd3`` (diodes at the input ports' loads after each repair step), record ``d4e2590``
+     - final database; make signoff with the release bars
+     - +0.290
+     - 0
+     - +0.124
+     - 0
+     - 0 markers from 590 rules at sign-off; SIGNOFF PASS with the release bars; own checks 8 of 8 pass, the GDS antenna check with 0 markers of 31 rules
+     - 1.158
+     - release.rst
    * - setup-1
      - ``58670e0`` with the setup round, on dev-7's routed repair
      - the hold round with a setup repair in ``func_a`` ahead of it

@@ -11,57 +11,55 @@ is one flat level, `cowlitz_pna`, with eight SRAMs and three timing modes
 
 ![Routed design](doc/figures/routed.png)
 
-The routed design at commit `f36a9ba` (die 2,480.2 x 1,663.2 um): macros in
+The routed design at commit `d4e2590` (die 2,480.2 x 1,663.2 um): macros in
 the north and south rows and the FFT-bank island at mid-height, the clock
 trunk in black from the mux at the west clock pins east through the
 butterfly channel, the rest of the clock tree in grey, the 85 spare clusters
 as red squares, the decap in pale green and the halos in yellow. Drawn by
-`scripts/draw_layout.py` from the final database of run dev-15 (`6_final.odb`
-`9e74b853...`), the layout with diodes at the SRAMs.
+`scripts/draw_layout.py` from the final database of run dev-16 (`6_final.odb`
+`14825413...`), the layout with diodes at the SRAMs and at the input ports'
+loads.
 
 ## Status
 
 Cowlitz-PNA 1.0 and 1.1 are signed off. After release 1.1 the averager's
 request order was mended (commit `5e40cd6`, see RTL), and the layout was
-given an antenna diode beside every SRAM input pin and every cell input that
-an SRAM output drives (specification, Antennas at the SRAMs): the GDS of
-commit `05dc54c`, checked with the SRAMs' own metal and gates and with a
-diffusion counted on a metal only where the metal up to that one joins it,
-held two gates inside `u_fft_bank1.u_macro` beside its pin `A_ADDR[4]` at a
-cumulative ratio of 244.4 on Metal4 against the technology LEF's 200 (run
-antenna-1, runs/release.rst). Neither signoff's `antenna` check, which reads
-the SRAMs' LEF abstracts, nor the kit's antenna deck as installed, which
-counts a net as protected on every metal once any diffusion joins it, shows
-such a fault. `make antenna-gds` runs that check on the GDS and is now one
-of the own checks; it failed on the GDS of `05dc54c` with 8 markers (the two
-gates on Metal4 and every metal above).
+given antenna diodes where the block's own antenna check cannot see the
+metal: beside every SRAM input pin and every cell input that an SRAM output
+drives (specification, Antennas at the SRAMs), and beside every cell input
+on an input port's net that lies more than 50 um from a diode on that net
+(specification, Antennas at the block's edge). The GDS of commit `05dc54c`,
+checked with the SRAMs' own metal and gates and with a diffusion counted on
+a metal only where the metal up to that one joins it, held two gates inside
+`u_fft_bank1.u_macro` beside its pin `A_ADDR[4]` at a cumulative ratio of
+244.4 on Metal4 against the technology LEF's 200 (run antenna-1,
+runs/release.rst); with the SRAM diodes, the GDS of run dev-15 held two
+gates of `hold21223`, the hold delay cell on input `apb_addr[6]`, 102 um
+from the port's diode, at 202.3 on Metal2. Neither signoff's `antenna`
+check, which reads the SRAMs' LEF abstracts, nor the kit's antenna deck as
+installed, which counts a net as protected on every metal once any
+diffusion joins it, shows such a fault. `make antenna-gds` runs that check
+on the GDS and is one of the own checks.
 
-The head carries that layout, run dev-15 (runs/release.rst): the flow of
-commit `e5928bc`, final database `6_final.odb` `9e74b853...`, record
-`runs/signoff.csv` written from it at `f36a9ba`. `make signoff
-SIGNOFF_FLAGS=--release` on it at `f36a9ba` (02:34 to 04:04) ended with
+The head carries the layout with both kinds of diode, run dev-16
+(runs/release.rst): the flow of commit `4194fd3`, final database
+`6_final.odb` `14825413...`, record `runs/signoff.csv` written from it at
+`d4e2590`. `make signoff SIGNOFF_FLAGS=--release` on it at `d4e2590`
+(07:38 to 09:02) ended with
 
     SIGNOFF PASS cowlitz_pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    OWN CHECKS FAIL: 8 run, 1 failing
+    OWN CHECKS PASS: 8 run, 0 failing
 
-The failing own check is the GDS antenna check, which dev-15 does not meet:
+and the GDS antenna check among the own checks with
 
-    FAIL antenna_gds: 12 markers of 31 antenna rules on 6_final.gds (Ant.b_Metal2 2, Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2), 61 min
+    PASS antenna_gds: 0 markers of 31 antenna rules on 6_final.gds, 57 min
 
-Two gates of `hold21223` (`sg13g2_dlygate4sd3_1`), the hold delay cell that
-is the first cell on the input port `apb_addr[6]`, 102 um from that port's
-diode, reach a cumulative ratio of 202.3 on Metal2 (and on every metal
-above) against 200: the port's wire joins the diode over a higher metal than
-the gate's Metal2. That is a net with no SRAM on it, which the SRAM diodes
-do not cover; the SRAM net of `05dc54c` (ratio 244.4) and every other SRAM
-net pass. The miss stands in `signoff/pending` as `own:antenna_gds` (the
-row was written after this run, which read an empty list).
-
-It is a development run, not a release: its stages up to the clock tree
-come from a clean checkout's `make cts` at the same inputs, the routed repair ran in two parts (its
-hold round resumed at `e5928bc` after it had stopped), and no release run
-was made from an empty build folder. The dev-15 column of the targets table
-gives its figures; dev-13's, the layout of `05dc54c`, are in runs/release.rst.
+It is a development run, not a release: its stages up to detailed routing
+come from earlier runs of the same inputs (a clean checkout's `make cts`,
+then dev-14's routing), no release run was made from an empty build
+folder, and the kit's full DRC with its extra decks was not run on its GDS.
+The dev-16 column of the targets table gives its figures; dev-13's (the
+layout of `05dc54c`) and dev-15's are in runs/release.rst.
 
 Release 1.1 is commit `af59907`,
 which carries the seven RTL repairs (see RTL) and the layout of 1.1. Its
@@ -181,7 +179,7 @@ described in doc/integration.rst, Hand-off views, and read back by
 | Netlist for simulation and STA, and with supply connections for LVS | `cowlitz_pna.v`, `cowlitz_pna.pg.v` |
 | SPEF | `cowlitz_pna_slow.spef`, `cowlitz_pna_typ.spef`, `cowlitz_pna_fast.spef` |
 | Standalone SDC for each mode and corner | `sdc/cowlitz_pna.MODE.CORNER.sdc` |
-| Latency report (a copy of dev-13's is doc/clock_latency.txt) | `clock_latency.txt` |
+| Latency report (a copy of dev-16's is doc/clock_latency.txt) | `clock_latency.txt` |
 
 ## RTL
 
@@ -225,40 +223,40 @@ from an empty build folder and an empty home folder, then `make signoff
 SIGNOFF_FLAGS=--release` and `make handoff` in its clone at `af59907` with
 the stages reused (runs/release.rst, release-8). Every figure of its column
 is read from that run at commit `af59907`; release-9, the release run of
-1.1, gave the same figures on the same final database. dev-15 is the head's
-layout, with the diodes at the SRAMs (runs/release.rst, antenna-1, dev-14 and
-dev-15), and its column is read from `make signoff SIGNOFF_FLAGS=--release`
-at `f36a9ba`.
+1.1, gave the same figures on the same final database. dev-16 is the head's
+layout, with the diodes at the SRAMs and at the input ports' loads
+(runs/release.rst, antenna-1, dev-14 and dev-15, and dev-16), and its column
+is read from `make signoff SIGNOFF_FLAGS=--release` at `d4e2590`.
 
-| Target | Specification | release-2 (1.0) | release-8 (1.1 layout) | dev-15 (head, not a release) |
+| Target | Specification | release-2 (1.0) | release-8 (1.1 layout) | dev-16 (head, not a release) |
 |---|---|---|---|---|
 | Throughput, strobe to last accumulate write | 14,000 cycles at most | 11,897 cycles (upper bound, see the bench) | 11,897 cycles | 11,897 cycles |
 | Bench runs on RTL | all pass | 12 of 12 (signoff bench 18 of 18 items) | signoff bench 18 of 18 items, with the sections of the RTL repairs | signoff bench 18 of 18 items |
 | Mutants, whole draw / control logic | 85% / 70% | 93.3% (28 of 30; survivors 1 and 14 have kept proofs) / 85% (17 of 20; survivors 90, 97 and 99 have kept proofs) | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs | 93.3% (28 of 30) / 85% (17 of 20), the same survivors and kept proofs |
 | Coverage, lines / branches | 90% / 90% | 97.3% (1,534 of 1,576) / 93.5% (591 of 632) | 97.4% (1,580 of 1,622) / 93.6% (619 of 661) | 97.4% / 93.7% (signoff's coverage check) |
 | Logic cells (signoff's `logic_cells`) | planned 32,000, ceiling 64,000 | 61,864 | 62,074 | 61,622 |
-| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.219 ns in `func_a` (`u_record_a` read path); +1.484 ns in `func_b` | +0.080 ns in `func_a` (`u_fft_bank1` read path through the routed repair's buffer at `A_DOUT[47]`); +1.345 ns in `func_b` |
-| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.129 ns in `scan_shift` at the fast corner (input `sample_data[35]` to `u_pulse_gate_b`); +0.143 ns in `func_a` and `func_b` at the fast corner (`u_auto_spectrum` read register to `u_averager`) | +0.126 ns in every mode at the fast corner (`u_apb_regs.snapshot_counts[2]` to `snapshot_flags[5]`, scan data input) |
+| Setup slack, slow corner | met | +0.174 ns in `func_a` (`u_fft_bank1` read path) | +0.219 ns in `func_a` (`u_record_a` read path); +1.484 ns in `func_b` | +0.290 ns in `func_a` (`u_fft_engine.acc_bank[2]` to `u_averager.sum_plus[23]`); +1.555 ns in `func_b` |
+| Hold slack | met at every corner; 1.1 aims at +0.10 ns | +0.059 ns in `func_a` at the fast corner (twiddle SRAM data input); +0.072 ns in `scan_shift` (`u_record_b` data input) | +0.129 ns in `scan_shift` at the fast corner (input `sample_data[35]` to `u_pulse_gate_b`); +0.143 ns in `func_a` and `func_b` at the fast corner (`u_auto_spectrum` read register to `u_averager`) | +0.124 ns in every mode at the fast corner (`u_apb_regs.cfg_nco_freq[30]` to `cfg_nco_freq[25]`, scan data input) |
 | Utilization, cells and macros over the core | 52% | 52.3% (1.115 mm2 of cells, 0.997 mm2 of macros) | 53.2% (1.152 mm2 of cells, 0.997 mm2 of macros) | 53.4% (1.158 mm2 of cells, 0.997 mm2 of macros) |
 | Die area | 4,123,000 to 4,127,000 um2 | 4,125,002 um2 | 4,125,002 um2 | 4,125,002 um2 |
-| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.968 / 2.552 ns, `func_b` 1.981 / 2.565 ns, `scan_shift` 2.057 / 2.642 ns | `func_a` 1.980 / 2.557 ns, `func_b` 1.986 / 2.563 ns, `scan_shift` 2.098 / 2.676 ns |
-| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.868 / 1.170 ns, `func_b` 0.873 / 1.174 ns, `scan_shift` 0.895 / 1.197 ns | `func_a` 0.870 / 1.169 ns, `func_b` 0.872 / 1.172 ns, `scan_shift` 0.906 / 1.205 ns |
-| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.584 ns | 0.577 ns |
+| Insertion delay, slow corner, min / max | 2.7 ns at most | `func_a` 2.029 / 2.599 ns, `func_b` 2.027 / 2.598 ns, `scan_shift` (from `scan_clk`) 1.986 / 2.556 ns | `func_a` 1.968 / 2.552 ns, `func_b` 1.981 / 2.565 ns, `scan_shift` 2.057 / 2.642 ns | `func_a` 1.980 / 2.558 ns, `func_b` 1.987 / 2.565 ns, `scan_shift` 2.066 / 2.643 ns |
+| Insertion delay, fast corner, min / max | reported | `func_a` 0.899 / 1.187 ns, `func_b` 0.900 / 1.188 ns, `scan_shift` 0.874 / 1.162 ns | `func_a` 0.868 / 1.170 ns, `func_b` 0.873 / 1.174 ns, `scan_shift` 0.895 / 1.197 ns | `func_a` 0.870 / 1.169 ns, `func_b` 0.873 / 1.172 ns, `scan_shift` 0.899 / 1.198 ns |
+| Skew within `core_clk`, slow | 0.6 ns at most | 0.571 ns | 0.584 ns | 0.578 ns |
 | Modes A and B at one sink | within 150 ps | 1 ps | 13 ps | 7 ps |
 | SRAM clock lead on the flops' mean | 0.3 ns at most | 0.071 to 0.194 ns | 0.094 to 0.181 ns | 0.089 to 0.228 ns |
 | Static IR drop, VDD | 3% at most | 1.38 mV, 0.115% | 1.50 mV, 0.125% | 1.55 mV, 0.129% |
 | Static IR drop, VSS | 3% at most | 1.50 mV, 0.125% | 1.60 mV, 0.134% | 1.48 mV, 0.123% |
 | Power on the workload (typical corner, `func_a`) | reported | 60.99 mW (clock 27.31 mW, SRAMs 7.45 mW) | 63.82 mW (clock 29.19 mW, SRAMs 7.45 mW) | 63.25 mW (clock 28.67 mW, SRAMs 7.45 mW) |
-| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, the farthest 39.9 um from its pin (at most 50); 1,650.0 pF | 85 of 85 clusters, 1,105 spares and 425 ties (2.00%), reach 150.5 um; 129 of 129 diodes, the farthest 39.9 um from its pin; 2,006 SRAM input pins and 348 loads of SRAM outputs with a diode within 50 um (the farthest 49.1 and 29.1 um); 1,650.0 pF |
+| Spare cells, input diodes, decap (1.1) | specification, Spare cells, Antennas, Decoupling | none | 85 of 85 clusters, 1,105 spares and 425 ties (2.01%), reach 149.9 um; 129 of 129 diodes, the farthest 39.9 um from its pin (at most 50); 1,650.0 pF | 85 of 85 clusters, 1,105 spares and 425 ties (2.00%), reach 150.5 um; 129 of 129 diodes, the farthest 39.9 um from its pin; 2,006 SRAM input pins and 348 loads of SRAM outputs with a diode within 50 um (the farthest 49.1 and 29.1 um); 139 of 139 cell inputs on input ports' nets with a diode within 50 um (the farthest 49.8 um); 1,650.0 pF |
 | Scan | 8 balanced chains, flushed | 8 chains of 841 or 842 flops, 0 mismatches | 8 chains of 842 or 843 flops, 0 mismatches | 8 chains of 843 flops, 0 mismatches |
 | No control output unknown after reset | none | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples | 0 X or Z in 14,464 samples |
-| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.332 / 4.363 ns slow, 4.341 / 4.354 ns fast |
+| `core_clk` phases through switch-overs (R5) | 4.3 ns at least | RTL 4.347 / 4.348 ns; netlist with SDF 4.333 / 4.362 ns slow, 4.342 / 4.353 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.336 / 4.359 ns slow, 4.346 / 4.349 ns fast | RTL 4.347 / 4.348 ns; netlist with SDF 4.331 / 4.364 ns slow, 4.341 / 4.354 ns fast |
 | signoff checks | all pass | 29 passed, 5 not applicable (lock, frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars | the same: SIGNOFF PASS with the release bars | 30 passed, 4 not applicable (frozen, rebuilt, levels, faults): SIGNOFF PASS with the release bars |
 | DRC | clean | 0 markers from 590 rules of the kit's deck; the kit's extra rules not run (signoff leaves them out of a release over 10,000 cells); density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks, drc-16 on dev-11's GDS (the same layout): 0 markers from 862 rules; density not checked | 0 markers from 590 rules at sign-off; the full DRC with the extra decks not run on this layout; density not checked |
-| Antenna ratios on the GDS with the SRAMs' metal and gates, a diffusion counted from the metal that joins it (`make antenna-gds`) | the technology LEF's limits | not run | not run | 12 markers: two gates of `hold21223` on input `apb_addr[6]` at 202.3 on Metal2 and above, against 200 (a miss); every SRAM net passes (the layout of `05dc54c`: 244.4 at `u_fft_bank1.u_macro/A_ADDR[4]`) |
-| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA | 7 of 8 pass (latency, final database with the SRAM diodes, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back with the timing models); the GDS antenna check fails (see Open) |
-| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) | 16 of 16 items (the record was written from dev-15 itself) |
-| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 and release-9 built dev-11's final database from empty build folders at two more paths, every stage's database equal | not repeated: the routed repair ran in two parts |
+| Antenna ratios on the GDS with the SRAMs' metal and gates, a diffusion counted from the metal that joins it (`make antenna-gds`) | the technology LEF's limits | not run | not run | 0 markers of 31 rules (dev-15, without the diodes at the input ports' loads: 12 markers, `hold21223` on `apb_addr[6]` at 202.3 on Metal2; the layout of `05dc54c`: 244.4 at `u_fft_bank1.u_macro/A_ADDR[4]`) |
+| Own checks | all pass | 7 of 7 pass (latency, final database, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back) | 7 of 7 pass; the nine timing models within +2.3 ps of setup and +8.6 ps of output hold of the block's STA | 8 of 8 pass (GDS antenna check, latency, final database with the SRAM and port-load diodes, scan flush, four-state, switch-over, shift-mode table paths, hand-off read-back with the timing models) |
+| Record, against runs/signoff.csv | within 2% | 16 of 16 items within 2% of dev-5's figures | 16 of 16 items (the record was written from dev-11, the same final database) | 16 of 16 items (the record was written from dev-16 itself) |
+| Reproducible at any checkout path | identical results | same netlist, placed database and final database at four paths on two machines (runs/reproducibility.rst, repro-1 to repro-3); one global-route database differed in 1,023 bytes | release-8 and release-9 built dev-11's final database from empty build folders at two more paths, every stage's database equal | not repeated at another path |
 
 The latency figures are timed on the hand-off's extraction of each corner,
 with its capacitance scaled as sign-off scales its own. Before commit
@@ -301,18 +299,15 @@ input pins and 348 cell inputs that SRAM outputs drive, kept through the
 routed repair), their count in `make check-final` (`sram_diodes`, seen to
 fail with the diodes of one SRAM pin's net removed), and the GDS antenna
 check `make antenna-gds`, an own check, seen to fail on the GDS of
-`05dc54c` (antenna-1); on dev-15 it passes every SRAM net.
+`05dc54c` (antenna-1). The diodes at the input ports' loads (a diode within
+50 um of each of the 139 cell inputs on input ports' nets, added by the
+routed repair after each step) and their count in `make check-final`
+(`port_load_diodes`, seen to fail on dev-15's final database and with the
+diodes of `apb_addr[6]`'s net removed); with both kinds, the GDS antenna
+check passes with 0 markers on dev-16, where dev-15 failed it.
 
 Open:
 
-- The GDS antenna check fails on dev-15 (a miss, listed in
-  `signoff/pending` as `own:antenna_gds`): two gates of `hold21223`, the hold
-  delay cell on the input port `apb_addr[6]`, 102 um from the port's diode,
-  at a cumulative ratio of 202.3 on Metal2 against the technology LEF's 200.
-  signoff's `antenna` check, on the LEF abstracts, passes it. A diode beside
-  the first gate of each input port's net, or a port diode that joins the
-  net on Metal2, would cover it; neither is built, and no other net with no
-  SRAM on it was looked at beyond this check's result.
 - The routed repair's setup round only resizes: its buffering moves stopped
   on a net whose tree the resizer could not build from the global routes
   (RSZ-0074, dev-10), and its pin swaps were timed without the swapped nets'
@@ -320,29 +315,32 @@ Open:
   Sizing alone gave +0.291 ns at sign-off in dev-13, equal to the round's
   own reading, and +0.219 ns in release-8; a path that needs a buffer is
   left to the round's target of 0.22 ns without one. In dev-15 the round
-  reached +0.166 ns only.
-- Setup in dev-15 is +0.080 ns at sign-off (dev-13: +0.291 ns), on
-  `u_fft_bank1.u_macro/A_DOUT[47]` to `u_fft_bank1.rdata[47]`, through the
-  buffer that the hold round put at that SRAM output when the routed wires
-  took it to 65.8 fF against its 64 fF. The round read +0.140 ns before that
-  buffer's nets were routed. Met, with the least room of any layout since
-  1.0; not repaired.
-- The head's layout, dev-15, is not a release: no run built it from an empty
-  build folder in one go (its routed repair resumed from the hold round), and
-  the kit's full DRC with its extra decks was not run on its GDS. The
-  integration notes and their tables give release 1.1's figures (release-8),
-  not dev-15's, and their antenna paragraph describes the SRAM diodes that
-  release 1.1 lacks.
-- The SRAM diodes: the farthest SRAM-input diode in dev-15 is 49.1 um from
-  its pin against the reach of 50 (`u_fft_bank1.u_macro/A_ADDR[8]`, a diode
-  the routed repair added and legalization placed); the placement step
-  moved cells by up to 35.5 um where no free site lay within 40 um of a pin.
-  Release 1.1's layout has no such diodes, and its GDS was not put through
-  the GDS antenna check.
+  reached +0.166 ns only; in dev-16 it read +0.283 ns, and sign-off +0.290 ns.
+- The routed repair's hold round buffers an SRAM output that its routed
+  wires take over the capacitance limit, beside the pin; in dev-15 such a
+  buffer at `u_fft_bank1.u_macro/A_DOUT[47]` (65.8 fF against 64) took setup
+  down to +0.080 ns, where the repair's own check after routing, on the
+  nominal extraction, read +0.176 ns. dev-16 needed no such buffer.
+- The head's layout, dev-16, is not a release: no run built it from an
+  empty build folder in one go (its stages up to detailed routing are those
+  of earlier runs with the same inputs), and the kit's full DRC with its
+  extra decks was not run on its GDS. The integration notes and their tables
+  give release 1.1's figures (release-8), not dev-16's, and their antenna
+  paragraph describes diodes that release 1.1 lacks.
+- The SRAM and port-load diodes: the farthest SRAM-input diode in dev-15
+  and dev-16 is 49.1 um from its pin against the reach of 50
+  (`u_fft_bank1.u_macro/A_ADDR[8]`), and the farthest port-load diode in
+  dev-16 49.8 um (`hold20733/A` on `sample_data[12]`), diodes that the
+  routed repair added and legalization placed; the placement step moved
+  cells by up to 35.5 um where no free site lay within 40 um of a pin. The
+  port-load diodes are added only by the routed repair, so global and
+  detailed routing run without them. Release 1.1's layout has neither kind,
+  and its GDS was not put through the GDS antenna check.
 - The GDS antenna check counts a metal as adding nothing once the net up to
   it holds more than 0.16 um2 of diffusion, and holds every gate to the
-  ratio for a gate without a diode; it takes about 50 minutes, and runs
-  beside the other own checks.
+  ratio for a gate without a diode; it takes about an hour (57 and
+  60 minutes on dev-16 at 6 threads), and runs beside the other own checks.
+  Only its result on the whole GDS was read; no net was checked apart.
 - The routed repair judges capacitance only in its hold round, on the slow
   corner's scaled extraction, and repairs it by drive strength alone, or by a
   buffer at an SRAM output; a net that no drive of its cell covers stops the
@@ -364,7 +362,8 @@ Open:
   input's budget from another register than sign-off's one-corner sessions;
   at 0.15 ns dev-9 read +0.102 ns, dev-10 +0.139 ns, release-8 +0.129 ns
   (`scan_shift`, the input `sample_data[35]`; the round itself read
-  +0.150 ns) and dev-13 +0.119 ns (a scan data input in `u_apb_regs`).
+  +0.150 ns), dev-13 +0.119 ns and dev-16 +0.124 ns (scan data inputs in
+  `u_apb_regs`).
   The margin covers the difference; the difference itself stays
   (runs/release.rst, Hold: the second attempt). Release 1.0 is +0.059 ns in
   `func_a` and +0.072 ns in `scan_shift`.
@@ -372,13 +371,15 @@ Open:
   skew within 0.6 ns cost the `u_fft_bank1` read path. In 1.1 the routed
   repair's setup round repairs `func_a` up to 0.22 ns on the routed wires;
   dev-9 read +0.224 ns at sign-off, dev-10 +0.176 ns, release-8 +0.219 ns,
-  dev-13 +0.291 ns.
+  dev-13 +0.291 ns, dev-16 +0.290 ns.
 - Margins that passed with little room in release-8 and release-9: skew
   within `core_clk` 0.584 ns against 0.6; the APB input setup slack in
   `func_a` 1.881 ns (4.226 ns in dev-9), on an address-decode path to
   `u_apb_regs.gate[0]` built of weak cells (a `sg13g2_inv_1` driving
   0.171 pF); `m_axis_tready` 0.480 ns. None was traced further. In dev-13
-  the skew is 0.549 ns; its port slacks were not read out.
+  the skew is 0.549 ns; its port slacks were not read out. In dev-16 the
+  skew is 0.578 ns, the APB input setup slack 2.236 ns (`apb_addr[6]`) and
+  `m_axis_tready` 0.609 ns (`make integration-figures` on its sign-off run).
 - The 12 x 9 spare grid passes its reach with little room: 150.4 um against
   160 in release-6 and dev-9, 149.9 um in dev-10 and release-8, 150.5 um in
   dev-13.
@@ -453,7 +454,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make bench`, `make mutants` | signoff's bench checks, and with coverage and mutants |
 | `make synth` ... `make route`, `make eco`, `make finish`, `make views` | the flow stages; each runs again only when the content of its inputs changed |
 | `make latency-report`, `make check-final` | clock latency report; floorplan, utilization and scan checks on the final database |
-| `make antenna-gds` | antenna ratios on the GDS with the SRAMs' metal and gates, a diffusion counted only from the metal that joins it (about 50 minutes) |
+| `make antenna-gds` | antenna ratios on the GDS with the SRAMs' metal and gates, a diffusion counted only from the metal that joins it (about an hour) |
 | `make scan-sim`, `make four-state`, `make switch-sim` | gate-level scan flush, four-state run after reset, switch-over on RTL and netlist with SDF |
 | `make handoff`, `make handoff-check` | every hand-off view of the final database in build/handoff, and their read-back |
 | `make shift-table-paths` | paths from the table SRAM outputs in scan_shift |
